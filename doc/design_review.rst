@@ -1,0 +1,209 @@
+Mirabelle-SCH design review
+===========================
+
+The architecture was reviewed twice by reading, against the requirements, by reviewers who
+had no part in it. Each finding came with a concrete failing case. The table keeps the
+result: rows 1 to 18 are the first review, rows S1 to S6 the second, which changed the
+architecture. Testbench runs are named by their plusargs, model tests by their name in
+``tests/model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Two heap operations two cycles apart: the second reads a level before the first has
+       written it, so one pop returns an entry twice and loses another.
+     - serious
+     - One level per cycle. Each level's write-back is registered and committed one cycle
+       later, and the next operation takes it from that register by node address.
+     - ``+test=heap``; ``tests/unit/heap``; placed timing of the level 5 and 6 compare
+   * - 2
+     - Requests accepted every cycle outrun pops every two cycles: the fourth of a burst
+       takes 7 to 8 cycles, and with one entry left a request waits without bound.
+     - serious
+     - ``deq_req_ready`` is never high two cycles in a row, so each ready cycle's request
+       is counted as a claim before ready rises again. The response FIFO is bypassed when
+       empty. Latency is at most 5 cycles.
+     - ``+test=heap``; ``FIGURE deq_latency_max`` in ``+test=workload``
+   * - 3
+     - A descriptor pushed to the current frame after its walk is never walked, and the
+       port idles while holding it.
+     - serious
+     - The drain engine walks the current list whenever it is not empty and the heap has
+       room. Descriptors at or before the current frame now go straight to the heap.
+     - ``+test=frames``; ``test_low_budget_descriptor_mid_frame_reaches_the_heap``
+   * - 4
+     - Time-based rollover leaves a list that takes longer than a frame to walk half
+       walked, stranding its descriptors and store entries.
+     - serious
+     - Rollover only when the drain engine is idle. The current frame may lag real time.
+     - ``+test=frames``, ``+test=paused``;
+       ``test_walk_longer_than_a_frame_strands_nothing``,
+       ``test_paused_port_with_a_full_heap_across_more_than_frames``
+   * - 5
+     - Push writes that take priority over drain reads bring the drain to 0.43 per cycle.
+     - serious
+     - Fixed store phases: pop reads in the heap's issue cycles, drain reads in the
+       others. Pushes write the other bank (row S3).
+     - ``FIGURE drain_per_cycle`` in ``+test=workload``; ``+test=bank_conflict``
+   * - 6
+     - Four dispatch credits per port give 0.987 descriptors per cycle with random ports.
+     - serious
+     - Eight entries and credits per port.
+     - ``FIGURE ingress_per_cycle`` in ``+test=workload``
+   * - 7
+     - A reset of one domain alone lets ``in_ready`` accept words into a FIFO whose reader
+       is in reset, or makes the reader see stale words. A read in flight returns to a
+       packet processor that no longer expects it.
+     - serious
+     - Both halves of each FIFO are cleared together after a reset of either domain, each
+       in its own clock (row S5), and responses carry an epoch bit.
+     - ``+test=reset_core``, ``+test=reset_pp``
+   * - 8
+     - One port that is not dequeued fills its store in about 2,064 cycles and then holds
+       the other ports and all configuration.
+     - serious
+     - Kept, because dropping would leak the packet buffer and the interface has no path
+       to return it. The hold is specified, and the integrator keeps each port within 512
+       outstanding descriptors.
+     - ``+test=store_full``
+   * - 9
+     - A stacked pair of 64x64 macros cannot face the heap logic, so about 108 nets of the
+       one-cycle compare detour about 890 um.
+     - serious
+     - The 64x64 pair lies side by side along the outer edge (1,569 um), both pin rows
+       towards the heap logic.
+     - ``scripts/check_floorplan``; placed timing of the level 5 and 6 compare
+   * - 10
+     - The ceilings of 34,000 and 24,000 cells are twice the estimates.
+     - serious
+     - Not changed. The counts are estimates and the ceilings stay as limits. ``FRAMES``
+       brings the partition nearest 17,000 cells at the first synthesis.
+     - the cell count of each synthesis in the run table
+   * - 11
+     - A deadline beyond the horizon kept its own low bits and could leave ahead of an
+       earlier deadline in the last frame.
+     - minor
+     - A flag bit sorts such descriptors after the last frame, with their arrival number
+       below it (row S4).
+     - ``+test=frames``; ``test_beyond_horizon_sorts_after_the_last_frame``
+   * - 12
+     - Costs truncated to whole cycles run a 64-byte 10 Gb/s flow 18% early.
+     - minor
+     - The finish time keeps four fractional bits (28.4), with the clamp and scrub
+       rescaled.
+     - ``+test=stamp``; ``test_cost_of_64_bytes_at_10g``,
+       ``test_back_to_back_packets_use_the_last_finish_time``
+   * - 13
+     - A push to a list in the cycle that it is detached, and two allocations from a group
+       with one free entry, were left open.
+     - minor
+     - The push joins the detached list, and the allocator never hands out an entry twice.
+     - ``+test=traffic``, ``+test=store_full``;
+       ``test_push_in_the_rollover_cycle_is_walked_with_its_list``,
+       ``test_random_traffic_conserves_and_orders``
+   * - 14
+     - An ingress FIFO of 8 words gives 0.913 words per cycle once a register is added on
+       either side.
+     - minor
+     - 16 words with two-stage synchronizers.
+     - ``FIGURE ingress_per_cycle`` in ``+test=workload``
+   * - 15
+     - The outline had no margin for the power ring or the channels.
+     - minor
+     - First outline 3,600 x 1,800 um with a 20 um ring margin. The final outline is set
+       at RTL freeze.
+     - ``scripts/check_floorplan``
+   * - 16
+     - A scan-shift port budget was locked with no source in the requirements.
+     - minor
+     - Removed from the locked limits. The specification sets 16 ns in scan shift.
+     - ``signoff`` timing in mode ``shift``
+   * - 17
+     - ``heap_ops_per_cycle`` cannot reach 0.5 in an evenly spread run.
+     - minor
+     - Measured in a phase in which every port has a full heap and requests on every
+       allowed cycle.
+     - ``FIGURE heap_ops_per_cycle`` in ``+test=workload``
+   * - 18
+     - The single-port throughput margin was misstated.
+     - minor
+     - Corrected. With the two store banks one port sustains 0.5 descriptors per cycle,
+       3.9 times the packet rate of a 10 Gb/s uplink.
+     - none, a figure of the specification
+   * - S1
+     - After an early rollover to a far frame, earlier deadlines that follow all get that
+       frame with fine deadline zero and leave in any order.
+     - serious
+     - A push at or before the current frame goes straight to the heap with its own key.
+       Only a frame more than N-1 frames back is clamped.
+     - ``+test=frames``; ``test_early_rollover_keeps_earlier_deadlines_in_order``
+   * - S2
+     - A paused port lets real time carry the current frame on, so after 2^22 cycles new
+       keys wrap past an old one in the heap and the heap order breaks.
+     - serious
+     - Rollover holds while it would put the current frame more than N-1 frames past the
+       root's. New descriptors then go beyond the horizon.
+     - ``+test=paused``; ``test_rollover_holds_at_root_frame_plus_frames_minus_one``
+   * - S3
+     - Pops and drain use every store cycle of a busy port, so its pushes stop and it
+       holds the whole ingress for hundreds of cycles.
+     - serious
+     - The store becomes two 256x64 banks. A push writes the bank not being read and takes
+       a cycle by force after waiting 4.
+     - ``+test=bank_conflict``; ``FIGURE drain_per_cycle``
+   * - S4
+     - Descriptors of one flow beyond the horizon share one key and leave newest first.
+     - serious
+     - Frame shift limited to 9 to 14. The freed fine bit flags a descriptor beyond the
+       horizon, with its arrival number below the flag.
+     - ``+test=frames``; ``test_burst_beyond_the_horizon_leaves_in_arrival_order``
+   * - S5
+     - A reset of one domain clears registers of the other asynchronously, so a credit can
+       leak on a ``clk_core`` edge and ``in_ready`` can fall while it is sampled.
+     - serious
+     - Each domain clears its own FIFO halves on its own edge after a handshake through
+       synchronizers.
+     - ``+test=reset_core``, ``+test=reset_pp``; ``signoff`` clock-domain crossings
+   * - S6
+     - A registered ``deq_ready`` takes a descriptor twice, or valid falls before it is
+       taken. ``cfg_rsp_ready`` has the same fault.
+     - serious
+     - ``deq_ready`` and ``cfg_rsp_ready`` drive their output registers' load enables
+       directly, with 2.78 ns and 4.16 ns inside the block.
+     - ``+test=backpressure``; ``signoff`` port budgets
+
+Decisions on the second review
+------------------------------
+
+*S1.* The current frame may run ahead of real time after an early rollover. Instead of
+moving the window back, a descriptor for an earlier frame bypasses the lists and enters
+the heap with its own key, and the key range stays bounded because only frames more than
+N-1 frames back are clamped.
+
+*S2.* The bound on the heap's keys is now kept by the rollover rule itself, which looks at
+the frame of the heap's root. A port that is not dequeued keeps its current frame at the
+root's frame plus N-1.
+
+*S3.* The permitted 256x64 pair replaces the 512x32 pair and works as two banks with a
+free map each. Pops never slip, the drain slips one cycle at most when a push is forced,
+and each partition gains 27,000 um2 of macro area.
+
+*S4.* The frame shift range 9 to 14 frees bit 15 of the fine deadline for the flag. The
+arrival number keeps push order among descriptors that are in the heap together. A walk
+that overlaps pops can still release its list newest first, as the interface document
+states under Dequeue order.
+
+*S5.* The reset of the other domain is requested and acknowledged through synchronizers,
+so no register changes outside its own clock. If ``clk_pp`` is stopped, the core enters
+reset after 16 cycles.
+
+*S6.* ``deq_ready`` and ``cfg_rsp_ready`` are the only inputs of the streams without a
+register at the pin. Their budgets stay at 5.65 ns and 3.6 ns outside, with no timing
+exception.

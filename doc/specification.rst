@@ -1,0 +1,802 @@
+Mirabelle-SCH specification
+===========================
+
+Mirabelle-SCH is the egress deadline scheduler of a cell-site backhaul router with four 10
+Gb/s uplinks. It stamps each packet descriptor with a deadline computed from its flow's
+rate and latency budget, sorts the descriptors of each uplink by deadline, and hands them
+to the egress traffic manager on request. It is built in IHP SG13G2 at 115 MHz.
+
+The design has two levels. The top level ``mirabelle_sch`` holds the ingress stream, the
+flow table, stamping, dispatch, configuration and the dequeue edge. The port partition
+``sch_port`` holds one uplink's descriptor store, frame ring, drain engine and heap. It is
+hardened once and placed four times, as ``u_port0`` to ``u_port3``.
+
+What is seen at the ports and in the registers, including the stamping arithmetic and the
+dequeue order, is specified in the Mirabelle-SCH interface document. This document gives
+the design behind it.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 14 54
+
+   * - Clock
+     - Period
+     - Source
+     - Domain
+   * - ``clk_core``
+     - 8.695 ns (115 MHz)
+     - pin, west
+     - everything but the write side of the ingress FIFO and the read side of the response
+       FIFO
+   * - ``clk_pp``
+     - 8.0 ns (125 MHz)
+     - pin, west
+     - the packet-processor side of both asynchronous FIFOs, ``in_ready`` and the response
+       output register
+
+The two clocks are asynchronous. Setup uncertainty is 3% of each period (0.261 ns and 0.24
+ns), hold uncertainty is 50 ps, and 5% on-chip variation is applied at every corner. In
+scan shift both clocks run at 40 ns with 1.2 ns of setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Mode
+     - Constraints
+     - Case analysis
+   * - ``func``
+     - functional
+     - ``scan_en`` = 0, ``scan_mode`` = 0
+   * - ``shift``
+     - scan shift
+     - ``scan_en`` = 1, ``scan_mode`` = 1
+
+Every register is scanned. Scan chains never mix clocks, and no chain ends on the first
+stage of a synchronizer. ``scan_en`` drives the test enables of the clock gates, and
+``scan_mode`` bypasses the reset synchronizers and the reset handshake.
+
+Clock gates, synchronizers and SRAMs sit behind wrappers: ``sch_clock_gate`` on
+``sg13g2_slgcp_1``, ``sch_sync``, ``sch_reset_sync``, and ``sch_sram_64x64``,
+``sch_sram_256x64`` and ``sch_sram_2p_512x32``, one for each SRAM shape.
+
+Resets
+~~~~~~
+
+``rst_core_n`` and ``rst_pp_n`` are asynchronous and active low. Each domain releases its
+reset through a ``sch_reset_sync`` in its own clock. The reset of the partitions is the
+top's synchronized core reset. Both clocks run while either reset is asserted.
+
+A reset of one domain never changes a register of the other domain outside that register's
+own clock. Admission and stamping therefore never see an input change inside their setup
+window. Each domain clears its own half of both FIFOs, on its own clock edge, after a
+handshake through synchronizers.
+
+*Core reset.* When ``rst_core_n`` falls, a synchronizer in ``clk_core`` raises a reset
+request. The ``clk_pp`` side sees it through its own synchronizer, stops FIFO writes,
+drops ``in_ready`` on a ``clk_pp`` edge, and acknowledges. The core's internal reset
+asserts when the acknowledge arrives through a ``clk_core`` synchronizer, or 16
+``clk_core`` cycles after the request if ``clk_pp`` is stopped. Both halves of both FIFOs
+are then cleared, each on its own clock. After ``rst_core_n`` rises, the core leaves
+reset, the time base starts from 0, and a sweep writes 0 to both words of all 512 flows in
+512 cycles. ``in_ready`` stays low until the sweep has finished.
+
+*Packet-processor reset.* When ``rst_pp_n`` falls, the ``clk_pp`` side resets at once, and
+``in_ready`` and ``cfg_rsp_valid`` fall asynchronously, because the packet processor
+shares that reset. The core sees the reset through a synchronizer and clears its halves of
+both FIFOs on a ``clk_core`` edge. A configuration read in flight across the reset is
+dropped by the epoch bit that its response carries. No response to a read sent before the
+reset appears after it. The flow table, the partitions and the dequeue side keep running.
+``in_ready`` rises once the core side has cleared its halves.
+
+No port accepts a transfer while the logic behind it is in reset. In the first cycle after
+a reset ends, the ready outputs of the domain that was reset (``in_ready``, and after a
+core reset also ``deq_req_ready``) are low, and so are its valid outputs. The port
+behaviour in and after each reset, with its bounds, is given in the Mirabelle-SCH
+interface document, section Resets.
+
+Top level
+---------
+
+The descriptor stream flows from west to east through these units.
+
+#. *Ingress FIFO.* An asynchronous FIFO of 16 words of 80 bits from ``clk_pp`` to
+   ``clk_core``, with Gray pointers and two-stage synchronizers.
+#. *Decode and admission.* Each word is decoded and checked as the interface specifies. A
+   packet enters the stamping pipeline only if its port's dispatch FIFO has a free credit.
+   Because the credits count the descriptors still in the pipeline, the pipeline never
+   stalls once a word has entered it. A configuration read enters only with a free credit
+   in the response FIFO, and later words wait until its data is queued. Dropped words are
+   counted here.
+#. *Flow table.* Two ``RM_IHPSG13_2P_512x32_c2_bm_bist``, word 0 of every flow in one and
+   word 1 in the other, each at the flow's address. Port A reads and port B writes.
+   Because the macro has no read-during-write protection, every write in flight,
+   configuration writes and scrubs included, is forwarded to later words of the same flow,
+   and data read from an address written in the same cycle is never used.
+#. *Stamping.* The SRAM read is registered, the product length x inverse rate is formed in
+   two pipeline stages, and the finish time is computed in one stage whose loop (compare,
+   select, add) takes back-to-back packets of one flow at one per cycle using the
+   forwarded finish time.
+#. *Scrubber.* Every 65,536 cycles a scrub operation enters the pipeline as a bubble and
+   moves the last finish time of one flow, in round-robin order.
+#. *Dispatch.* One FIFO of 8 entries per port, each entry the 32-bit deadline and the
+   40-bit descriptor, then pipeline registers along the spine to the partition. Eight
+   credits per port cover the admission-to-dispatch loop of 6 to 8 cycles with ports drawn
+   at random.
+#. *Configuration.* The registers of the interface, the request and response bus to each
+   partition, and the response FIFO, an asynchronous FIFO of 4 words from ``clk_core`` to
+   ``clk_pp`` whose entries carry the epoch bit.
+#. *Time base.* A 32-bit ``clk_core`` cycle counter, sent registered to the partitions as
+   ``time_now``.
+#. *Dequeue edge.* Per port, the request register at the east pins, the claim counter that
+   drives ``deq_req_ready``, a response FIFO of 4 entries that is bypassed when empty, and
+   the east output register, whose load enable ``deq_ready`` drives directly.
+#. *Reset control.* The handshake of the section Resets.
+
+The claim counter of each port counts heap entries not yet claimed: it adds one for each
+``deq_credit`` pulse of the partition and subtracts one for each accepted request.
+``deq_req_ready`` is registered. It is set for the next cycle only when it is low in the
+current one, the counter is above zero, and the response FIFO and output register have a
+slot for every request accepted and not yet delivered. Because it is never high two cycles
+in a row, the counter always knows the outcome of the last ready cycle before it sets
+ready again.
+
+Port partition
+--------------
+
+The partition takes a pushed descriptor with its deadline, keeps it in the descriptor
+store, links it into the list of its coarse frame, walks each frame's list into a binary
+heap when the frame becomes current, and pops the heap's earliest descriptor on request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 6 8 60
+
+   * - Port
+     - Dir
+     - Width
+     - Use
+   * - ``clk_core``, ``rst_core_n``
+     - in
+     - 1
+     - clock and the top's synchronized core reset
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2
+     - two scan chains; tied low in the RTL and stitched in the flow
+   * - ``enq_valid``
+     - in
+     - 1
+     - a descriptor is pushed in this cycle
+   * - ``enq_ready``
+     - out
+     - 1
+     - the enqueue buffer has room for at least 3 more words
+   * - ``enq_deadline``
+     - in
+     - 32
+     - deadline in cycles
+   * - ``enq_data``
+     - in
+     - 40
+     - egress descriptor
+   * - ``deq_req_valid``
+     - in
+     - 1
+     - one-cycle pop request, straight from the top's request register
+   * - ``deq_valid``
+     - out
+     - 1
+     - one-cycle pulse with the popped descriptor
+   * - ``deq_data``
+     - out
+     - 40
+     - popped descriptor
+   * - ``deq_credit``
+     - out
+     - 1
+     - one-cycle pulse for each heap insert issued (insert or replace)
+   * - ``cfg_req_valid``
+     - in
+     - 1
+     - one-cycle register request
+   * - ``cfg_write``
+     - in
+     - 1
+     - the request is a write
+   * - ``cfg_addr``
+     - in
+     - 8
+     - port register number
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - write data
+   * - ``cfg_rsp_valid``
+     - out
+     - 1
+     - one-cycle pulse, exactly 2 cycles after a read request
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - read data
+   * - ``cfg_frame_shift``
+     - in
+     - 4
+     - frame shift s, static while the port is empty
+   * - ``time_now``
+     - in
+     - 32
+     - the top's cycle counter
+
+Every partition input and output is registered at the partition's pins, except
+``deq_req_valid``, which runs from the top's request register at the east pins straight
+across the spine into the pop logic, because the latency budget has no cycle for a second
+register. The partition's ports lie at the east end of its spine-side edge.
+
+The top sends ``enq_valid`` only while ``enq_ready`` is high or for the two cycles after
+it falls, the lag of the spine registers, and the partition takes every word on which
+``enq_valid`` is high. The top sends a pop request only when the port has a heap entry not
+yet claimed, and at most one every two cycles. A request therefore never finds an empty
+heap.
+
+Enqueue buffer and push
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The enqueue buffer holds 4 words and releases one push per cycle while the store has a
+free entry. A push allocates a store entry, writes the store word, classifies the
+descriptor against the current frame (section Frame ring and rollover), and either links
+it into a list or sends it to the heap as a bypass insert.
+
+Free map
+~~~~~~~~
+
+A 256-bit map in flops for each store bank, with a find-first allocator that keeps a short
+queue of free indices per bank. One allocation and one release can happen in every cycle,
+an entry is never handed out twice, and allocation and release never touch the store.
+
+Descriptor store
+~~~~~~~~~~~~~~~~
+
+Two ``RM_IHPSG13_1P_256x64_c2_bm_bist`` used as two independent banks. Bit 8 of a store
+index selects the bank, bits 7:0 the word. The word is {descriptor[39:0], next[8:0],
+fine[14:0]}. Read data is registered in the macro and registered again before use.
+
+In each cycle the store serves at most one read and, in the same cycle, at most one push
+write to the other bank. The heap's issue cycles belong to pop reads and the other cycles
+to drain reads. A push allocates in the bank that is not read in its write cycle. If that
+bank has no free entry, or a push has waited 4 cycles, the push takes the next cycle
+whatever the owner of the phase wants. A drain read then slips one cycle, and pop reads
+never slip. Pushes therefore never starve, and the drain keeps one read every two cycles
+while pushes run.
+
+Frame ring and rollover
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The frame shift s (9 to 14) and the frame parameter N (``FRAMES``) define the ring. A
+deadline d lies in frame p = d >> s and has the fine deadline d mod 2^s. Frame numbers are
+serial numbers on 32-s bits. The partition keeps the current frame F, and the ring holds
+the lists of frames F to F+N-1 in N slots, each with a head, a count and a bit of the
+non-empty mask. The slot of frame F+k lies k places after the slot of F, modulo N. N need
+not be a power of two, and the ring stays consistent when frame numbers wrap. The last
+frame's arrival counter numbers the descriptors that go beyond the horizon. It restarts at
+0 whenever the last frame changes, that is at every rollover, and saturates at 2^s - 1.
+With at most 512 descriptors in a port it never saturates while it matters.
+
+A push of deadline d is classified against F:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 36 38
+
+   * - Frame p of the deadline
+     - Placement
+     - Stored fine bits
+   * - p > F+N-1
+     - list F+N-1, counted in ``BEYOND_COUNT``
+     - flag 1, arrival number
+   * - F < p <= F+N-1
+     - list p
+     - flag 0, d mod 2^s
+   * - p <= F, heap has room
+     - bypass insert with frame max(p, F-N+1)
+     - flag 0, d mod 2^s, or 0 when clamped
+   * - p <= F, heap full
+     - list F
+     - flag 0, d mod 2^s if p = F, 0 otherwise
+
+A frame more than N-1 frames before F is clamped to F-N+1 and counted in ``LATE_COUNT``.
+The heap has room when its count plus the inserts in flight is below 255. Every push
+writes its word to the store, because the descriptor is needed at the pop. Only a listed
+push links it, with next set to the old head of the list.
+
+The stored fine bits are {flag, d mod 2^s} with the bits above zero. The heap key of a
+descriptor of frame p is ((p << (s+1)) | fine) mod 2^23. The flag places a descriptor
+after every unflagged one of its frame, and the arrival number orders the flagged ones.
+
+*Drain engine.* Whenever the current list is not empty and the heap has room, the engine
+detaches the list, so that pushes during the walk go to a fresh list, and walks it into
+the heap. It reads one store word every two cycles. The read data is registered, and the
+next address, with its bank select from next[8], comes from that register. The key is
+rebuilt from the list's frame and the 15 stored bits. Bypass inserts have priority over
+drain inserts. The walk pauses while the heap has no room.
+
+*Rollover.* F moves only when the engine is idle and list F is empty, and then only if the
+heap is empty or F+1 minus the frame of the heap's root is at most N-1. When these hold:
+
+#. if the heap is empty, nothing is in flight to it, and a later list is not empty, F
+   jumps at once to the lowest non-empty list (early rollover, which keeps the port work
+   conserving);
+#. otherwise, if real time has passed frame F ((``time_now`` >> s) > F), F moves to F+1.
+
+At most one rollover happens per cycle. After a rollover the new current list is walked.
+The condition on the root's frame keeps every key in the heap within N frames, that is
+within N x 2^(s+1) <= 64 x 2^15 = 2^21 of each other, inside the 2^22 range of the serial
+compare. While an old descriptor sits in the heap of a paused port, F therefore stops at
+the root's frame plus N-1, and new descriptors go beyond the horizon in arrival order. F
+can lag real time, and it can run ahead of it after an early rollover. A descriptor that
+arrives for an earlier frame then keeps its own key through the bypass.
+
+When the frame shift changes, which happens only while the port is empty, F is loaded with
+``time_now`` >> s.
+
+*Same-cycle cases.* A push and a rollover in one cycle are ordered as if the push came
+first. An early rollover then takes the pushed descriptor into account, and a push to the
+list that becomes current is walked with it. A push to a list in the cycle in which that
+list is detached joins the detached list. No descriptor is ever left on a list behind F.
+
+Heap
+~~~~
+
+``sch_heap`` is a pipelined binary min-heap of 255 nodes in 8 levels. A node is 32 bits,
+key[22:0] and store index[8:0]. Levels 0 to 5 (63 nodes) are flops, level 6 (64 nodes) is
+32 words of one ``RM_IHPSG13_1P_64x64_c2_bm_bist`` with two sibling nodes to a word, and
+level 7 (128 nodes) is all 64 words of the second. One node of a pair is written with the
+bit mask. Occupancy is kept per node and the free count per subtree in flops, and an
+insert steers to a subtree with room without reading the SRAM.
+
+Key a is earlier than key b when (a - b) mod 2^23 >= 2^22. One operation issues every two
+cycles: insert, pop, or replace, which pops the root and inserts a new node in one pass
+and is used when a pop and an insert are both waiting. Pops have priority over inserts. An
+operation advances one level per cycle. In its cycle at level L it compares the pair of
+level L+1, read at the previous edge, selects, and drives the address of the pair of level
+L+2 for the next edge. Its write-back to level L is registered and committed one cycle
+later. A level's reads then fall on one parity and its writes on the other, and each macro
+sees one read and one write per operation. The operation that follows two cycles behind
+takes the pending write-back from that register, matched on node address, into its
+compare.
+
+Dequeue path
+~~~~~~~~~~~~
+
+A pop issues at the next issue slot after its request, reads the store at the root's index
+in the issue cycle, and drives ``deq_valid`` for one cycle with ``deq_data`` from a
+register two cycles after the issue. The store entry is released at the pop.
+
+Registers
+~~~~~~~~~
+
+The port registers of the interface. A read answers with ``cfg_rsp_valid`` exactly 2
+cycles after the request, and a write to a counter takes precedence over an increment in
+the same cycle.
+
+Data formats
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 72
+
+   * - Item
+     - Bits
+     - Contents
+   * - ingress word
+     - 80
+     - as in the interface document
+   * - flow entry
+     - 2 x 32
+     - inverse rate (8.12) and budget; last finish time (28.4)
+   * - deadline
+     - 32
+     - ``clk_core`` cycles modulo 2^32, compared as serial numbers
+   * - dispatch entry
+     - 72
+     - deadline[31:0], descriptor[39:0]
+   * - store word
+     - 64
+     - descriptor[39:0], next[8:0], fine[14:0]
+   * - heap node
+     - 32
+     - key[22:0], store index[8:0]
+
+Frame parameter and frame shift
+-------------------------------
+
+``FRAMES`` (N) sets the number of lists in the ring and moves the partition's size more
+than any other choice, because each frame adds a list head, a count, a mask bit and their
+share of the selection logic. The range is 16 to 64, and the nominal value is 32. N is
+fixed after the first synthesis to bring the partition nearest 17,000 cells. The count for
+each value tried goes into the run table. The chosen value: to be set at the first
+synthesis.
+
+The frame shift s is a register, from 9 to 14, and can change only while every port is
+empty. A frame is 2^s cycles and the horizon is N x 2^s cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 24 24 24
+
+   * - s
+     - Frame
+     - Horizon, N = 16
+     - Horizon, N = 32
+     - Horizon, N = 64
+   * - 9
+     - 4.45 us
+     - 71 us
+     - 142 us
+     - 285 us
+   * - 12
+     - 35.6 us
+     - 570 us
+     - 1.14 ms
+     - 2.28 ms
+   * - 14
+     - 142 us
+     - 2.28 ms
+     - 4.56 ms
+     - 9.12 ms
+
+Deadlines are sorted exactly within a frame once they are in the heap, and by frame across
+frames. The frame shift is chosen as the smallest value whose horizon covers the largest
+latency budget in use plus the backlog that a flow may build. Deadlines beyond the horizon
+still leave in arrival order after the last frame. A short horizon therefore costs
+precision and not correctness.
+
+Budgets
+-------
+
+Throughput
+~~~~~~~~~~
+
+The top takes one descriptor per ``clk_core`` cycle, 115 million per second. Four uplinks
+of 64-byte packets at 10 Gb/s need 4 x 14.88 = 59.5 million, which leaves a margin of
+1.93. Spread evenly, each port receives 0.25 descriptors per cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Resource of one port
+     - Cost per descriptor
+     - Capacity per cycle
+     - Port limit per cycle
+   * - heap operations
+     - 1 (replace)
+     - 0.5
+     - 0.5
+   * - store reads (pop and drain)
+     - 2 at most
+     - 1
+     - 0.5
+   * - store writes (push)
+     - 1
+     - 1, other bank
+     - 1
+   * - drain walk
+     - 1 if listed
+     - 0.5
+     - 0.5
+
+A single port therefore sustains 0.5 descriptors per cycle (57.5 million per second), 3.9
+times the 14.88 million packets per second of 64-byte packets at 10 Gb/s. Without replace
+a descriptor would cost two heap operations, exactly the heap's rate. Because a push never
+waits more than 5 cycles for its store cycle, a port that pops and drains at full rate
+still takes pushes at its share of the ingress, and the other ports keep their rate.
+
+Dequeue latency
+~~~~~~~~~~~~~~~
+
+The cycle-by-cycle path is given in the interface document, section Dequeue. A request
+accepted in cycle c has its descriptor at the pins in cycle c+5 at the latest, against the
+limit of 6, which leaves one cycle for a repeater stage across the die if placement needs
+one. Because requests are accepted at most every two cycles, the heap's pop rate,
+back-to-back requests never queue behind each other.
+
+The east edge leaves little time inside the block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Path
+     - Period less uncertainty
+     - Outside
+     - Inside
+   * - ``deq_req_valid`` to its register
+     - 8.434 ns
+     - 5.65 ns
+     - 2.78 ns
+   * - east output register to ``deq_valid``, ``deq_data``
+     - 8.434 ns
+     - 5.65 ns
+     - 2.78 ns
+   * - ``deq_ready`` to the output register's load enable
+     - 8.434 ns
+     - 5.65 ns
+     - 2.78 ns
+   * - ``cfg_rsp_ready`` to the response register's load enable
+     - 7.76 ns
+     - 3.6 ns
+     - 4.16 ns
+
+One-cycle paths at the slow corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 1.08 V and 125 C the kit's Liberty gives these clock-to-output delays for the read
+data, over its slew and load tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macro
+     - Clock to output
+     - With 5% derate
+     - Left of 8.434 ns
+   * - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 5.15 to 5.46 ns
+     - 5.73 ns
+     - 2.70 ns
+   * - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 5.15 to 5.46 ns
+     - 5.73 ns
+     - 2.70 ns
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 6.56 to 6.86 ns
+     - 7.20 ns
+     - 1.23 ns
+
+SRAM data is used in the cycle in which it appears only at the heap's levels 5 and 6,
+where the compare reads the level 6 and level 7 macros. There about 2.7 ns remain for the
+forwarding multiplexer, the compare (three keys at once for replace, in parallel), the
+select, the wire from the macro's pin row and the next address. This is the tightest loop
+of the design. If it does not close, each level-7 pair's smaller-child flag and key are
+held in flops, so that the macro read feeds only the select. Everywhere else SRAM data is
+registered before use: the flow table (1.23 ns to a register by the pins), the drain
+engine's pointer chase (the next address and bank select come from the registered word)
+and the pop output.
+
+Slack of the level 5 and 6 compare at the first placement: to be measured at the first
+placement.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 18 10 36
+
+   * - Macro
+     - Size
+     - Count
+     - Use
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 685.49 x 219.77 um
+     - 2
+     - flow table, top spine
+   * - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 784.48 x 118.78 um
+     - 2 per port
+     - descriptor store banks
+   * - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 784.48 x 64.36 um
+     - 2 per port
+     - heap levels 6 and 7
+
+There are 18 macros in all. The single-port 512x64 shape, which the kit's new memory
+release withdraws, is used nowhere. The kit set-up is generated from the installed kit at
+build time without that shape, and the build fails if any netlist, LEF or Liberty file
+that it reads names it. Every SRAM has ``A_DLY`` (and ``B_DLY``) tied to 1 and its BIST
+inputs tied off.
+
+Floorplan and clocking
+----------------------
+
+Sizes
+~~~~~
+
+Cell areas come from the kit. A scan flop is 63.5 to 68.9 um2, and logic cells average
+about 9 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Item
+     - Partition
+     - Top's own
+     - Whole
+   * - flops (estimate)
+     - 4,000
+     - 4,500
+     - 20,500
+   * - cells (estimate)
+     - 17,000
+     - 12,000
+     - 80,000
+   * - cell area (estimate)
+     - 380,000 um2
+     - 370,000 um2
+     - 1.89 mm2
+   * - macro area
+     - 287,300 um2
+     - 301,300 um2
+     - 1.45 mm2
+   * - area at 52%
+     - 1.283 mm2
+     - 1.291 mm2
+     - 6.42 mm2
+
+Utilization here counts cells and macros against the area. The first outline is 3,600 x
+1,800 um, with a 20 um margin inside the die edge for the top's power ring, which leaves a
+core of 3,560 x 1,760 um.
+
+* A horizontal spine of top logic, 360 um high, runs the full width through the middle. It
+  offers 3,560 x 360 um = 1.28 mm2, which holds the top's 671,300 um2 of cells and macros
+  at 52.4%.
+* Two partitions lie above the spine in orientation R0 and two below it mirrored (MX),
+  each 1,760 x 700 um. The plain channel between the two of a row is 3,560 - 2 x 1,760 =
+  40 um, and the partitions abut the core edge.
+* A partition of 1,760 x 700 um = 1.232 mm2 holds 667,300 um2 of cells and macros, 54%.
+  The store's 256x64 pair takes 27,000 um2 more than a 512x32 pair would, which moves the
+  partition from 52% to 54% on the first outline. At 52% a partition would be 1,760 x 730
+  um and the die 3,600 x 1,865 um (20 + 730 + 365 + 730 + 20), still about 2:1. The final
+  outline is set at RTL freeze from the synthesized areas: to be measured at the first
+  synthesis.
+
+Partition
+~~~~~~~~~
+
+All four macros of a partition are 784.48 um wide. Each pair side by side takes 1,569 um
+and leaves 191 um of the 1,760 um width.
+
+* The two 64x64 macros lie side by side along the partition's outer edge, both with their
+  pin rows towards the heap logic. All their signal pins are on one edge, on Metal2.
+  Because they block Metal1 to Metal4 and partition signals stop at Metal5, nothing inside
+  the partition can route over them, and a stacked pair could not face the logic.
+* The two 256x64 macros lie side by side along the spine-side edge, at its west end, pins
+  inward. The 191 um left at the east end of that edge take the partition's ports.
+* Between the two rows, 700 - 64.36 - 118.78 = 517 um of rows hold the heap flops by the
+  64x64 pins, the store logic by the 256x64 pins, and the frame ring, drain and enqueue
+  logic towards the ports.
+
+Top
+~~~
+
+* The two flow-table macros lie in the west half of the spine, pins towards the spine's
+  logic row. Ingress, stamping and configuration sit at its west end, the dispatch
+  registers along it, and the dequeue edge at its east end.
+* The partitions' ports lie at the east end of their spine-side edges, where the west
+  pair's ports clear the flow-table macros.
+* West-edge pins lie within the span of the spine. East-edge pins lie within the span of
+  the spine or along the east partitions' edges, with routes in the plain channel.
+
+Layers, power and clock
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Partitions route signals on Metal1 to Metal5, with Metal5 straps over their SRAMs crossing
+the macros' Metal4 supply pins and a TopMetal1 grid whose pins the top joins from
+TopMetal2. The top routes signals up to TopMetal1 and carries its power on TopMetal2.
+Static IR drop is limited to 3% per rail, split as 1.5% in each partition's grid and 1.5%
+in the top's grid, because the drops of the two levels add.
+
+The top's ``clk_core`` tree drives the partitions' clock pins, the flow-table macros and
+the top's registers, balanced against the insertion delay in the partition's timing view.
+``clk_pp`` drives only the west-edge FIFO halves, ``in_ready``, the response register and
+the reset handshake. Insertion delay and skew across the levels: to be measured at the
+first clock tree.
+
+Verification
+------------
+
+The specification and the reference model define the behaviour that one self-checking
+top-level testbench checks. The testbench is written from the specification, independently
+of the RTL. Every partition is tested where it stands, in all four copies.
+
+*Reference model.* ``model/`` is a Python model, from this specification, of the stamping
+arithmetic, the ingress decode and drop rules, the register map, and each partition at
+transaction level with explicit cycle numbers: frame ring, push classification, drain
+walk, rollover and the heap. ``python3 -m pytest -q tests/model`` runs its tests, which
+include the worked examples of the interface document and every failing case of the
+Mirabelle-SCH design review that the model can express.
+
+*Testbench.* ``tb/mirabelle_sch_tb.sv`` runs in Verilator with one run per plusarg. Every
+run checks conservation (every descriptor out exactly once, by a sequence number in the
+descriptor), per-port deadline order with the exceptions of the interface document, the
+handshake rules, the dequeue latency and the registers it reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Coverage
+   * - ``+test=workload``
+     - sustained saturated traffic with random ports, every port with a full heap, a long
+       frame draining with pushes running; prints the figures below and gives the activity
+       for power
+   * - ``+test=traffic``
+     - normal traffic on all four ports with random gaps and stalls on every interface
+   * - ``+test=stamp``
+     - back-to-back packets of one flow, last finish time read back, start, clamp
+   * - ``+test=config``
+     - configuration racing packets, forwarding, response order, refused writes, counters
+   * - ``+test=reset_core``
+     - ``rst_core_n`` alone in mid-traffic, then an access in the first cycle after it
+   * - ``+test=reset_pp``
+     - ``rst_pp_n`` alone in mid-traffic, then an access in the first cycle after it
+   * - ``+test=store_full``
+     - one port paused until its store fills, heap full with a current list behind it
+   * - ``+test=heap``
+     - heap operations two cycles apart, request bursts, one-entry heap
+   * - ``+test=frames``
+     - early rollover, a burst beyond the horizon, a mid-frame arrival, a long walk
+   * - ``+test=paused``
+     - rollover held behind an old descriptor, a paused port with a full heap across more
+       than N frames
+   * - ``+test=backpressure``
+     - ``deq_ready`` and ``cfg_rsp_ready`` held low and toggling
+   * - ``+test=bank_conflict``
+     - a port popping and draining at full rate while the other ports take one descriptor
+       per cycle
+
+The workload run prints these lines, which the sign-off limits bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 10 10
+
+   * - Figure
+     - Meaning
+     - Bound
+     - Measured
+   * - ``FIGURE ingress_per_cycle``
+     - descriptors accepted per ``clk_core`` cycle over at least 20,000 cycles of
+       saturated ingress with ports drawn at random
+     - >= 1.0
+     - to be measured
+   * - ``FIGURE heap_ops_per_cycle``
+     - heap operations per cycle at a saturated port, the lowest of the four, while every
+       port has a full heap and requests on every allowed cycle
+     - >= 0.5
+     - to be measured
+   * - ``FIGURE drain_per_cycle``
+     - descriptors walked per cycle while a frame of at least 128 descriptors drains into
+       a heap with room and pushes run
+     - >= 0.5
+     - to be measured
+   * - ``FIGURE deq_latency_max``
+     - cycles from an accepted request at the pins to its descriptor at the pins, worst in
+       the run
+     - <= 6
+     - to be measured
+
+A figure that cannot be seen at the pins is read from the block's own counters over the
+configuration stream.
+
+*Sign-off.* ``signoff run`` is configured for ``sch_port`` and for ``mirabelle_sch`` in
+``signoff/``. It checks the testbench on the RTL and on the netlists, coverage, mutants,
+equivalence, clock-domain crossings, timing in both modes at the slow and fast corners,
+port budgets, electrical rules, placement, routing, the power grid, IR drop, DRC and LVS.
+The project's own scripts cover a scan shift simulation through every chain, a four-state
+simulation in which no control output is unknown after reset, flat timing across both
+levels, and the targets that the command does not measure. Results: to be measured at the
+first sign-off run.
