@@ -4,8 +4,8 @@ Mirabelle-SCH design review
 The architecture was reviewed twice by reading, against the requirements, by reviewers who
 had no part in it. Each finding came with a concrete failing case. The table keeps the
 result: rows 1 to 18 are the first review, rows S1 to S6 the second, which changed the
-architecture. Testbench runs are named by their plusargs, model tests by their name in
-``tests/model``.
+architecture. Rows M1 and M2 were found with the reference model after the second review.
+Testbench runs are named by their plusargs, model tests by their name in ``tests/model``.
 
 .. list-table::
    :header-rows: 1
@@ -35,8 +35,9 @@ architecture. Testbench runs are named by their plusargs, model tests by their n
      - A descriptor pushed to the current frame after its walk is never walked, and the
        port idles while holding it.
      - serious
-     - The drain engine walks the current list whenever it is not empty and the heap has
-       room. Descriptors at or before the current frame now go straight to the heap.
+     - The drain engine walks the lowest non-empty list at or before the walk-ahead frame
+       whenever the heap has room. Descriptors at or before that frame go straight to the
+       heap.
      - ``+test=frames``; ``test_low_budget_descriptor_mid_frame_reaches_the_heap``
    * - 4
      - Time-based rollover leaves a list that takes longer than a frame to walk half
@@ -106,7 +107,7 @@ architecture. Testbench runs are named by their plusargs, model tests by their n
      - minor
      - The push joins the detached list, and the allocator never hands out an entry twice.
      - ``+test=traffic``, ``+test=store_full``;
-       ``test_push_in_the_rollover_cycle_is_walked_with_its_list``,
+       ``test_push_in_the_walk_ahead_cycle_is_walked_with_its_list``,
        ``test_random_traffic_conserves_and_orders``
    * - 14
      - An ingress FIFO of 8 words gives 0.913 words per cycle once a register is added on
@@ -141,9 +142,10 @@ architecture. Testbench runs are named by their plusargs, model tests by their n
      - After an early rollover to a far frame, earlier deadlines that follow all get that
        frame with fine deadline zero and leave in any order.
      - serious
-     - A push at or before the current frame goes straight to the heap with its own key.
-       Only a frame more than N-1 frames back is clamped.
-     - ``+test=frames``; ``test_early_rollover_keeps_earlier_deadlines_in_order``
+     - The current frame no longer jumps. A separate walk-ahead frame H jumps to the far
+       list instead, and a push at or before H goes straight to the heap with its own key
+       (row M2). The earlier deadlines leave first, in deadline order.
+     - ``+test=frames``; ``test_early_walk_ahead_keeps_earlier_deadlines_in_order``
    * - S2
      - A paused port lets real time carry the current frame on, so after 2^22 cycles new
        keys wrap past an old one in the heap and the heap order breaks.
@@ -162,8 +164,10 @@ architecture. Testbench runs are named by their plusargs, model tests by their n
      - Descriptors of one flow beyond the horizon share one key and leave newest first.
      - serious
      - Frame shift limited to 9 to 14. The freed fine bit flags a descriptor beyond the
-       horizon, with its arrival number below the flag.
-     - ``+test=frames``; ``test_burst_beyond_the_horizon_leaves_in_arrival_order``
+       horizon, with its arrival number below the flag. The walk of that list holds its
+       credits (row M1), so paced requests see the burst in arrival order too.
+     - ``+test=frames``; ``test_burst_beyond_the_horizon_leaves_in_arrival_order``, with
+       requests every two cycles that do not wait for the walk
    * - S5
      - A reset of one domain clears registers of the other asynchronously, so a credit can
        leak on a ``clk_core`` edge and ``in_ready`` can fall while it is sampled.
@@ -178,14 +182,42 @@ architecture. Testbench runs are named by their plusargs, model tests by their n
      - ``deq_ready`` and ``cfg_rsp_ready`` drive their output registers' load enables
        directly, with 2.78 ns and 4.16 ns inside the block.
      - ``+test=backpressure``; ``signoff`` port budgets
+   * - M1
+     - A pop during a walk returns what the walk has reached, and the walk inserts its list
+       newest first. A traffic manager that requests faster than the walk gets a flow's
+       later packet before its earlier one, both beyond the horizon and within a frame.
+     - serious
+     - While the list of a frame M is walked, the credits of descriptors entering the heap
+       with frame M or later are held until the walk ends or the heap is full, then
+       released one per cycle. Earlier frames are credited at once.
+     - ``+test=frames``; ``test_pops_wait_for_the_walk_of_their_frame``,
+       ``test_paced_dequeue_never_overtakes_an_earlier_deadline``,
+       ``test_full_heap_releases_the_held_credits_during_a_walk``
+   * - M2
+     - With a few deadlines beyond the horizon, each early rollover moves the current frame
+       to a far list, and it ends up more than N-1 frames ahead of real time. Urgent
+       descriptors after that are clamped as late and lose their order. In paced traffic
+       with 2% to 5% of deadlines beyond the horizon, 62% to 97% of the pushes were
+       clamped although they were not late by real time.
+     - serious
+     - The current frame F moves only with real time, one frame at a time. Early walks use
+       the walk-ahead frame H (``WALK_FRAME``), which jumps to the lowest non-empty list
+       when the heap is empty and falls back to F when every list is empty. A push at or
+       before H goes to the heap. Heap frames stay within F-N+1 to F+N-1.
+     - ``+test=frames``;
+       ``test_far_deadlines_leave_the_current_frame_at_real_time``,
+       ``test_paced_dequeue_never_overtakes_an_earlier_deadline``,
+       ``test_walk_frame_falls_back_to_the_current_frame``,
+       ``test_rollover_holds_at_root_frame_plus_frames_minus_one``,
+       ``test_key_window_check_fails_on_a_key_outside_the_window``
 
-Decisions on the second review
-------------------------------
+Decisions on rows S1 to S6, M1 and M2
+-------------------------------------
 
-*S1.* The current frame may run ahead of real time after an early rollover. Instead of
-moving the window back, a descriptor for an earlier frame bypasses the lists and enters
-the heap with its own key, and the key range stays bounded because only frames more than
-N-1 frames back are clamped.
+*S1.* A descriptor for a frame at or before the highest frame that the heap may hold
+bypasses the lists and enters the heap with its own key. Since row M2 that frame is the
+walk-ahead frame H, and the current frame stays at real time, so an early walk to a far
+list never turns later urgent descriptors into late ones.
 
 *S2.* The bound on the heap's keys is now kept by the rollover rule itself, which looks at
 the frame of the heap's root. A port that is not dequeued keeps its current frame at the
@@ -196,9 +228,8 @@ free map each. Pops never slip, the drain slips one cycle at most when a push is
 and each partition gains 27,000 um2 of macro area.
 
 *S4.* The frame shift range 9 to 14 frees bit 15 of the fine deadline for the flag. The
-arrival number keeps push order among descriptors that are in the heap together. A walk
-that overlaps pops can still release its list newest first, as the interface document
-states under Dequeue order.
+arrival number keeps push order among descriptors that are in the heap together. Order
+between a walk and pops that overlap it is kept by the credit rule of row M1.
 
 *S5.* The reset of the other domain is requested and acknowledged through synchronizers,
 so no register changes outside its own clock. If ``clk_pp`` is stopped, the core enters
@@ -207,3 +238,27 @@ reset after 16 cycles.
 *S6.* ``deq_ready`` and ``cfg_rsp_ready`` are the only inputs of the streams without a
 register at the pin. Their budgets stay at 5.65 ns and 3.6 ns outside, with no timing
 exception.
+
+*M1.* Holding the credits lets the walk run into the heap at full rate while the top sees
+only descriptors whose keys precede everything still on the list. The price is that
+``deq_req_ready`` can stay low during a walk when the heap holds nothing of an earlier
+frame. Releasing at a full heap keeps the port from stalling when the walk cannot go on,
+and leaves one exception to deadline order, listed in the interface document. After such
+a release a pop can overtake an unwalked descriptor of the walked frame. The model
+without the held credits fails the paced-request tests above. With the same change the
+ring's slots are counted from a pointer for F that advances at each rollover, because the
+frame number modulo N breaks at the wrap of the frame number when N is not a power of two
+(``test_ring_wraps_with_frames_not_a_power_of_two``).
+
+*M2.* Anchoring F to real time makes late mean late by real time, whatever far traffic the
+port holds. The ring's window and the beyond-horizon rule still follow F, and the hold of
+row S2 still stops F at the root's frame plus N-1. H only decides what the heap may hold.
+It rises at each rollover to at least F, jumps ahead only when the heap is empty and
+nothing up to H is listed, and falls back to F when every list is empty, so that far
+descriptors pushed later wait on their lists. The heap then spans fewer than 2N frames,
+and its keys differ by less than 2N x 2^(s+1) <= 2^22, inside the serial compare for N up
+to 64 and s up to 14. A late bypass insert is clamped against F in the cycle in which it
+issues, because a rollover while it is in flight would otherwise place its key below the
+window. The model with the jump of the current frame restored fails
+``test_far_deadlines_leave_the_current_frame_at_real_time`` in all eight runs, with
+1,070 to 1,748 pushes clamped that were not late by real time.

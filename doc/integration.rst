@@ -87,7 +87,10 @@ A descriptor reaches the pins at most 5 cycles after its request is accepted, ag
 limit of 6. The route from the traffic manager can take one pipeline stage of its own only
 within that spare cycle. A port accepts at most one request every two cycles, and only
 while it has a descriptor to return. The traffic manager can keep ``deq_req_valid`` high
-while it wants descriptors and count the accepted requests.
+while it wants descriptors and count the accepted requests. It must not take a low
+``deq_req_ready`` as an empty port. While a frame's list is walked into the heap, a port
+that holds nothing earlier accepts no request for about two cycles per walked descriptor,
+up to about 510 cycles.
 
 Scan
 ----

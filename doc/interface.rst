@@ -265,9 +265,10 @@ independent.
 
 A request is accepted in a cycle in which ``deq_req_valid[p]`` and ``deq_req_ready[p]``
 are both high. ``deq_req_ready[p]`` is high only when port p holds a descriptor in its
-heap that no earlier request has claimed and a response slot is free, and it is never high
-in two consecutive cycles. A port therefore accepts at most one request every two cycles,
-and an accepted request always returns exactly one descriptor.
+heap that it may return (see Dequeue order) and that no earlier request has claimed, and a
+response slot is free. It is never high in two consecutive cycles. A port therefore
+accepts at most one request every two cycles, and an accepted request always returns
+exactly one descriptor.
 
 The descriptor of an accepted request appears on ``deq_valid[p]`` and
 ``deq_data[40p+39:40p]``. It is taken in the cycle in which ``deq_valid[p]`` and
@@ -302,33 +303,46 @@ Dequeue order
 ~~~~~~~~~~~~~
 
 Each pop returns the descriptor with the earliest key in the port's heap. The frame shift
-s (``FRAME_SHIFT``), the frame parameter N (``FRAMES``) and the current frame F
-(``CURRENT_FRAME``) decide the key. A deadline d lies in frame d >> s. How F moves is
-given in the Mirabelle-SCH specification, section Frame ring and rollover. The resulting
-order among the descriptors of one port is deadline order, with these exceptions.
+s (``FRAME_SHIFT``), the frame parameter N (``FRAMES``), the current frame F
+(``CURRENT_FRAME``) and the walk-ahead frame H (``WALK_FRAME``) decide the key. A deadline
+d lies in frame d >> s. F follows real time and never leads it (F <= ``TIME_NOW`` >> s).
+H, from F to F+N-1, is the highest frame that the heap may hold, and it runs ahead of F
+only while traffic ahead of real time keeps the port busy. How F and H move is given in
+the Mirabelle-SCH specification, section Frame ring and rollover. The resulting order
+among the descriptors of one port is deadline order, with these exceptions.
 
 #. Descriptors with equal deadlines leave in either order.
-#. A descriptor whose frame lies more than N-1 frames before F when it is pushed is late
-   and is counted in ``LATE_COUNT``. It leaves as if its deadline were the first cycle of
-   frame F-N+1, in either order with other descriptors of that deadline.
+#. A descriptor whose frame lies more than N-1 frames before F when it enters the heap
+   is late and is counted in ``LATE_COUNT``. It leaves as if its deadline were the first
+   cycle of frame F-N+1, in either order with other descriptors of that deadline.
+   Because F never leads real time, a descriptor is never late if its frame is at least
+   (``TIME_NOW`` >> s) - N + 1 when it is pushed.
 #. A descriptor whose frame lies more than N-1 frames after F when it is pushed lies
    beyond the horizon and is counted in ``BEYOND_COUNT``. It leaves as if its deadline
    were just after the last cycle of frame F+N-1, after every descriptor of that frame or
    earlier. Descriptors beyond the horizon leave in push order among themselves.
-#. While the heap holds 255 descriptors, a descriptor pushed at or before frame F waits on
-   the list of frame F. It leaves as if its deadline were the first cycle of frame F if
-   its own frame is earlier.
+#. While the heap holds 255 descriptors, a descriptor pushed at or before frame H waits on
+   the list of its own frame, or of frame F if its frame is earlier, and the lists at or
+   before H wait as well. A waiting descriptor leaves as if its deadline were the first
+   cycle of frame F if its own frame is earlier, and a descriptor that reaches the heap
+   while it waits can leave ahead of it.
+#. If the heap fills while the list of a frame M is walked, a descriptor of frame M can
+   leave ahead of an earlier one of that list that the walk has not reached yet.
 #. A descriptor takes part in the order once it has reached the heap: within 48
    ``clk_core`` cycles after its packet was taken at the pins if its frame is at or before
-   F, and otherwise once the drain engine has walked its frame's list. While a list is
-   walked at one descriptor every two cycles, a pop can return a descriptor of that list
-   ahead of an earlier one that the walk has not reached yet. A traffic manager that
-   requests faster than the walk therefore receives a walked list in walk order, which is
-   the reverse of push order.
+   H, and otherwise when the drain engine walks its frame's list.
 
 The 48-cycle bound assumes that the stream is not held (store full, response stream
 stalled) and that ``clk_pp`` is not slower than its nominal period. It bounds the order
 check and is not a performance target.
+
+The drain engine walks the lowest non-empty list at or before H, at one descriptor every
+two cycles, newest first. While it walks the list of frame M, a descriptor that reaches
+the heap with frame M or later cannot be requested until the walk has ended or the heap
+holds 255 descriptors. Descriptors of earlier frames can be requested at once. A traffic
+manager that requests faster than the walk therefore receives a walked frame in deadline
+order, and ``deq_req_ready[p]`` can stay low meanwhile, for about two cycles per walked
+descriptor.
 
 Configuration registers
 -----------------------
@@ -436,7 +450,7 @@ Each port has these registers.
      - ``LATE_COUNT``
      - RW
      - 0
-     - pushes keyed as late
+     - descriptors keyed as late
    * - 0x09
      - ``BEYOND_COUNT``
      - RW
@@ -447,6 +461,11 @@ Each port has these registers.
      - RO
      - N
      - the frame parameter N
+   * - 0x0B
+     - ``WALK_FRAME``
+     - RO
+     - 0
+     - walk-ahead frame H, bits 31-s to 0 of the frame number, zero-extended
 
 Counters wrap at 2^32. A write to a RW port register loads the written value.
 ``DRAIN_COUNT`` divided by ``DRAIN_CYCLES`` over a window gives the drain rate.
@@ -463,7 +482,7 @@ Access rules
 #. A port holds a descriptor from the admission of one of its packets until a dequeue
    request for it has been accepted. ``STATUS`` shows the same condition.
 #. A write to a read-only address, to an unmapped address, or to port register 0x00, 0x01,
-   0x02 or 0x0A is refused. Port registers 0x0B to 0xFF are unmapped.
+   0x02, 0x0A or 0x0B is refused. Port registers 0x0C to 0xFF are unmapped.
 #. A read of an unmapped address returns 0 and is refused.
 #. Each refused access increments ``REFUSE_COUNT`` and has no other effect.
 #. A read returns exactly one word on the response stream. A write has no response.
@@ -503,7 +522,7 @@ transfer while the logic behind it is in reset.
      - falls at once; after the release, low until the response of a read sent after it
    * - ``deq_req_ready``
      - low while the core is in reset and in the first cycle after; high again once the
-       port has a descriptor in its heap
+       port has a descriptor in its heap that it may return
      - unaffected
    * - ``deq_valid``
      - low while the core is in reset and in the first cycle after
@@ -572,7 +591,11 @@ it says that the order is free, a checker must accept either outcome.
      - Either order.
    * - A packet and a dequeue request of the same port in the same few cycles
      - The new descriptor can be returned only after it has reached the heap (see Dequeue
-       order, exception 5). Before that, the order is free.
+       order, exception 6). Before that, the order is free.
+   * - A dequeue request while the list of a frame M is walked
+     - The request is accepted only against a descriptor that the port may return.
+       Descriptors of frame M or later that reach the heap during the walk count only once
+       the walk ends or the heap holds 255 descriptors.
    * - Requests on several ports in one cycle
      - Independent. Each port has its own heap and response path.
    * - A packet to a port whose store is full

@@ -136,8 +136,8 @@ The descriptor stream flows from west to east through these units.
    the east output register, whose load enable ``deq_ready`` drives directly.
 #. *Reset control.* The handshake of the section Resets.
 
-The claim counter of each port counts heap entries not yet claimed: it adds one for each
-``deq_credit`` pulse of the partition and subtracts one for each accepted request.
+The claim counter of each port counts dequeue credits not yet claimed: it adds one for
+each ``deq_credit`` pulse of the partition and subtracts one for each accepted request.
 ``deq_req_ready`` is registered. It is set for the next cycle only when it is low in the
 current one, the counter is above zero, and the response FIFO and output register have a
 slot for every request accepted and not yet delivered. Because it is never high two cycles
@@ -149,7 +149,7 @@ Port partition
 
 The partition takes a pushed descriptor with its deadline, keeps it in the descriptor
 store, links it into the list of its coarse frame, walks each frame's list into a binary
-heap when the frame becomes current, and pops the heap's earliest descriptor on request.
+heap when the frame is due, and pops the heap's earliest descriptor on request.
 
 .. list-table::
    :header-rows: 1
@@ -202,7 +202,8 @@ heap when the frame becomes current, and pops the heap's earliest descriptor on 
    * - ``deq_credit``
      - out
      - 1
-     - one-cycle pulse for each heap insert issued (insert or replace)
+     - one-cycle pulse for each descriptor in the heap that a pop may return, at most one
+       per cycle (section Dequeue credits)
    * - ``cfg_req_valid``
      - in
      - 1
@@ -243,17 +244,16 @@ register. The partition's ports lie at the east end of its spine-side edge.
 
 The top sends ``enq_valid`` only while ``enq_ready`` is high or for the two cycles after
 it falls, the lag of the spine registers, and the partition takes every word on which
-``enq_valid`` is high. The top sends a pop request only when the port has a heap entry not
-yet claimed, and at most one every two cycles. A request therefore never finds an empty
-heap.
+``enq_valid`` is high. The top sends a pop request only against a dequeue credit not yet
+claimed, and at most one every two cycles. A request therefore never finds an empty heap.
 
 Enqueue buffer and push
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The enqueue buffer holds 4 words and releases one push per cycle while the store has a
 free entry. A push allocates a store entry, writes the store word, classifies the
-descriptor against the current frame (section Frame ring and rollover), and either links
-it into a list or sends it to the heap as a bypass insert.
+descriptor against the current frame and the walk-ahead frame (section Frame ring and
+rollover), and either links it into a list or sends it to the heap as a bypass insert.
 
 Free map
 ~~~~~~~~
@@ -282,15 +282,19 @@ Frame ring and rollover
 
 The frame shift s (9 to 14) and the frame parameter N (``FRAMES``) define the ring. A
 deadline d lies in frame p = d >> s and has the fine deadline d mod 2^s. Frame numbers are
-serial numbers on 32-s bits. The partition keeps the current frame F, and the ring holds
-the lists of frames F to F+N-1 in N slots, each with a head, a count and a bit of the
-non-empty mask. The slot of frame F+k lies k places after the slot of F, modulo N. N need
-not be a power of two, and the ring stays consistent when frame numbers wrap. The last
-frame's arrival counter numbers the descriptors that go beyond the horizon. It restarts at
-0 whenever the last frame changes, that is at every rollover, and saturates at 2^s - 1.
-With at most 512 descriptors in a port it never saturates while it matters.
+serial numbers on 32-s bits. The partition keeps two frame numbers, both 0 after reset.
+The current frame F follows real time and never leads it (F <= ``time_now`` >> s). The
+walk-ahead frame H, with F <= H <= F+N-1, is the highest frame that the heap may hold.
 
-A push of deadline d is classified against F:
+The ring holds the lists of frames F to F+N-1 in N slots, each with a head, a count and a
+bit of the non-empty mask. A slot pointer marks the slot of F and advances by one, modulo
+N, at each rollover. The slot of frame F+k lies k places after it. A slot is not taken as
+p mod N, which would break at the wrap of the frame number when N is not a power of two.
+The last frame's arrival counter numbers the descriptors that go beyond the horizon. It
+restarts at 0 whenever the last frame changes, that is at every rollover, and saturates at
+2^s - 1. With at most 512 descriptors in a port it never saturates while it matters.
+
+A push of deadline d is classified against F and H:
 
 .. list-table::
    :header-rows: 1
@@ -302,55 +306,65 @@ A push of deadline d is classified against F:
    * - p > F+N-1
      - list F+N-1, counted in ``BEYOND_COUNT``
      - flag 1, arrival number
-   * - F < p <= F+N-1
+   * - H < p <= F+N-1
      - list p
      - flag 0, d mod 2^s
-   * - p <= F, heap has room
+   * - p <= H, heap has room
      - bypass insert with frame max(p, F-N+1)
      - flag 0, d mod 2^s, or 0 when clamped
-   * - p <= F, heap full
+   * - F <= p <= H, heap full
+     - list p
+     - flag 0, d mod 2^s
+   * - p < F, heap full
      - list F
-     - flag 0, d mod 2^s if p = F, 0 otherwise
+     - flag 0, 0
 
-A frame more than N-1 frames before F is clamped to F-N+1 and counted in ``LATE_COUNT``.
-The heap has room when its count plus the inserts in flight is below 255. Every push
-writes its word to the store, because the descriptor is needed at the pop. Only a listed
-push links it, with next set to the old head of the list.
+A descriptor whose frame lies more than N-1 frames before F is late and is counted in
+``LATE_COUNT``. A late bypass insert takes frame F-N+1 with fine 0. Its clamp is decided
+against F in the cycle in which the insert issues, because a rollover while the insert is
+in flight would otherwise leave its key below the window. The heap has room when its count
+plus the inserts in flight is below 255. Every push writes its word to the store, because
+the descriptor is needed at the pop. Only a listed push links it, with next set to the old
+head of the list.
 
 The stored fine bits are {flag, d mod 2^s} with the bits above zero. The heap key of a
 descriptor of frame p is ((p << (s+1)) | fine) mod 2^23. The flag places a descriptor
 after every unflagged one of its frame, and the arrival number orders the flagged ones.
 
-*Drain engine.* Whenever the current list is not empty and the heap has room, the engine
-detaches the list, so that pushes during the walk go to a fresh list, and walks it into
-the heap. It reads one store word every two cycles. The read data is registered, and the
-next address, with its bank select from next[8], comes from that register. The key is
-rebuilt from the list's frame and the 15 stored bits. Bypass inserts have priority over
-drain inserts. The walk pauses while the heap has no room.
+*Drain engine.* Whenever a list at or before H is not empty and the heap has room, the
+engine detaches the lowest such list M, so that pushes during the walk go to a fresh list,
+and walks it into the heap. It reads one store word every two cycles. The read data is
+registered, and the next address, with its bank select from next[8], comes from that
+register. The key is rebuilt from the list's frame and the 15 stored bits. Bypass inserts
+have priority over drain inserts. The walk pauses while the heap has no room.
 
-*Rollover.* F moves only when the engine is idle and list F is empty, and then only if the
-heap is empty or F+1 minus the frame of the heap's root is at most N-1. When these hold:
+*Rollover.* F moves to F+1 when real time has passed it ((``time_now`` >> s) > F), the
+engine is idle, list F is empty, and either the heap is empty or F+1 minus the frame of
+the heap's root is at most N-1. F moves one frame at a time and never jumps. At a rollover
+H becomes max(H, F+1), so the list of the new current frame is walked.
 
-#. if the heap is empty, nothing is in flight to it, and a later list is not empty, F
-   jumps at once to the lowest non-empty list (early rollover, which keeps the port work
-   conserving);
-#. otherwise, if real time has passed frame F ((``time_now`` >> s) > F), F moves to F+1.
+*Walk-ahead.* H moves on its own only when the heap is empty, nothing is in flight to it,
+and every list at or before H is empty. If a list is not empty, H jumps to the lowest
+non-empty list, which is then walked. A port whose traffic lies ahead of real time
+therefore stays work conserving while F waits for real time. If every list is empty, H
+falls back to F, so that far descriptors pushed later wait on their lists and leave the
+heap's room to urgent ones.
 
-At most one rollover happens per cycle. After a rollover the new current list is walked.
-The condition on the root's frame keeps every key in the heap within N frames, that is
-within N x 2^(s+1) <= 64 x 2^15 = 2^21 of each other, inside the 2^22 range of the serial
-compare. While an old descriptor sits in the heap of a paused port, F therefore stops at
-the root's frame plus N-1, and new descriptors go beyond the horizon in arrival order. F
-can lag real time, and it can run ahead of it after an early rollover. A descriptor that
-arrives for an earlier frame then keeps its own key through the bypass.
+The heap therefore holds frames F-N+1 to F+N-1, fewer than 2N frames. Its keys differ by
+less than 2N x 2^(s+1) <= 128 x 2^15 = 2^22, inside the range of the serial compare.
+While an old descriptor sits in the heap of a paused port, F stops at the root's frame
+plus N-1, and new descriptors go beyond the horizon in arrival order. F can lag real time
+but never leads it. A descriptor is therefore late only if its deadline lies more than N-1
+frames before the frame of ``time_now``, however far ahead other traffic of the port lies.
 
-When the frame shift changes, which happens only while the port is empty, F is loaded with
-``time_now`` >> s.
+When the frame shift changes, which happens only while the port is empty, F and H are
+loaded with ``time_now`` >> s.
 
-*Same-cycle cases.* A push and a rollover in one cycle are ordered as if the push came
-first. An early rollover then takes the pushed descriptor into account, and a push to the
-list that becomes current is walked with it. A push to a list in the cycle in which that
-list is detached joins the detached list. No descriptor is ever left on a list behind F.
+*Same-cycle cases.* A push, a rollover and a move of H in one cycle are ordered as if the
+push came first. A jump of H then takes the pushed descriptor into account, and a push to
+the list that is walked next is walked with it. A push to a list in the cycle in which
+that list is detached joins the detached list. No descriptor is ever left on a list at or
+before H while the heap has room.
 
 Heap
 ~~~~
@@ -373,6 +387,30 @@ sees one read and one write per operation. The operation that follows two cycles
 takes the pending write-back from that register, matched on node address, into its
 compare.
 
+Dequeue credits
+~~~~~~~~~~~~~~~
+
+Every descriptor that enters the heap earns one dequeue credit, sent to the top as a
+``deq_credit`` pulse, and the top requests a pop only against a credit. Lists are pushed
+at the head, so a walk inserts its list newest first. A pop during the walk could
+otherwise return a descriptor of the walked frame ahead of an earlier one that the walk
+has not reached yet.
+
+While the drain engine walks the list of frame M, the partition therefore holds the credit
+of every descriptor that enters the heap with frame M or later, walked or bypassed. A
+descriptor of an earlier frame gets its credit at once. The held credits are released
+when the walk ends, that is when its last descriptor has entered the heap, and as soon as
+the heap holds 255 descriptors, so that pops and replaces can go on. Released credits
+leave as one pulse per cycle, and a credit earned in the same cycle goes first. Once held
+credits have been released for a full heap, inserts of the same walk are held again.
+
+Unless the heap was full before or during the walk, every credited descriptor then has an
+earlier key than every held one, and a pop never returns a held descriptor. After a
+release for a full heap, a pop can return a descriptor of the walked frame ahead of an
+earlier one that the walk has not reached. While credits are held, ``deq_req_ready`` can
+stay low with descriptors in the heap, for about two cycles per walked descriptor and at
+most until the heap is full.
+
 Dequeue path
 ~~~~~~~~~~~~
 
@@ -383,9 +421,9 @@ register two cycles after the issue. The store entry is released at the pop.
 Registers
 ~~~~~~~~~
 
-The port registers of the interface. A read answers with ``cfg_rsp_valid`` exactly 2
-cycles after the request, and a write to a counter takes precedence over an increment in
-the same cycle.
+The port registers of the interface. ``CURRENT_FRAME`` (0x02) reads F and ``WALK_FRAME``
+(0x0B) reads H. A read answers with ``cfg_rsp_valid`` exactly 2 cycles after the request,
+and a write to a counter takes precedence over an increment in the same cycle.
 
 Data formats
 ------------
@@ -714,9 +752,11 @@ of the RTL. Every partition is tested where it stands, in all four copies.
 *Reference model.* ``model/`` is a Python model, from this specification, of the stamping
 arithmetic, the ingress decode and drop rules, the register map, and each partition at
 transaction level with explicit cycle numbers: frame ring, push classification, drain
-walk, rollover and the heap. ``python3 -m pytest -q tests/model`` runs its tests, which
-include the worked examples of the interface document and every failing case of the
-Mirabelle-SCH design review that the model can express.
+walk, rollover and walk-ahead, the heap and the dequeue credits. Its own checks stop a run
+when a heap key leaves the window of frames F-N+1 to F+N-1 or the keys spread over 2^22.
+``python3 -m pytest -q tests/model`` runs its tests, which include the worked examples of
+the interface document and every failing case of the Mirabelle-SCH design review that the
+model can express.
 
 *Testbench.* ``tb/mirabelle_sch_tb.sv`` runs in Verilator with one run per plusarg. Every
 run checks conservation (every descriptor out exactly once, by a sequence number in the
@@ -748,7 +788,8 @@ handshake rules, the dequeue latency and the registers it reads.
    * - ``+test=heap``
      - heap operations two cycles apart, request bursts, one-entry heap
    * - ``+test=frames``
-     - early rollover, a burst beyond the horizon, a mid-frame arrival, a long walk
+     - early walk-ahead, a burst beyond the horizon, a mid-frame arrival, a long walk, with
+       requests on every allowed cycle while lists are walked
    * - ``+test=paused``
      - rollover held behind an old descriptor, a paused port with a full heap across more
        than N frames

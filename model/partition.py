@@ -18,6 +18,7 @@ DRAIN_CYCLES = 0x07
 LATE_COUNT = 0x08
 BEYOND_COUNT = 0x09
 FRAMES = 0x0A
+WALK_FRAME = 0x0B
 
 COUNTERS = (PUSH_COUNT, POP_COUNT, HEAP_OPS, DRAIN_COUNT, DRAIN_CYCLES, LATE_COUNT, BEYOND_COUNT)
 
@@ -41,6 +42,10 @@ class Entry:
     late: bool = False
     order: int = 0
     path: str = ""
+    walk: int = 0
+    waited: bool = False
+    held: bool = False
+    insert_cycle: int = -1
 
     def key(self, shift):
         return ((self.frame << (shift + 1)) | self.stored_fine(shift)) & KEY_MASK
@@ -60,6 +65,7 @@ class Partition:
         self.cycle = 0
         self.current = 0
         self.current_slot = 0
+        self.walk_high = 0
         self.lists = [[] for _ in range(frames)]
         self.beyond_number = 0
         self.heap = []
@@ -67,6 +73,7 @@ class Partition:
         self.bypass = deque()
         self.walk = []
         self.walk_frame = None
+        self.walk_base = None
         self.walk_cycle = None
         self.drain_word = None
         self.enqueue = deque()
@@ -76,9 +83,15 @@ class Partition:
         self.store_used = 0
         self.registers = dict.fromkeys(COUNTERS, 0)
         self.insert_order = 0
+        self.held = []
+        self.released = 0
+        self.credit_now = False
         self.credits = 0
+        self.claims = 0
+        self.full_releases = {}
         self.detaches = 0
         self.rollovers = []
+        self.jumps = []
         self.writes = []
 
     # frame arithmetic
@@ -102,6 +115,16 @@ class Partition:
     def slot(self, frame):
         return (self.current_slot + self.frame_delta(frame, self.current)) % self.frames
 
+    def lowest_list(self, last):
+        for offset in range(last + 1):
+            frame = self.frame_add(self.current, offset)
+            if self.lists[self.slot(frame)]:
+                return frame
+        return None
+
+    def high_offset(self):
+        return self.frame_delta(self.walk_high, self.current)
+
     def time_now(self):
         return self.cycle & MASK32
 
@@ -121,16 +144,52 @@ class Partition:
             self.cached_root = best
         return self.cached_root
 
-    def heap_insert(self, entry):
+    def heap_insert(self, entry, walking):
         if len(self.heap) >= HEAP_SIZE:
             raise ModelError("insert into a full heap")
         self.insert_order += 1
         entry.order = self.insert_order
+        entry.insert_cycle = self.cycle
         self.heap.append(entry)
         if self.cached_root is not None and self.earlier(entry, self.cached_root):
             self.cached_root = entry
-        self.credits += 1
+        if self.holds_credit(entry, walking):
+            entry.held = True
+            self.held.append(entry)
+        else:
+            self.credit_now = True
         self.check_key_window()
+
+    # credits
+
+    def holds_credit(self, entry, walking):
+        # the walk inserts its list newest first, so a credit for the walked frame or a
+        # later one would let a pop overtake a descriptor that the walk has not reached
+        return walking and self.frame_delta(entry.frame, self.walk_base) >= 0
+
+    def release_credits(self):
+        for entry in self.held:
+            entry.held = False
+        self.released += len(self.held)
+        self.held = []
+
+    def send_credit(self):
+        if self.held and not self.engine_busy():
+            self.release_credits()
+        if self.held and len(self.heap) >= HEAP_SIZE:
+            self.full_releases.setdefault(self.detaches, self.cycle)
+            self.release_credits()
+
+        # one pulse per cycle, an insert's own credit first
+        if self.credit_now:
+            self.credits += 1
+        elif self.released:
+            self.released -= 1
+            self.credits += 1
+        self.credit_now = False
+
+    def unclaimed(self):
+        return self.credits - self.claims
 
     def heap_pop(self):
         best = self.root()
@@ -145,6 +204,10 @@ class Partition:
         return max((item.key(self.shift) - low) & KEY_MASK for item in self.heap)
 
     def check_key_window(self):
+        horizon = self.frames - 1
+        for item in self.heap:
+            if abs(self.frame_delta(item.frame, self.current)) > horizon:
+                raise ModelError("heap frame %d outside the window of frame %d" % (item.frame, self.current))
         if self.key_span() >= KEY_HALF:
             raise ModelError("heap keys span more than the serial compare range")
 
@@ -159,7 +222,9 @@ class Partition:
 
     def push(self, cycle, deadline, descriptor):
         self.advance_to(cycle)
-        self.enqueue.append(Entry(descriptor, deadline & MASK32, cycle))
+        entry = Entry(descriptor, deadline & MASK32, cycle)
+        self.enqueue.append(entry)
+        return entry
 
     def request_pop(self, cycle):
         self.advance_to(cycle)
@@ -187,6 +252,8 @@ class Partition:
             return len(self.heap)
         if address == CURRENT_FRAME:
             return self.current
+        if address == WALK_FRAME:
+            return self.walk_high
         if address == FRAMES:
             return self.frames
         if address in COUNTERS:
@@ -212,6 +279,7 @@ class Partition:
         if frame_shift != self.shift:
             self.shift = frame_shift
             self.current = self.frame_of(self.time_now())
+            self.walk_high = self.current
             self.beyond_number = 0
 
     def advance_to(self, cycle):
@@ -231,10 +299,11 @@ class Partition:
     # cycle
 
     def step(self):
-        # a push is classified before the rollover of its cycle, so an early
-        # rollover sees it and a push to the list that becomes current is walked with it
+        # a push is classified before the walk-ahead of its cycle, so a jump of the
+        # high mark sees it and a push to the list that is walked next goes with it
         self.accept_push()
         self.rollover()
+        self.walk_ahead()
         self.detach()
         if self.cycle % 2 == 0:
             self.issue()
@@ -242,6 +311,7 @@ class Partition:
             self.drain_read()
         if self.engine_busy() and self.room():
             self.count(DRAIN_CYCLES)
+        self.send_credit()
 
         # a write takes precedence over an increment in its cycle
         for address, value in self.writes:
@@ -255,11 +325,13 @@ class Partition:
     def quiet(self):
         if self.enqueue or self.bypass or self.engine_busy() or self.writes:
             return False
-        if self.pop_requests and self.heap:
+        if self.held or self.released or self.credit_now:
             return False
-        if self.lists[self.slot(self.current)] and self.room():
+        if self.pop_requests and self.unclaimed():
             return False
-        return not self.early_rollover_target()
+        if self.lowest_list(self.high_offset()) is not None and self.room():
+            return False
+        return self.walk_ahead_target() is None
 
     def next_time_event(self):
         if self.lists[self.slot(self.current)] or not self.rollover_allowed():
@@ -275,41 +347,60 @@ class Partition:
         step = self.frame_delta(self.frame_add(self.current, 1), self.root().frame)
         return step <= self.frames - 1
 
-    def early_rollover_target(self):
+    def walk_ahead_target(self):
         if self.heap or self.bypass or self.engine_busy():
             return None
-        if self.lists[self.slot(self.current)]:
+        if self.lowest_list(self.high_offset()) is not None:
             return None
-        for offset in range(1, self.frames):
-            frame = self.frame_add(self.current, offset)
-            if self.lists[self.slot(frame)]:
-                return frame
-        return None
+
+        # nothing left up to the high mark: move it to the lowest list, or back to F
+        target = self.lowest_list(self.frames - 1)
+        if target is None:
+            target = self.current
+        if target == self.walk_high:
+            return None
+        return target
+
+    def walk_ahead(self):
+        target = self.walk_ahead_target()
+        if target is not None:
+            self.walk_high = target
+            self.jumps.append((self.cycle, target))
 
     def rollover(self):
         if self.engine_busy() or self.lists[self.slot(self.current)]:
             return
         if not self.rollover_allowed():
             return
-        target = self.early_rollover_target()
-        if target is None and self.frame_delta(self.frame_of(self.time_now()), self.current) > 0:
-            target = self.frame_add(self.current, 1)
-        if target is not None:
-            self.current_slot = self.slot(target)
-            self.current = target
-            self.beyond_number = 0
-            self.rollovers.append((self.cycle, target))
+        if self.frame_delta(self.frame_of(self.time_now()), self.current) <= 0:
+            return
+        self.current_slot = (self.current_slot + 1) % self.frames
+        self.current = self.frame_add(self.current, 1)
+        if self.high_offset() < 0:
+            self.walk_high = self.current
+        self.beyond_number = 0
+        self.rollovers.append((self.cycle, self.current))
+        self.check_key_window()
 
     def detach(self):
         if self.engine_busy():
             return
-        current_list = self.lists[self.slot(self.current)]
-        if current_list and self.room():
-            self.walk = current_list
-            self.walk_frame = self.current
-            self.walk_cycle = self.cycle
-            self.lists[self.slot(self.current)] = []
-            self.detaches += 1
+        frame = self.lowest_list(self.high_offset())
+        if frame is None:
+            return
+        walked = self.lists[self.slot(frame)]
+        if not self.room():
+            for entry in walked:
+                entry.waited = True
+            return
+        self.walk = walked
+        self.walk_frame = frame
+        self.walk_base = frame
+        self.walk_cycle = self.cycle
+        self.lists[self.slot(frame)] = []
+        self.detaches += 1
+        for entry in walked:
+            entry.walk = self.detaches
 
     def list_push(self, entry):
         self.lists[self.slot(entry.frame)].append(entry)
@@ -336,32 +427,42 @@ class Partition:
             self.list_push(entry)
             return
 
-        if delta > 0:
+        if delta > self.high_offset():
             entry.frame = frame
             entry.fine = fine
             entry.path = "listed"
             self.list_push(entry)
             return
 
-        entry.late = delta < -horizon
-        if entry.late:
-            self.count(LATE_COUNT)
-
         if self.room():
-            if entry.late:
-                entry.frame = self.frame_add(self.current, -horizon)
-                entry.fine = 0
-            else:
-                entry.frame = frame
-                entry.fine = fine
+            entry.frame = frame
+            entry.fine = fine
             entry.path = "bypass"
             self.bypass.append((self.cycle + 1, entry))
             return
 
-        entry.frame = self.current
-        entry.fine = fine if delta == 0 else 0
-        entry.path = "current"
+        entry.late = delta < -horizon
+        if entry.late:
+            self.count(LATE_COUNT)
+        if delta < 0:
+            entry.frame = self.current
+            entry.fine = 0
+        else:
+            entry.frame = frame
+            entry.fine = fine
+        entry.path = "full"
+        entry.waited = True
         self.list_push(entry)
+
+    def clamp_late(self, entry):
+        # clamped against F of the insert cycle, because a rollover while the insert is
+        # in flight would otherwise leave its key below the window
+        horizon = self.frames - 1
+        if self.frame_delta(entry.frame, self.current) < -horizon:
+            entry.late = True
+            entry.frame = self.frame_add(self.current, -horizon)
+            entry.fine = 0
+            self.count(LATE_COUNT)
 
     def drain_read(self):
         if self.walk and self.drain_word is None and self.room():
@@ -380,21 +481,28 @@ class Partition:
         elif self.drain_word is not None and self.drain_word[0] <= self.cycle:
             source = "drain"
 
-        wants_pop = bool(self.pop_requests) and self.pop_requests[0] <= self.cycle and bool(self.heap)
+        walking = self.engine_busy()
+        requested = bool(self.pop_requests) and self.pop_requests[0] <= self.cycle
+        wants_pop = requested and self.unclaimed() > 0
         if not wants_pop and (source is None or len(self.heap) >= HEAP_SIZE):
             return
 
         if wants_pop:
+            if not self.heap:
+                raise ModelError("credited pop request finds an empty heap")
             self.pop_requests.popleft()
+            self.claims += 1
             entry = self.heap_pop()
             self.store_used -= 1
             self.count(POP_COUNT)
-            self.popped.append((self.cycle, entry))
+            self.popped.append((self.cycle, entry, entry.held))
 
         if source == "bypass":
-            self.heap_insert(self.bypass.popleft()[1])
+            entry = self.bypass.popleft()[1]
+            self.clamp_late(entry)
+            self.heap_insert(entry, walking)
         elif source == "drain":
-            self.heap_insert(self.drain_word[1])
+            self.heap_insert(self.drain_word[1], walking)
             self.drain_word = None
             self.count(DRAIN_COUNT)
         self.count(HEAP_OPS)

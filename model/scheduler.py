@@ -1,5 +1,5 @@
 from model.ingress import Packet, ConfigWrite, ConfigRead, decode
-from model.partition import Partition, MASK32, FRAMES as PORT_FRAMES, COUNTERS
+from model.partition import Partition, MASK32, WALK_FRAME, COUNTERS
 from model.stamping import FlowEntry, stamp, scrub
 
 FLOW_BASE = 0x0000
@@ -105,7 +105,7 @@ class Scheduler:
         if PORT_BASE <= address <= PORT_END:
             port = (address - PORT_BASE) >> 8
             register = address & 0xFF
-            if register <= PORT_FRAMES:
+            if register <= WALK_FRAME:
                 return self.ports[port].read(cycle + self.dispatch_delay, register)
 
         self.refuse()

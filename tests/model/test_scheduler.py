@@ -73,14 +73,14 @@ def test_refused_writes_and_unmapped_reads():
     scheduler = Scheduler()
     for cycle, address in enumerate([DROP_COUNT, TIME_NOW, STATUS, 0x0405, 0x07FF, 0x0C00, 0xFFFF,
                                      port_address(0, OCCUPANCY), port_address(1, CURRENT_FRAME),
-                                     port_address(2, FRAMES), port_address(3, 0x0B)]):
+                                     port_address(2, FRAMES), port_address(3, 0x0B), port_address(3, 0x0C)]):
         scheduler.ingress(cycle, encode_config_write(address, 1))
-    assert read(scheduler, 20, REFUSE_COUNT) == 11
+    assert read(scheduler, 20, REFUSE_COUNT) == 12
 
     assert read(scheduler, 21, 0x0405) == 0
-    assert read(scheduler, 22, port_address(0, 0x0B)) == 0
+    assert read(scheduler, 22, port_address(0, 0x0C)) == 0
     assert read(scheduler, 23, 0x0C00) == 0
-    assert read(scheduler, 24, REFUSE_COUNT) == 14
+    assert read(scheduler, 24, REFUSE_COUNT) == 15
 
 
 def test_flow_table_write_then_packet_uses_the_new_entry():
