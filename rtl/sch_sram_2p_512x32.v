@@ -1,0 +1,50 @@
+module sch_sram_2p_512x32 (
+    input  wire        clk,
+    input  wire        read,
+    input  wire [8:0]  read_address,
+    output wire [31:0] read_data,
+    input  wire        write,
+    input  wire [8:0]  write_address,
+    input  wire [31:0] write_data
+);
+
+    wire [31:0] unused_data;
+
+    RM_IHPSG13_2P_512x32_c2_bm_bist macro (
+        .A_CLK(clk),
+        .A_MEN(read),
+        .A_WEN(1'b0),
+        .A_REN(read),
+        .A_ADDR(read_address),
+        .A_DIN(32'd0),
+        .A_DLY(1'b1),
+        .A_DOUT(read_data),
+        .A_BM(32'd0),
+        .A_BIST_CLK(1'b0),
+        .A_BIST_EN(1'b0),
+        .A_BIST_MEN(1'b0),
+        .A_BIST_WEN(1'b0),
+        .A_BIST_REN(1'b0),
+        .A_BIST_ADDR(9'd0),
+        .A_BIST_DIN(32'd0),
+        .A_BIST_BM(32'd0),
+        .B_CLK(clk),
+        .B_MEN(write),
+        .B_WEN(write),
+        .B_REN(1'b0),
+        .B_ADDR(write_address),
+        .B_DIN(write_data),
+        .B_DLY(1'b1),
+        .B_DOUT(unused_data),
+        .B_BM({32{1'b1}}),
+        .B_BIST_CLK(1'b0),
+        .B_BIST_EN(1'b0),
+        .B_BIST_MEN(1'b0),
+        .B_BIST_WEN(1'b0),
+        .B_BIST_REN(1'b0),
+        .B_BIST_ADDR(9'd0),
+        .B_BIST_DIN(32'd0),
+        .B_BIST_BM(32'd0)
+    );
+
+endmodule
