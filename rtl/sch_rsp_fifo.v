@@ -123,6 +123,8 @@ module sch_rsp_fifo (
     always @(posedge clk_pp or negedge pp_rst_n) begin
         if (!pp_rst_n) begin
             valid <= 1'b0;
+        end else if (pp_flush) begin
+            valid <= 1'b0;
         end else if (load) begin
             valid <= 1'b1;
         end else if (cfg_rsp_ready) begin
