@@ -1,5 +1,5 @@
 module sch_port #(
-    parameter FRAMES = 32
+    parameter FRAMES = 16
 ) (
     input  wire        clk_core,
     input  wire        rst_core_n,

@@ -1,5 +1,5 @@
 module sch_port_ring #(
-    parameter FRAMES = 32
+    parameter FRAMES = 16
 ) (
     input  wire        clk,
     input  wire        rst_n,

@@ -1,0 +1,174 @@
+FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT := $(abspath $(FLOW)/..)
+BUILD ?= $(PROJECT)/build/flow
+KIT := $(BUILD)/kit/ihp-sg13g2
+STAMPS := $(BUILD)/stamps
+
+FRAMES ?= 16
+NUM_CORES ?= 4
+PLACE_REPAIR_TIMING ?= 1
+RTL_DIR ?= $(PROJECT)/rtl
+RTL_FILES := $(sort $(wildcard $(RTL_DIR)/*.v))
+VARIANT := frames$(FRAMES)
+RUN := $(FLOW)/run_stage.sh
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
+export FLOW_HOME PDK_ROOT
+export TMPDIR := /tmp
+
+ifeq ($(strip $(RTL_FILES)),)
+  $(error no Verilog in $(RTL_DIR))
+endif
+
+PORT_WORK = $(BUILD)/sch_port
+PORT_RESULTS = $(PORT_WORK)/results/ihp-sg13g2/sch_port/$(VARIANT)
+PORT_REPORTS = $(PORT_WORK)/reports/ihp-sg13g2/sch_port/$(VARIANT)
+PORT_VIEWS = $(PORT_WORK)/views/$(VARIANT)
+PORT_STAMPS = $(STAMPS)/sch_port-$(VARIANT)
+TOP_WORK = $(BUILD)/mirabelle_sch
+TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/mirabelle_sch/$(VARIANT)
+TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/mirabelle_sch/$(VARIANT)
+TOP_STAMPS = $(STAMPS)/mirabelle_sch-$(VARIANT)
+
+ORFS_COMMON = KIT_DIR=$(KIT) FRAMES=$(FRAMES) NUM_CORES=$(NUM_CORES) RTL_FILES='$(RTL_FILES)'
+PORT_ARGS = DESIGN_CONFIG=$(FLOW)/sch_port/config.mk WORK_HOME=$(PORT_WORK) $(ORFS_COMMON)
+TOP_ARGS = DESIGN_CONFIG=$(FLOW)/mirabelle_sch/config.mk WORK_HOME=$(TOP_WORK) $(ORFS_COMMON) PORT_VIEWS=$(PORT_VIEWS)
+
+hooks = $(foreach name,$(1),$(FLOW)/tcl/$(name).tcl)
+FLOORPLAN_HOOKS = make_tracks fastroute scan_replace cut_rows check_pdn
+PLACE_HOOKS = scan_stitch place_repair place_report
+
+PORT_SLOW_LIBS = $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(KIT)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+    $(KIT)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+TOP_SLOW_LIBS = $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(KIT)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+    $(PORT_VIEWS)/sch_port_slow.lib
+
+.PHONY: kit test-kit-check \
+        synth-sch_port floorplan-sch_port place-sch_port views-sch_port check-sch_port floorplan-check-sch_port \
+        synth-mirabelle_sch floorplan-mirabelle_sch place-mirabelle_sch check-mirabelle_sch floorplan-check-mirabelle_sch \
+        image-sch_port image-mirabelle_sch ci-sch_port test-floorplan-check test-check-level \
+        ci-synth-mirabelle_sch print-ci-place-sch_port print-ci-synth-mirabelle_sch
+
+# kit set-up
+kit: $(KIT)/.ready
+
+$(KIT)/.ready: $(FLOW)/kit/make_kit.sh $(FLOW)/kit/check_withdrawn.sh
+	$(FLOW)/kit/make_kit.sh $(KIT)
+	find -L $(KIT) -maxdepth 2 -type f | sort | xargs sha256sum > $@
+
+test-kit-check:
+	@if $(FLOW)/kit/check_withdrawn.sh $(PROJECT)/tests/cases/withdrawn_shape.lef; then \
+	    echo "test-kit-check: FAIL, the check passed a LEF that names the withdrawn shape"; exit 1; \
+	else \
+	    echo "test-kit-check: PASS, the check refused the withdrawn shape"; \
+	fi
+
+# partition
+synth-sch_port: kit
+	$(RUN) $(PORT_STAMPS)/synth "$(ORFS) $(PORT_ARGS) clean_synth synth" \
+	    $(RTL_FILES) $(FLOW)/sch_port/synth.mk $(PROJECT)/constraints/sch_port.sdc $(KIT)/.ready
+	$(FLOW)/kit/check_withdrawn.sh $(PORT_RESULTS)/1_2_yosys.v $(RTL_FILES)
+
+floorplan-sch_port: synth-sch_port
+	$(RUN) $(PORT_STAMPS)/floorplan "$(ORFS) $(PORT_ARGS) do-floorplan" \
+	    $(PORT_STAMPS)/synth $(FLOW)/sch_port/config.mk \
+	    $(call hooks,$(FLOORPLAN_HOOKS) sch_port_outline sch_port_macros sch_port_pdn)
+
+place-sch_port: floorplan-sch_port
+	$(RUN) $(PORT_STAMPS)/place "$(ORFS) $(PORT_ARGS) PLACE_REPAIR_TIMING=$(PLACE_REPAIR_TIMING) do-place" \
+	    $(PORT_STAMPS)/floorplan $(FLOW)/sch_port/config.mk $(call hooks,$(PLACE_HOOKS) sch_port_pins)
+
+# timing views for the top, one corner per session
+views-sch_port: place-sch_port
+	for corner in slow typ fast; do \
+	    $(RUN) $(PORT_STAMPS)/views-$$corner \
+	        "env KIT_DIR=$(KIT) RESULTS_DIR=$(PORT_RESULTS) VIEWS_DIR=$(PORT_VIEWS) SCH_SDC=$(PROJECT)/constraints/sch_port.sdc \
+	         VIEW_CORNER=$$corner openroad -exit -no_init -threads $(NUM_CORES) $(FLOW)/tcl/write_views.tcl" \
+	        $(PORT_STAMPS)/place $(FLOW)/tcl/write_views.tcl $(PROJECT)/constraints/sch_port.sdc || exit 1; \
+	done
+
+# top level on the partition's placed views
+synth-mirabelle_sch: kit views-sch_port
+	$(RUN) $(TOP_STAMPS)/synth "$(ORFS) $(TOP_ARGS) clean_synth synth" \
+	    $(RTL_FILES) $(FLOW)/mirabelle_sch/synth.mk $(PROJECT)/constraints/mirabelle_sch.sdc $(KIT)/.ready \
+	    $(PORT_STAMPS)/views-slow $(PORT_STAMPS)/views-typ $(PORT_STAMPS)/views-fast
+	$(FLOW)/kit/check_withdrawn.sh $(TOP_RESULTS)/1_2_yosys.v $(RTL_FILES) $(PORT_VIEWS)
+
+floorplan-mirabelle_sch: synth-mirabelle_sch
+	$(RUN) $(TOP_STAMPS)/floorplan "$(ORFS) $(TOP_ARGS) do-floorplan" \
+	    $(TOP_STAMPS)/synth $(FLOW)/mirabelle_sch/config.mk \
+	    $(call hooks,$(FLOORPLAN_HOOKS) mirabelle_sch_macros mirabelle_sch_pdn)
+
+place-mirabelle_sch: floorplan-mirabelle_sch
+	$(RUN) $(TOP_STAMPS)/place "$(ORFS) $(TOP_ARGS) PLACE_REPAIR_TIMING=$(PLACE_REPAIR_TIMING) do-place" \
+	    $(TOP_STAMPS)/floorplan $(FLOW)/mirabelle_sch/config.mk $(call hooks,$(PLACE_HOOKS) mirabelle_sch_pins)
+
+# constraints, legality and supplies in every mode
+check-sch_port: place-sch_port
+	KIT_DIR=$(KIT) $(FLOW)/check_level.sh sch_port $(PORT_RESULTS) $(PORT_REPORTS) $(FLOW)/sch_port/config.mk
+
+check-mirabelle_sch: place-mirabelle_sch
+	KIT_DIR=$(KIT) PORT_VIEWS=$(PORT_VIEWS) $(FLOW)/check_level.sh mirabelle_sch $(TOP_RESULTS) $(TOP_REPORTS) \
+	    $(FLOW)/mirabelle_sch/config.mk
+
+# floorplan and scan targets
+FLOORPLAN_CHECK = env CHECK_LEVEL=$(1) CHECK_RESULTS=$(2) CHECK_REPORTS=$(3) CHECK_CONFIG=$(4) \
+    CHECK_LIMITS=$(PROJECT)/signoff/$(1).limits.toml SCH_SDC=$(PROJECT)/constraints/$(1).sdc \
+    SLOW_LIB_FILES="$(5)" openroad -exit -no_init $(PROJECT)/scripts/check_floorplan.tcl
+
+floorplan-check-sch_port: place-sch_port
+	$(call FLOORPLAN_CHECK,sch_port,$(PORT_RESULTS),$(PORT_REPORTS),$(FLOW)/sch_port/config.mk,$(PORT_SLOW_LIBS))
+
+floorplan-check-mirabelle_sch: place-mirabelle_sch
+	$(call FLOORPLAN_CHECK,mirabelle_sch,$(TOP_RESULTS),$(TOP_REPORTS),$(FLOW)/mirabelle_sch/config.mk,$(TOP_SLOW_LIBS))
+
+# each check must refuse a bad input
+test-floorplan-check: place-sch_port
+	@if $(call FLOORPLAN_CHECK,sch_port,$(PORT_RESULTS),$(PORT_REPORTS),$(PROJECT)/tests/cases/sch_port_bad_settings.mk,$(PORT_SLOW_LIBS)); then \
+	    echo "test-floorplan-check: FAIL, bad settings passed"; exit 1; fi
+	@if $(call FLOORPLAN_CHECK,sch_port,$(PORT_RESULTS),$(BUILD)/no_reports,$(FLOW)/sch_port/config.mk,$(PORT_SLOW_LIBS)); then \
+	    echo "test-floorplan-check: FAIL, missing reports passed"; exit 1; fi
+	@echo "test-floorplan-check: PASS, bad settings and missing reports refused"
+
+test-check-level: place-sch_port
+	@if SCH_SDC=$(PROJECT)/tests/cases/sch_port_unmatched.sdc SCH_BASE_SDC=$(PROJECT)/constraints/sch_port.sdc KIT_DIR=$(KIT) \
+	    $(FLOW)/check_level.sh sch_port $(PORT_RESULTS) $(BUILD)/check_level_test $(FLOW)/sch_port/config.mk; then \
+	    echo "test-check-level: FAIL, an SDC naming a missing port passed"; exit 1; fi
+	@if SCH_SDC=$(PROJECT)/tests/cases/sch_port_clock_only.sdc KIT_DIR=$(KIT) \
+	    $(FLOW)/check_level.sh sch_port $(PORT_RESULTS) $(BUILD)/check_level_test $(FLOW)/sch_port/config.mk; then \
+	    echo "test-check-level: FAIL, unconstrained ports passed"; exit 1; fi
+	@for fault in macro_overlap open_supply; do \
+	    env SOURCE_DB=$(PORT_RESULTS)/3_place.odb FAULTY_DB=$(BUILD)/check_level_test/$$fault/3_place.odb FAULT=$$fault \
+	        openroad -exit -no_init $(PROJECT)/tests/cases/sch_port_faults.tcl > /dev/null || exit 1; \
+	    if KIT_DIR=$(KIT) $(FLOW)/check_level.sh sch_port $(BUILD)/check_level_test/$$fault \
+	        $(BUILD)/check_level_test/$$fault $(FLOW)/sch_port/config.mk; then \
+	        echo "test-check-level: FAIL, a placement with $$fault passed"; exit 1; fi; \
+	done
+	@echo "test-check-level: PASS, an unmatched constraint, unconstrained ports, overlapping macros and an open supply pin were refused"
+
+# placement pictures
+IMAGE = env IMAGE_DB=$(1) IMAGE_PNG=$(2) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-root \
+    openroad -exit -no_init $(FLOW)/tcl/place_image.tcl
+
+image-sch_port: place-sch_port
+	$(call IMAGE,$(PORT_RESULTS)/3_place.odb,$(PORT_REPORTS)/sch_port_place.png)
+
+image-mirabelle_sch: place-mirabelle_sch
+	$(call IMAGE,$(TOP_RESULTS)/3_place.odb,$(TOP_REPORTS)/mirabelle_sch_place.png)
+
+# CI: the partition through placement in a folder of its own, without the timing repair that the
+# checks do not need
+ci-sch_port:
+	$(MAKE) -f $(FLOW)/Makefile BUILD=$(BUILD)/ci PLACE_REPAIR_TIMING=0 \
+	    test-kit-check check-sch_port floorplan-check-sch_port test-floorplan-check test-check-level
+
+# the top's synthesized netlist on the CI partition's views, for the early constraint check
+ci-synth-mirabelle_sch:
+	$(MAKE) -f $(FLOW)/Makefile BUILD=$(BUILD)/ci PLACE_REPAIR_TIMING=0 synth-mirabelle_sch
+
+print-ci-place-sch_port:
+	@echo $(BUILD)/ci/sch_port/results/ihp-sg13g2/sch_port/$(VARIANT)/3_place.odb
+
+print-ci-synth-mirabelle_sch:
+	@echo $(BUILD)/ci/mirabelle_sch/results/ihp-sg13g2/mirabelle_sch/$(VARIANT)/1_2_yosys.v

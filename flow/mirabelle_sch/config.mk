@@ -1,0 +1,64 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export PLATFORM = ihp-sg13g2
+export PLATFORM_DIR = $(KIT_DIR)
+export LOAD_ADDITIONAL_FILES = 0
+export DESIGN_NAME = mirabelle_sch
+export DESIGN_NICKNAME = mirabelle_sch
+export FLOW_VARIANT = frames$(FRAMES)
+
+include $(FLOW_DIR)/mirabelle_sch/synth.mk
+
+# floorplan
+# the die holds two partitions a row with a 40 um channel, the 360 um spine between the rows, and
+# 20 um all round for the power ring
+PORT_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(PORT_VIEWS)/sch_port.lef 2>/dev/null)
+DIE_WIDTH ?= $(shell echo "2 * $(word 1,$(PORT_SIZE)) + 80" | bc 2>/dev/null)
+DIE_HEIGHT ?= $(shell echo "2 * $(word 2,$(PORT_SIZE)) + 400" | bc 2>/dev/null)
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = 20 20 $(shell echo "$(DIE_WIDTH) - 20" | bc 2>/dev/null) $(shell echo "$(DIE_HEIGHT) - 20" | bc 2>/dev/null)
+export MAKE_TRACKS = $(FLOW_DIR)/tcl/make_tracks.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export FASTROUTE_TCL = $(FLOW_DIR)/tcl/fastroute.tcl
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/tcl/scan_replace.tcl
+
+# macros and keep-outs
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/tcl/mirabelle_sch_macros.tcl
+export MACRO_HALO_X = 10
+export MACRO_HALO_Y = 40
+export TAPCELL_TCL = $(FLOW_DIR)/tcl/cut_rows.tcl
+
+# power grid
+export PDN_TCL = $(FLOW_DIR)/tcl/mirabelle_sch_pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/tcl/check_pdn.tcl
+
+# placement
+export GPL_TIMING_DRIVEN = 0
+export PLACE_DENSITY ?= 0.60
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/tcl/mirabelle_sch_pins.tcl
+export IO_PLACER_H = Metal3 Metal5
+export IO_PLACER_V = Metal2 Metal4
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/tcl/scan_stitch.tcl
+export SCAN_CHAINS = clk_core:8 clk_core:9 clk_pp:10
+export POST_RESIZE_TCL = $(FLOW_DIR)/tcl/place_repair.tcl
+export PLACE_REPAIR_TIMING ?= 1
+export PLACE_REPAIR_ITERATIONS ?= 300
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.05
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/tcl/place_report.tcl
+export SKIP_REPORT_METRICS ?= 1
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/tcl/global_route_layers.tcl
+
+# targets held by the floorplan check
+export MACRO_COUNT = 6
+export PLACE_UTILIZATION_MAX = 0.70
+export PIN_SIDES = deq_*:right *:left
+
+# names that only the asynchronous resets' set_max_delay bounds, which check_setup lists as unconstrained
+export MAX_DELAY_ONLY = rst_core_n rst_pp_n *request_sync.stage1* u_port*/rst_core_n

@@ -1,0 +1,65 @@
+include = "signoff/mirabelle_sch.limits.toml"
+design = "design.json"
+
+[vars]
+frames = "16"
+build = "build/flow"          # build/flow/ci for the CI runs
+
+[files]
+synth = "$build/mirabelle_sch/results/ihp-sg13g2/mirabelle_sch/frames$frames/1_2_yosys.v"
+odb = "$build/mirabelle_sch/results/ihp-sg13g2/mirabelle_sch/frames$frames/6_final.odb"
+gds = "$build/mirabelle_sch/results/ihp-sg13g2/mirabelle_sch/frames$frames/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mirabelle_sch.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mirabelle_sch.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "sch_port"
+lef = "$build/sch_port/views/frames$frames/sch_port.lef"
+gds = "$build/sch_port/results/ihp-sg13g2/sch_port/frames$frames/6_final.gds"
+lib = { slow = "$build/sch_port/views/frames$frames/sch_port_slow.lib", typical = "$build/sch_port/views/frames$frames/sch_port_typ.lib", fast = "$build/sch_port/views/frames$frames/sch_port_fast.lib" }
+
+# test ports, the specification's 40% of the period in every mode
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# in scan shift the functional ports keep their functional budgets
+[[timing.port]]
+name = ["in_*", "cfg_rsp_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["deq_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.65]
+output_ns = [0.0, 5.65]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain ones at the floorplan and the chains are stitched after global placement"
