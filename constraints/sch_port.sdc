@@ -60,8 +60,8 @@ set_output_delay {*}$outside -max $spine_budget $spine_outputs
 set_output_delay {*}$outside -min 0.0 $spine_outputs
 
 # reset
-# the synchronized reset leaves a register in the top, but fans out to every register here,
-# so the partition keeps 60% of the period for its reset tree
+# the top's synchronized reset leaves a register there and enters the partition's own reset
+# synchronizer here; only in scan mode does it bypass that and reach every register
 set reset_budget [expr {0.40 * $core_period}]
 set_input_delay {*}$outside -max $reset_budget [get_ports rst_core_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_core_n]

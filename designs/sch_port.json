@@ -1,6 +1,7 @@
 {
  "top": "sch_port",
  "files": [
+  "rtl/sch_reset_sync.v",
   "rtl/sch_clock_gate.v",
   "rtl/sch_sram_64x64.v",
   "rtl/sch_sram_256x64.v",
@@ -32,7 +33,6 @@
   "top": "mirabelle_sch_tb",
   "files": [
    "rtl/sch_sync.v",
-   "rtl/sch_reset_sync.v",
    "rtl/sch_sram_2p_512x32.v",
    "rtl/sch_reset_ctrl.v",
    "rtl/sch_ingress_fifo.v",

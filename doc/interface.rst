@@ -494,8 +494,9 @@ Each configuration read returns one 32-bit word on ``cfg_rsp_data`` with ``cfg_r
 high, in the order of the reads on the ingress stream. The word is taken in a cycle in
 which ``cfg_rsp_valid`` and ``cfg_rsp_ready`` are both high, and valid and data hold until
 then. ``cfg_rsp_ready`` drives the load enable of the output register directly, so a word
-is taken exactly once. Four responses can wait in the block. While they all wait, a
-further read holds the ingress stream.
+is taken exactly once. Five responses can wait in the block, four in the response queue
+and one in the output register. While all five wait, a further read holds the ingress
+stream.
 
 Resets
 ------

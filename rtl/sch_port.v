@@ -29,7 +29,16 @@ module sch_port #(
     assign scan_out = 2'b00;
 
     wire clk = clk_core;
-    wire rst_n = rst_core_n;
+    wire rst_n;
+
+    // The top's reset is synchronized again here, so that the reset tree of the
+    // partition starts at a local flop and not at a pin across the spine.
+    sch_reset_sync u_reset_sync (
+        .clk(clk),
+        .rst_n(rst_core_n),
+        .scan_mode(scan_mode),
+        .rst_sync_n(rst_n)
+    );
 
     reg [31:0] time_value;
 
