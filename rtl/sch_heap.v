@@ -21,14 +21,18 @@ module sch_heap (
     // (word = pair, even node in bits 31:0) and level 7 in the second.
     //
     // Hazards of the level pipeline:
-    // - The operation two cycles behind compares a level while the write-back
-    //   of the operation ahead to that level is still in wb5, wb6 or wb7. It
-    //   takes the value from the register on a node match. Levels 0 to 4 are
-    //   written at the end of the level cycle and need no bypass.
+    // - An operation reads the values it compares one cycle ahead: at level L
+    //   it fetches the four grandchildren of its node and keeps the pair below
+    //   the child it moves to. The operation two cycles ahead decides that
+    //   pair's level in the same cycle, so the fetch takes the value being
+    //   written on a node match. The root is written at the end of its cycle
+    //   and levels 1 to 7 one cycle later from their write-back registers.
     // - Occupancy and free counts follow the decision, not the committed
-    //   value, so the next operation steers by them without a bypass.
-    //   A pop moving the hole into a leaf clears the leaf, and an insert
-    //   reserves its leaf, before the value lands.
+    //   value, so the next operation steers by them without a bypass. Free
+    //   counts and leaf occupancy change in the cycle after the decision,
+    //   which is still before the next operation reads them. A pop moving
+    //   the hole into a leaf clears the leaf, and an insert reserves its
+    //   leaf, before the value lands.
     // - Every active operation writes its own node except an insert that keeps
     //   the node. A pop that empties a node also writes it, with a don't-care
     //   value, so that the write enable does not wait for the late compare.
@@ -37,7 +41,9 @@ module sch_heap (
     //   smaller child and its key), and the read data only selects the value
     //   that moves up. An operation that changes a pair rebuilds the summary
     //   from the sibling it carried down, so inserts read both macro levels
-    //   on the same cycles as pops.
+    //   on the same cycles as pops. Level 4 fetches the summaries that level 5
+    //   will need and takes a level-6 summary decided in the same cycle, and
+    //   level 5 takes a leaf summary from the update of the same cycle.
 
     // serial-number order, borrow of bits 21:0 as a balanced tree
     function earlier;
@@ -86,6 +92,7 @@ module sch_heap (
     wire [8*32-1:0]   at_carry;
     wire [8*7-1:0]    at_index;
     wire [126:0]      at_select;
+    wire [30:0]       at_fetch;
 
     reg  [7:1]        stage_active;
     reg  [6:1]        stage_insert;
@@ -93,7 +100,14 @@ module sch_heap (
     reg  [8*32-1:32]  stage_carry;
     reg  [8*7-1:7]    stage_index;
     reg  [126:1]      stage_select;
-    reg  [31:0]       stage_below;
+    reg  [30:1]       stage_fetch;
+    reg  [7*32-1:32]  stage_own;
+    reg  [5*32-1:0]   stage_left;
+    reg  [5*32-1:0]   stage_right;
+    reg  [23:0]       stage_pair;
+    reg  [47:0]       stage_leaves;
+    reg  [1:0]        stage_forward6;
+    reg  [1:0]        stage_forward7;
     reg  [23:0]       stage_sibling;
     reg  [23:0]       stage_summary;
     reg               stage7_update;
@@ -106,7 +120,14 @@ module sch_heap (
     wire [8*32-1:32]  next_carry;
     wire [8*7-1:7]    next_index;
     wire [126:1]      next_select;
-    wire [31:0]       next_below;
+    wire [30:1]       next_fetch;
+    wire [7*32-1:32]  next_own;
+    wire [5*32-1:0]   next_left;
+    wire [5*32-1:0]   next_right;
+    wire [23:0]       next_pair;
+    wire [47:0]       next_leaves;
+    wire [1:0]        next_forward6;
+    wire [1:0]        next_forward7;
     wire [23:0]       next_sibling;
     wire [23:0]       next_summary;
 
@@ -133,10 +154,10 @@ module sch_heap (
     wire              leaf_clear;
     wire [6:0]        leaf_index;
 
-    // write-back registers of levels 5 to 7
-    reg               wb5_valid;
-    reg  [4:0]        wb5_node;
-    reg  [31:0]       wb5_value;
+    // write-back registers of levels 1 to 7
+    reg  [5:1]        write_valid;
+    reg  [6*7-1:7]    write_node;
+    reg  [6*32-1:32]  write_value;
     reg               wb6_valid;
     reg  [5:0]        wb6_node;
     reg  [31:0]       wb6_value;
@@ -145,13 +166,15 @@ module sch_heap (
     reg  [31:0]       wb7_value;
 
     // bookkeeping applied one cycle after the decision
-    reg               free6_write;
-    reg               free6_increment;
-    reg  [5:0]        free6_node;
+    reg  [6:1]        free_late_write;
+    reg  [6:1]        free_late_increment;
+    reg  [7*7-1:7]    free_late_node;
     reg               leaf_set_late;
     reg               leaf_clear_late;
     reg  [6:0]        leaf_index_late;
 
+    wire [5:0]        index6;
+    wire              level6_write;
     wire [63:0]       level6_data;
     wire [63:0]       level7_data;
     wire              level6_read;
@@ -196,6 +219,7 @@ module sch_heap (
     assign at_carry = {stage_carry, ins_key, ins_index};
     assign at_index = {stage_index, 7'd0};
     assign at_select = {stage_select, 1'b1};
+    assign at_fetch = {stage_fetch, 1'b1};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -210,10 +234,24 @@ module sch_heap (
         stage_carry <= next_carry;
         stage_index <= next_index;
         stage_select <= next_select;
-        stage_below <= next_below;
+        stage_fetch <= next_fetch;
+        stage_own <= next_own;
+        stage_left <= next_left;
+        stage_right <= next_right;
+        stage_pair <= next_pair;
+        stage_leaves <= next_leaves;
+        stage_forward6 <= next_forward6;
+        stage_forward7 <= next_forward7;
         stage_sibling <= next_sibling;
         stage_summary <= next_summary;
     end
+
+    // children of the root for the next issue cycle, loaded in every cycle
+    wire root_forward_left = node_write[1] & ~at_index[7];
+    wire root_forward_right = node_write[1] & at_index[7];
+
+    assign next_left[31:0] = root_forward_left ? node_write_value[63:32] : node_value[63:32];
+    assign next_right[31:0] = root_forward_right ? node_write_value[63:32] : node_value[95:64];
 
     // levels 0 to 5: own node in flops
     generate
@@ -221,6 +259,7 @@ module sch_heap (
             localparam NODES = 1 << level;
             localparam BASE = NODES - 1;
             localparam CHILD_BASE = 2 * NODES - 1;
+            localparam GRANDCHILD_BASE = 4 * NODES - 1;
 
             wire        active = at_active[level];
             wire        insert = at_insert[level];
@@ -229,7 +268,7 @@ module sch_heap (
             wire [6:0]  index = at_index[level*7 +: 7];
             wire [NODES-1:0] select = at_select[BASE +: NODES];
 
-            reg  [31:0] own_value;
+            wire [31:0] own_value;
             reg         own_occupied;
             reg         left_occupied;
             reg         right_occupied;
@@ -239,9 +278,8 @@ module sch_heap (
             wire [31:0] right_value;
             integer     k;
 
-            // select own node and child pair
+            // occupancy and free counts of the own node and child pair
             always @(*) begin
-                own_value = 32'd0;
                 own_occupied = 1'b0;
                 left_occupied = 1'b0;
                 right_occupied = 1'b0;
@@ -249,7 +287,6 @@ module sch_heap (
                 right_free = 7'd0;
                 for (k = 0; k < NODES; k = k + 1) begin
                     if (select[k]) begin
-                        own_value = own_value | node_value[(BASE+k)*32 +: 32];
                         own_occupied = own_occupied | occupied[BASE+k];
                         left_occupied = left_occupied | occupied[CHILD_BASE+2*k];
                         right_occupied = right_occupied | occupied[CHILD_BASE+2*k+1];
@@ -259,34 +296,19 @@ module sch_heap (
                 end
             end
 
+            // values fetched one level earlier
+            if (level == 0) begin : root
+                assign own_value = node_value[31:0];
+            end else begin : fetched
+                assign own_value = stage_own[level*32 +: 32];
+            end
+
             if (level < 5) begin : flop_children
-                reg [31:0] left_stored;
-                reg [31:0] right_stored;
-                integer    j;
-
-                always @(*) begin
-                    left_stored = 32'd0;
-                    right_stored = 32'd0;
-                    for (j = 0; j < NODES; j = j + 1) begin
-                        if (select[j]) begin
-                            left_stored = left_stored | node_value[(CHILD_BASE+2*j)*32 +: 32];
-                            right_stored = right_stored | node_value[(CHILD_BASE+2*j+1)*32 +: 32];
-                        end
-                    end
-                end
-
-                if (level == 4) begin : bypass
-                    wire forward_left = wb5_valid & (wb5_node == {index[3:0], 1'b0});
-                    wire forward_right = wb5_valid & (wb5_node == {index[3:0], 1'b1});
-                    assign left_value = forward_left ? wb5_value : left_stored;
-                    assign right_value = forward_right ? wb5_value : right_stored;
-                end else begin : direct
-                    assign left_value = left_stored;
-                    assign right_value = right_stored;
-                end
+                assign left_value = stage_left[level*32 +: 32];
+                assign right_value = stage_right[level*32 +: 32];
             end else begin : macro_children
-                wire forward_left = wb6_valid & (wb6_node == {index[4:0], 1'b0});
-                wire forward_right = wb6_valid & (wb6_node == {index[4:0], 1'b1});
+                wire forward_left = stage_forward6[0];
+                wire forward_right = stage_forward6[1];
                 assign left_value = forward_left ? wb6_value : level6_data[31:0];
                 assign right_value = forward_right ? wb6_value : level6_data[63:32];
             end
@@ -309,18 +331,7 @@ module sch_heap (
                 // comparator behind a multiplexer and put two compares in series
                 assign smaller_before_carry = (left_first & left_before_carry) | (~left_first & right_before_carry);
             end else begin : compare_summary
-                reg  [23:0] stored_summary;
-                wire [23:0] summary;
-                integer     m;
-
-                always @(*) begin
-                    stored_summary = 24'd0;
-                    for (m = 0; m < 32; m = m + 1)
-                        if (select[m])
-                            stored_summary = stored_summary | pair6_summary[m*24 +: 24];
-                end
-
-                assign summary = (pair6_pending & (pair6_pending_index == index[4:0])) ? pair6_pending_value : stored_summary;
+                wire [23:0] summary = stage_pair;
 
                 assign left_first = left_occupied & (~right_occupied | ~summary[23]);
                 assign smaller_before_carry = earlier(summary[22:0], carry[31:9]);
@@ -342,15 +353,94 @@ module sch_heap (
             assign next_has[level+1] = has;
             assign next_carry[(level+1)*32 +: 32] = (insert & swap) ? own_value : carry;
             assign next_index[(level+1)*7 +: 7] = {index[5:0], go_right};
+            // only an insert uses its own value, so it follows the insert steering
+            assign next_own[(level+1)*32 +: 32] = insert_right ? right_value : left_value;
 
             for (node = 0; node < NODES; node = node + 1) begin : next_node
                 assign next_select[CHILD_BASE+2*node] = select[node] & ~go_right;
                 assign next_select[CHILD_BASE+2*node+1] = select[node] & go_right;
             end
+
+            // A second copy of the node select drives the wide fetch, so that
+            // the steering reads see a light load. It is held at zero while
+            // the level is idle, which also keeps synthesis from merging the
+            // two copies.
+            if (level < 4) begin : next_fetch_select
+                for (node = 0; node < 2 * NODES; node = node + 1) begin : copy
+                    assign next_fetch[CHILD_BASE+node] = descend & next_select[CHILD_BASE+node];
+                end
+            end
+
             assign free_write[level+1] = descend & (insert | ~has);
             assign free_increment[level+1] = ~insert;
 
-            if (level == 4) begin : level6_address
+            // grandchildren for the next level's compare, or the value that
+            // the operation two levels down writes to one of them
+            if (level < 4) begin : fetch_values
+                wire [NODES-1:0] fetch = at_fetch[BASE +: NODES];
+                reg  [4*32-1:0] grandchildren;
+                integer         g;
+                wire [6:0]      ahead_position = at_index[(level+2)*7 +: 7];
+                wire [31:0]     ahead_value = node_write_value[(level+2)*32 +: 32];
+                wire [3:0]      forward;
+
+                always @(*) begin
+                    grandchildren = {4*32{1'b0}};
+                    for (g = 0; g < NODES; g = g + 1)
+                        if (fetch[g])
+                            grandchildren = grandchildren | node_value[(GRANDCHILD_BASE+4*g)*32 +: 4*32];
+                end
+
+                for (node = 0; node < 4; node = node + 1) begin : grandchild
+                    localparam [1:0] BRANCH = node;
+                    assign forward[node] = node_write[level+2] & (ahead_position == {index[4:0], BRANCH});
+                end
+
+                // the late steering picks last
+                wire [31:0] left_under_left = forward[0] ? ahead_value : grandchildren[0 +: 32];
+                wire [31:0] right_under_left = forward[1] ? ahead_value : grandchildren[32 +: 32];
+                wire [31:0] left_under_right = forward[2] ? ahead_value : grandchildren[64 +: 32];
+                wire [31:0] right_under_right = forward[3] ? ahead_value : grandchildren[96 +: 32];
+
+                assign next_left[(level+1)*32 +: 32] = go_right ? left_under_right : left_under_left;
+                assign next_right[(level+1)*32 +: 32] = go_right ? right_under_right : right_under_left;
+            end
+
+            // pair summaries below the next level's node
+            if (level == 4) begin : fetch_summaries
+                wire [NODES-1:0] fetch = at_fetch[BASE +: NODES];
+                reg  [2*24-1:0] pairs;
+                reg  [4*24-1:0] leaves;
+                integer         s;
+
+                always @(*) begin
+                    pairs = {2*24{1'b0}};
+                    leaves = {4*24{1'b0}};
+                    for (s = 0; s < NODES; s = s + 1) begin
+                        if (fetch[s]) begin
+                            pairs = pairs | pair6_summary[(2*s)*24 +: 2*24];
+                            leaves = leaves | pair7_summary[(4*s)*24 +: 4*24];
+                        end
+                    end
+                end
+
+                wire [1:0]  pending = {pair6_write & (pair6_index == {index[3:0], 1'b1}), pair6_write & (pair6_index == {index[3:0], 1'b0})};
+                wire [23:0] left_pair = pending[0] ? pair6_value : pairs[0 +: 24];
+                wire [23:0] right_pair = pending[1] ? pair6_value : pairs[24 +: 24];
+
+                assign next_pair = go_right ? right_pair : left_pair;
+                assign next_leaves = go_right ? leaves[48 +: 48] : leaves[0 +: 48];
+
+                // level-6 write-back that the next level's macro read misses
+                wire [3:0] written6;
+
+                for (node = 0; node < 4; node = node + 1) begin : pair_node
+                    localparam [1:0] BRANCH = node;
+                    assign written6[node] = level6_write & (index6 == {index[3:0], BRANCH});
+                end
+
+                assign next_forward6 = go_right ? written6[3:2] : written6[1:0];
+
                 assign level6_read = descend;
                 assign level6_read_pair = {index[3:0], go_right};
             end
@@ -358,28 +448,24 @@ module sch_heap (
             if (level == 5) begin : level7_address
                 assign level7_read = active;
                 assign level7_read_pair = {index[4:0], go_right};
-                assign next_below = go_right ? right_value : left_value;
                 assign next_sibling = go_right ? {left_occupied, left_value[31:9]} : {right_occupied, right_value[31:9]};
 
-                // leaf-pair summary for the next level, read one cycle early
-                // and bypassed from the leaf update that lands at this edge
-                reg  [23:0] left_leaves;
-                reg  [23:0] right_leaves;
-                integer     n;
+                // leaf-pair summary for the next level, bypassed from the
+                // leaf update that lands at this edge
+                wire [23:0] left_leaves = (pair7_write & (pair7_index == {index[4:0], 1'b0})) ? pair7_value : stage_leaves[0 +: 24];
+                wire [23:0] right_leaves = (pair7_write & (pair7_index == {index[4:0], 1'b1})) ? pair7_value : stage_leaves[24 +: 24];
 
-                always @(*) begin
-                    left_leaves = 24'd0;
-                    right_leaves = 24'd0;
-                    for (n = 0; n < 32; n = n + 1) begin
-                        if (select[n]) begin
-                            left_leaves = left_leaves | pair7_summary[(2*n)*24 +: 24];
-                            right_leaves = right_leaves | pair7_summary[(2*n+1)*24 +: 24];
-                        end
-                    end
+                assign next_summary = go_right ? right_leaves : left_leaves;
+
+                // level-7 write-back that the next level's macro read misses
+                wire [3:0] written7;
+
+                for (node = 0; node < 4; node = node + 1) begin : leaf_node
+                    localparam [1:0] BRANCH = node;
+                    assign written7[node] = at_active[7] & (at_index[7*7 +: 7] == {index[4:0], BRANCH});
                 end
 
-                wire leaf_bypass = pair7_write & (pair7_index == {index[4:0], go_right});
-                assign next_summary = leaf_bypass ? pair7_value : (go_right ? right_leaves : left_leaves);
+                assign next_forward7 = go_right ? written7[3:2] : written7[1:0];
             end
         end
     endgenerate
@@ -389,7 +475,9 @@ module sch_heap (
     wire        insert6 = at_insert[6];
     wire        has6 = at_has[6];
     wire [31:0] carry6 = at_carry[6*32 +: 32];
-    wire [5:0]  index6 = at_index[6*7 +: 6];
+    wire [31:0] own_value6 = stage_own[6*32 +: 32];
+
+    assign index6 = at_index[6*7 +: 6];
 
     reg         own_occupied6;
     reg         left_occupied6;
@@ -409,13 +497,14 @@ module sch_heap (
         end
     end
 
-    wire        forward_left6 = wb7_valid & (wb7_node == {index6, 1'b0});
-    wire        forward_right6 = wb7_valid & (wb7_node == {index6, 1'b1});
+    wire        forward_left6 = stage_forward7[0];
+    wire        forward_right6 = stage_forward7[1];
     wire [31:0] left_value6 = forward_left6 ? wb7_value : level7_data[31:0];
     wire [31:0] right_value6 = forward_right6 ? wb7_value : level7_data[63:32];
 
     wire        place6 = ~own_occupied6;
-    wire        swap6 = own_occupied6 & earlier(carry6[31:9], stage_below[31:9]);
+    wire        swap6 = own_occupied6 & earlier(carry6[31:9], own_value6[31:9]);
+    assign level6_write = active6 & (~insert6 | place6 | swap6);
     wire        insert_right6 = left_occupied6 & ~right_occupied6;
 
     wire [23:0] summary6 = stage_summary;
@@ -435,7 +524,7 @@ module sch_heap (
 
     // a pop that reaches a leaf is finished once the leaf is cleared
     assign next_active[7] = descend6 & has6;
-    assign next_carry[7*32 +: 32] = (insert6 & swap6) ? stage_below : carry6;
+    assign next_carry[7*32 +: 32] = (insert6 & swap6) ? own_value6 : carry6;
     assign next_index[7*7 +: 7] = leaf_index;
 
     // new summary of the level-6 pair, with the sibling compared against each
@@ -445,19 +534,19 @@ module sch_heap (
     wire        take_leaf = ~insert6 & ~settle6;
     wire        take_carry = ~keep_own & ~take_leaf;
     wire [22:0] sibling_key6 = stage_sibling[22:0];
-    wire        sibling_before_own = earlier(sibling_key6, stage_below[31:9]);
+    wire        sibling_before_own = earlier(sibling_key6, own_value6[31:9]);
     wire        sibling_before_leaf = earlier(sibling_key6, summary6[22:0]);
     wire        sibling_before_carry = earlier(sibling_key6, carry6[31:9]);
     wire        sibling_before = (keep_own & sibling_before_own) | (take_leaf & sibling_before_leaf) | (take_carry & sibling_before_carry);
     wire        sibling_first6 = stage_sibling[23] & (~own_after | sibling_before);
-    wire [22:0] own_key_after = keep_own ? stage_below[31:9] : (take_leaf ? summary6[22:0] : carry6[31:9]);
+    wire [22:0] own_key_after = keep_own ? own_value6[31:9] : (take_leaf ? summary6[22:0] : carry6[31:9]);
 
     assign pair6_write = active6;
     assign pair6_index = index6[5:1];
     assign pair6_value = sibling_first6 ? {~index6[0], sibling_key6} : {index6[0], own_key_after};
 
     // The level-6 pair summary is committed one cycle late from
-    // pair6_pending, and the level-5 compare takes it from there on a match.
+    // pair6_pending, so level 4 takes it straight from pair6_value on a match.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             pair6_pending <= 1'b0;
@@ -521,33 +610,30 @@ module sch_heap (
         end
     endgenerate
 
-    // Level 5 writes back through wb5 like the macro levels, which keeps the
-    // macro read data off the wide node-register fanout. The free counts
-    // of level 6 and the leaf occupancy are updated one cycle after the
-    // decision, in the cycle between two operations that read them.
+    // write-back and late bookkeeping
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            wb5_valid <= 1'b0;
+            write_valid <= 5'd0;
             wb6_valid <= 1'b0;
             wb7_valid <= 1'b0;
-            free6_write <= 1'b0;
+            free_late_write <= 6'd0;
             leaf_set_late <= 1'b0;
             leaf_clear_late <= 1'b0;
         end else begin
-            wb5_valid <= node_write[5];
-            wb6_valid <= active6 & (~insert6 | place6 | swap6);
+            write_valid <= node_write[5:1];
+            wb6_valid <= level6_write;
             wb7_valid <= at_active[7];
-            free6_write <= free_write[6];
+            free_late_write <= free_write;
             leaf_set_late <= leaf_set;
             leaf_clear_late <= leaf_clear;
         end
     end
 
     always @(posedge clk) begin
-        wb5_node <= at_index[5*7 +: 5];
-        wb5_value <= node_write_value[5*32 +: 32];
-        free6_increment <= free_increment[6];
-        free6_node <= next_index[6*7 +: 6];
+        write_node <= at_index[6*7-1:7];
+        write_value <= node_write_value[6*32-1:32];
+        free_late_increment <= free_increment;
+        free_late_node <= next_index[7*7-1:7];
         leaf_index_late <= leaf_index;
         wb6_node <= index6;
         wb6_value <= (insert6 | settle6) ? carry6 : smaller6;
@@ -565,12 +651,12 @@ module sch_heap (
             wire load;
             wire [31:0] data;
 
-            if (LEVEL < 5) begin : direct
-                assign load = node_write[LEVEL] & at_select[node];
-                assign data = node_write_value[LEVEL*32 +: 32];
+            if (LEVEL == 0) begin : direct
+                assign load = node_write[0];
+                assign data = node_write_value[31:0];
             end else begin : late
-                assign load = wb5_valid & (wb5_node == POSITION);
-                assign data = wb5_value;
+                assign load = write_valid[LEVEL] & (write_node[LEVEL*7 +: 7] == POSITION);
+                assign data = write_value[LEVEL*32 +: 32];
             end
 
             sch_clock_gate gate (
@@ -627,19 +713,9 @@ module sch_heap (
 
             if (LEVEL < 7) begin : subtree
                 reg  [WIDTH-1:0] nodes;
-                wire here;
-                wire write;
-                wire increment;
-
-                if (LEVEL < 6) begin : direct
-                    assign here = next_select[node];
-                    assign write = free_write[LEVEL];
-                    assign increment = free_increment[LEVEL];
-                end else begin : late
-                    assign here = free6_node == POSITION;
-                    assign write = free6_write;
-                    assign increment = free6_increment;
-                end
+                wire here = free_late_node[LEVEL*7 +: 7] == POSITION;
+                wire write = free_late_write[LEVEL];
+                wire increment = free_late_increment[LEVEL];
 
                 always @(posedge clk or negedge rst_n) begin
                     if (!rst_n)

@@ -140,11 +140,22 @@ module sch_heap_tb;
     integer level6_insert_forward;
     integer summary6_bypass;
     integer summary7_bypass;
+    integer forward_upper [0:4];
+    reg [4:0] forwarded;
+    integer depth;
     always @(posedge clk) begin
         if (rst_n) begin
-            if (dut.at_active[5] && !dut.at_insert[5] && dut.pair6_pending && dut.pair6_pending_index == dut.at_index[39:35])
+            for (depth = 0; depth < 5; depth = depth + 1)
+                if (dut.at_active[depth] && !dut.at_insert[depth] && forwarded[depth])
+                    forward_upper[depth] = forward_upper[depth] + 1;
+            forwarded <= {dut.upper[3].go_right ? |dut.upper[3].fetch_values.forward[3:2] : |dut.upper[3].fetch_values.forward[1:0],
+                          dut.upper[2].go_right ? |dut.upper[2].fetch_values.forward[3:2] : |dut.upper[2].fetch_values.forward[1:0],
+                          dut.upper[1].go_right ? |dut.upper[1].fetch_values.forward[3:2] : |dut.upper[1].fetch_values.forward[1:0],
+                          dut.upper[0].go_right ? |dut.upper[0].fetch_values.forward[3:2] : |dut.upper[0].fetch_values.forward[1:0],
+                          dut.root_forward_left | dut.root_forward_right};
+            if (dut.at_active[4] && !dut.at_insert[4] && dut.next_active[5] && (dut.upper[4].go_right ? dut.upper[4].fetch_summaries.pending[1] : dut.upper[4].fetch_summaries.pending[0]))
                 summary6_bypass = summary6_bypass + 1;
-            if (dut.at_active[5] && dut.upper[5].level7_address.leaf_bypass)
+            if (dut.at_active[5] && dut.pair7_write && dut.pair7_index == dut.next_index[47:42])
                 summary7_bypass = summary7_bypass + 1;
             if (dut.at_active[5] && !dut.at_insert[5] && (dut.upper[5].macro_children.forward_left || dut.upper[5].macro_children.forward_right))
                 forward5 = forward5 + 1;
@@ -290,6 +301,8 @@ module sch_heap_tb;
         level6_insert_forward = 0;
         summary6_bypass = 0;
         summary7_bypass = 0;
+        for (n = 0; n < 5; n = n + 1)
+            forward_upper[n] = 0;
         pop_req = 1'b0;
         ins_valid = 1'b0;
         ins_key = 23'd0;
@@ -397,9 +410,12 @@ module sch_heap_tb;
         expect_empty("random_mix");
 
         $display("operations: %0d inserts, %0d pops, %0d replaces in %0d cycles", inserts, pops, replaces, cycles);
+        $display("pipeline events: level-0 to level-4 bypass %0d %0d %0d %0d %0d",
+                 forward_upper[0], forward_upper[1], forward_upper[2], forward_upper[3], forward_upper[4]);
         $display("pipeline events: level-5 bypass %0d, level-6 bypass %0d, insert bypass at level 5 %0d, leaf reserve %0d, leaf clear %0d, pair summary bypass %0d and %0d",
                  forward5, forward6, level6_insert_forward, leaf_insert, leaf_pop, summary6_bypass, summary7_bypass);
-        if (forward5 == 0 || forward6 == 0 || level6_insert_forward == 0 || leaf_insert == 0 || leaf_pop == 0 || summary6_bypass == 0 || summary7_bypass == 0) begin
+        if (forward_upper[0] == 0 || forward_upper[1] == 0 || forward_upper[2] == 0 || forward_upper[3] == 0 || forward_upper[4] == 0 ||
+            forward5 == 0 || forward6 == 0 || level6_insert_forward == 0 || leaf_insert == 0 || leaf_pop == 0 || summary6_bypass == 0 || summary7_bypass == 0) begin
             if (errors < 20) $display("ERROR: a bypass or leaf case was never reached");
             errors = errors + 1;
         end
