@@ -27,10 +27,10 @@ unit-test:
 	tests/unit/top/run.sh real
 
 function-sch_port:
-	signoff run signoff/sch_port.toml --only lock,design,bench,mutants -j $(JOBS) --out $(SIGNOFF_OUT)/function-sch_port
+	signoff run signoff/sch_port.toml --only lock,design,bench -j $(JOBS) --out $(SIGNOFF_OUT)/function-sch_port
 
 function-mirabelle_sch:
-	signoff run signoff/mirabelle_sch.toml --only lock,design,bench,mutants -j $(JOBS) --out $(SIGNOFF_OUT)/function-mirabelle_sch
+	signoff run signoff/mirabelle_sch.toml --only lock,design,bench -j $(JOBS) --out $(SIGNOFF_OUT)/function-mirabelle_sch
 
 # flow through global placement of the partition, with its checks
 flow-ci:

@@ -22,7 +22,7 @@ Testbench runs are named by their plusargs, model tests by their name in ``tests
      - serious
      - One level per cycle. Each level's write-back is registered and committed one cycle
        later, and the next operation takes it from that register by node address.
-     - ``+test=heap``; ``tests/unit/heap``; placed timing of the level 5 and 6 compare
+     - ``+test=heap``; ``tests/unit/heap``; run 4 in ``runs/``
    * - 2
      - Requests accepted every cycle outrun pops every two cycles: the fourth of a burst
        takes 7 to 8 cycles, and with one entry left a request waits without bound.
@@ -79,14 +79,19 @@ Testbench runs are named by their plusargs, model tests by their name in ``tests
        one-cycle compare detour about 890 um.
      - serious
      - The 64x64 pair lies side by side along the outer edge (1,569 um), both pin rows
-       towards the heap logic.
-     - ``scripts/check_floorplan``; placed timing of the level 5 and 6 compare
+       towards the heap logic. Levels 5 and 6 decide from pair summaries in flops, so the
+       macro data feeds only the select (+1.32 and +0.83 ns at a placement of the heap).
+     - ``scripts/check_floorplan.tcl`` (``make -f flow/Makefile
+       floorplan-check-sch_port``), which checks orientation and pin side of every macro;
+       ``flow/check_level.sh``; run 4 in ``runs/``
    * - 10
      - The ceilings of 34,000 and 24,000 cells are twice the estimates.
      - serious
-     - Not changed. The counts are estimates and the ceilings stay as limits. ``FRAMES``
-       brings the partition nearest 17,000 cells at the first synthesis.
-     - the cell count of each synthesis in the run table
+     - Not changed. The ceilings stay as limits. ``FRAMES`` is 16, the value nearest
+       17,000 cells. Measured: the partition has 39,386 cells (FRAMES 16; 45,287 at 64),
+       above its 34,000 ceiling, and the top's own logic 20,316, below 24,000. The
+       partition's ceiling is a listed miss.
+     - ``runs/frames_sweep.rst`` and the run table in ``runs/index.rst``
    * - 11
      - A deadline beyond the horizon kept its own low bits and could leave ahead of an
        earlier deadline in the last frame.
@@ -118,9 +123,11 @@ Testbench runs are named by their plusargs, model tests by their name in ``tests
    * - 15
      - The outline had no margin for the power ring or the channels.
      - minor
-     - First outline 3,600 x 1,800 um with a 20 um ring margin. The final outline is set
-       at RTL freeze.
-     - ``scripts/check_floorplan``
+     - A 20 um ring margin and a 40 um channel. The outline is derived from the
+       synthesized area at 52%, 2,159.52 x 899.64 um per partition and a die of 4,399.04 x
+       2,199.28 um at FRAMES 16.
+     - ``scripts/check_floorplan.tcl`` (``make -f flow/Makefile
+       floorplan-check-sch_port floorplan-check-mirabelle_sch``); ``runs/01_plan_outline.rst``
    * - 16
      - A scan-shift port budget was locked with no source in the requirements.
      - minor

@@ -1,9 +1,10 @@
 Mirabelle-SCH integration notes
 ===============================
 
-Mirabelle-SCH is a hard block of about 3,600 x 1,800 um (first outline; the final outline
-is set at RTL freeze) with the packet-processor interface on its west edge and the dequeue
-interface on its east edge. These notes list what the chip must provide and respect.
+Mirabelle-SCH is a hard block of 4,399.04 x 2,199.28 um with the packet-processor
+interface on its west edge and the dequeue interface on its east edge. The die follows the
+partition outline, which is derived from the synthesized area, so it is final only once the
+RTL is frozen. These notes list what the chip must provide and respect.
 Ports, registers and timing at the pins are specified in the Mirabelle-SCH interface
 document.
 
@@ -35,7 +36,8 @@ Resets
 ------
 
 * Both clocks must run while either reset is asserted and while it is released. The
-  block's reset handshake needs them. If ``clk_pp`` stops, a core reset still takes effect
+  block's reset handshake and the reset synchronizers, including the one inside each
+  partition, need them. If ``clk_pp`` stops, a core reset still takes effect
   after 16 ``clk_core`` cycles, but the ``clk_pp`` halves of the FIFOs are then cleared
   only when ``clk_pp`` runs again.
 * Hold ``rst_core_n`` low for at least 32 ``clk_core`` cycles and ``rst_pp_n`` low for at
@@ -118,6 +120,16 @@ and the reset handshake bypassed so that the resets are controlled from the pins
 functional mode both are 0. The scan ports have 16 ns outside the block in scan shift, in
 and out.
 
+Partition budgets
+-----------------
+
+These budgets hold inside the block and matter only for flat timing across the levels. A
+partition gives 60% of the ``clk_core`` period (5.217 ns) outside on every spine port,
+40% (3.478 ns) on ``rst_core_n``, and 40% of the period on its scan ports in every mode
+(16 ns in scan shift). The implementation flow also times a mode ``flow`` with
+``scan_en`` and ``scan_mode`` free. It is not a sign-off mode and needs no constraints
+from the chip.
+
 Power
 -----
 
@@ -134,5 +146,10 @@ Liberty timing views at the slow (1.08 V, 125 C) and fast corners, the final net
 SPEF of each corner and the SDC of each mode (``func`` and ``shift``). The chip needs the
 top level's views only. The partition's views are included for flat timing across the
 hierarchy. The block is delivered with its sign-off verdict and its run table; where it is
-not signed off, the README of the release says so. Paths of the views: to be given when
-the hand-off target of the build exists.
+not signed off, the README of the release says so.
+
+So far only placed views exist: the partition's abstract LEF and Liberty at the slow,
+typical and fast corners, written from the placed partition by ``make -f flow/Makefile
+views-sch_port`` into ``build/flow/sch_port/views/frames16``. They serve the top's
+placement and are estimates. No GDS, SPEF or routed view has been handed off, and the
+paths of the final views will be given with the hand-off target of the build.

@@ -162,7 +162,7 @@ heap when the frame is due, and pops the heap's earliest descriptor on request.
    * - ``clk_core``, ``rst_core_n``
      - in
      - 1
-     - clock and the top's synchronized core reset
+     - clock and the top's synchronized core reset, synchronized again inside
    * - ``scan_en``, ``scan_mode``
      - in
      - 1
@@ -241,6 +241,26 @@ Every partition input and output is registered at the partition's pins, except
 ``deq_req_valid``, which runs from the top's request register at the east pins straight
 across the spine into the pop logic, because the latency budget has no cycle for a second
 register. The partition's ports lie at the east end of its spine-side edge.
+
+``rst_core_n`` enters a ``sch_reset_sync`` of the partition's own, so the partition's
+reset tree starts at a local flop and not at a pin across the spine. ``scan_mode``
+bypasses it as it does the top's.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every partition port is registered at its pin, and the top registers the other end, so
+the partition gives 60% of the period (5.217 ns) outside on every spine port, input and
+output, with a minimum of 0. ``rst_core_n`` and the scan ports get 40% of their clock's
+period outside in every mode: 3.478 ns in ``func`` and 16 ns in ``shift``. The same 40%
+holds for the top's scan ports (3.478 ns on ``clk_core``, 3.2 ns on ``clk_pp`` in
+``func``).
+
+The implementation flow runs a third mode, ``flow``, which is not signed off. It leaves
+``scan_en`` and ``scan_mode`` free, with 40% of the period outside, so that placement and
+repair see both the functional and the shift paths. Because the test controls change only
+between 40 ns test cycles, they carry a multicycle of 4 for setup and 3 for hold in that
+mode only.
 
 The top sends ``enq_valid`` only while ``enq_ready`` is high or for the two cycles after
 it falls, the lag of the spine registers, and the partition takes every word on which
@@ -374,7 +394,10 @@ key[22:0] and store index[8:0]. Levels 0 to 5 (63 nodes) are flops, level 6 (64 
 32 words of one ``RM_IHPSG13_1P_64x64_c2_bm_bist`` with two sibling nodes to a word, and
 level 7 (128 nodes) is all 64 words of the second. One node of a pair is written with the
 bit mask. Occupancy is kept per node and the free count per subtree in flops, and an
-insert steers to a subtree with room without reading the SRAM.
+insert steers to a subtree with room without reading the SRAM. For each pair of level 6
+and level 7 the smaller child and its key are also kept in flops (96 pairs of 24 bits,
+2,304 flops). Levels 5 and 6 decide from these summaries, and the macro read data only
+selects the value that moves up (section One-cycle paths at the slow corner).
 
 Key a is earlier than key b when (a - b) mod 2^23 >= 2^22. One operation issues every two
 cycles: insert, pop, or replace, which pops the root and inserts a new node in one pass
@@ -459,10 +482,47 @@ Frame parameter and frame shift
 
 ``FRAMES`` (N) sets the number of lists in the ring and moves the partition's size more
 than any other choice, because each frame adds a list head, a count, a mask bit and their
-share of the selection logic. The range is 16 to 64, and the nominal value is 32. N is
-fixed after the first synthesis to bring the partition nearest 17,000 cells. The count for
-each value tried goes into the run table. The chosen value: to be set at the first
-synthesis.
+share of the selection logic. The range is 16 to 64. N is 16, the value that brings the
+partition nearest the planned 17,000 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - N
+     - Cells
+     - Buffers
+     - Flops
+     - Area incl. macros
+   * - 16
+     - 39,386
+     - 3,012
+     - 7,961
+     - 960,796 um2
+   * - 24
+     - 40,339
+     - 3,040
+     - 8,136
+     - 975,553 um2
+   * - 32
+     - 41,533
+     - 3,241
+     - 8,299
+     - 993,887 um2
+   * - 48
+     - 43,395
+     - 3,395
+     - 8,643
+     - 1,023,332 um2
+   * - 64
+     - 45,287
+     - 3,576
+     - 8,973
+     - 1,050,656 um2
+
+Counts are from the partition's synthesis (hierarchical, area mapping, slow corner). No
+value comes near 17,000, because the heap alone, with its pair summaries in flops, is
+already larger (23,923 cells in this synthesis).
 
 The frame shift s is a register, from 9 to 14, and can change only while every port is
 empty. A frame is 2^s cycles and the horizon is N x 2^s cycles.
@@ -605,15 +665,20 @@ data, over its slew and load tables.
 SRAM data is used in the cycle in which it appears only at the heap's levels 5 and 6,
 where the compare reads the level 6 and level 7 macros. There about 2.7 ns remain for the
 forwarding multiplexer, the compare (three keys at once for replace, in parallel), the
-select, the wire from the macro's pin row and the next address. This is the tightest loop
-of the design. If it does not close, each level-7 pair's smaller-child flag and key are
-held in flops, so that the macro read feeds only the select. Everywhere else SRAM data is
+select, the wire from the macro's pin row and the next address. Derived with gate delays
+of the kit at fanout 2 and 5% derate, the compare on macro data needs 2.89 ns after the
+macro's 5.49 ns, against 2.74 ns left into a flop, a slack of -0.15 ns at both levels.
+Levels 5 and 6 therefore decide from the pair summaries in flops, and the macro data feeds
+only the write-back bypass and the select into the write-back register. Measured at a
+placement of the heap alone (placement parasitics, ideal clock), these paths have +1.32 ns
+at level 5 and +0.83 ns at level 6. Everywhere else SRAM data is
 registered before use: the flow table (1.23 ns to a register by the pins), the drain
 engine's pointer chase (the next address and bank select come from the registered word)
 and the pop output.
 
-Slack of the level 5 and 6 compare at the first placement: to be measured at the first
-placement.
+The partition as a whole does not meet timing at placement yet: the worst path (-3.11
+ns) runs from a level select of the heap through its fanout and a compare and select
+chain about 20 cells deep into the level-5 write-back register (run 4 in ``runs/``).
 
 Memories
 --------
@@ -651,8 +716,9 @@ Floorplan and clocking
 Sizes
 ~~~~~
 
-Cell areas come from the kit. A scan flop is 63.5 to 68.9 um2, and logic cells average
-about 9 um2.
+Cell areas come from the kit. A scan flop is 63.5 to 68.9 um2. Counts are from synthesis
+at FRAMES 16 and include buffers. Cell areas are placed standard cells after scan
+replacement and repair (run 4 in ``runs/``).
 
 .. list-table::
    :header-rows: 1
@@ -662,57 +728,65 @@ about 9 um2.
      - Partition
      - Top's own
      - Whole
-   * - flops (estimate)
-     - 4,000
-     - 4,500
-     - 20,500
-   * - cells (estimate)
-     - 17,000
-     - 12,000
-     - 80,000
-   * - cell area (estimate)
-     - 380,000 um2
-     - 370,000 um2
-     - 1.89 mm2
+   * - flops
+     - 7,961
+     - 6,552
+     - 38,396
+   * - cells
+     - 39,386
+     - 20,316
+     - 177,900
+   * - cell area
+     - 859,449 um2
+     - 621,818 um2
+     - 4.06 mm2
    * - macro area
-     - 287,300 um2
-     - 301,300 um2
+     - 287,339 um2
+     - 301,329 um2
      - 1.45 mm2
-   * - area at 52%
-     - 1.283 mm2
-     - 1.291 mm2
-     - 6.42 mm2
+   * - outline
+     - 2,159.52 x 899.64 um
+     - spine
+     - 4,399.04 x 2,199.28 um
 
-Utilization here counts cells and macros against the area. The first outline is 3,600 x
-1,800 um, with a 20 um margin inside the die edge for the top's power ring, which leaves a
-core of 3,560 x 1,760 um.
+The plan's estimates (17,000 cells, 4,000 flops and 380,000 um2 per partition, an outline
+of 1,760 x 700 um and a die of 3,600 x 1,800 um) no longer hold. In the plan's outline the
+synthesized partition stops global placement at 106% utilization. The outline is therefore
+derived from the synthesized area by the flow (``flow/tcl/sch_port_outline.tcl``):
 
-* A horizontal spine of top logic, 360 um high, runs the full width through the middle. It
-  offers 3,560 x 360 um = 1.28 mm2, which holds the top's 671,300 um2 of cells and macros
-  at 52.4%.
-* Two partitions lie above the spine in orientation R0 and two below it mirrored (MX),
-  each 1,760 x 700 um. The plain channel between the two of a row is 3,560 - 2 x 1,760 =
-  40 um, and the partitions abut the core edge.
-* A partition of 1,760 x 700 um = 1.232 mm2 holds 667,300 um2 of cells and macros, 54%.
-  The store's 256x64 pair takes 27,000 um2 more than a 512x32 pair would, which moves the
-  partition from 52% to 54% on the first outline. At 52% a partition would be 1,760 x 730
-  um and the die 3,600 x 1,865 um (20 + 730 + 365 + 730 + 20), still about 2:1. The final
-  outline is set at RTL freeze from the synthesized areas: to be measured at the first
-  synthesis.
+#. Cell area, with every flop counted at the area of its scan twin: 789,055 um2.
+#. Divided by the utilization of 52%: 1,517,413 um2.
+#. Plus the macros (287,339 um2) and their keep-outs, 10 um at each end and 40 um in front
+   of the pin row (136,042 um2): 1,940,794 um2.
+#. The die is two partitions and a 40 um channel across, with 20 um margins, and two
+   partitions, the 360 um spine and 20 um margins up, so it is (2W + 80) x (2H + 400). With
+   W = 2H + 360 it is exactly 2:1.
+#. H = (-360 + sqrt(360^2 + 8 x 1,940,794)) / 4 = 899.2 um, rounded up to whole rows of
+   3.78 um: 899.64 um. W = 2H + 360 on the 0.48 um grid: 2,159.52 um.
+
+The die follows as 4,399.04 x 2,199.28 um. The 20 um margin inside the die edge is kept
+for the top's power ring.
+
+* A horizontal spine of top logic, 360 um high, runs the full width through the middle.
+* Two partitions lie above the spine in orientation R0 and two below it mirrored (MX). The
+  plain channel between the two of a row is 40 um, and the partitions abut the core edge.
+* The partition outline is set again from the synthesized area whenever the RTL changes.
+  The die to freeze is the one of the RTL at freeze.
 
 Partition
 ~~~~~~~~~
 
 All four macros of a partition are 784.48 um wide. Each pair side by side takes 1,569 um
-and leaves 191 um of the 1,760 um width.
+with a 0.96 um gap and leaves about 585 um of the 2,159.52 um width.
 
 * The two 64x64 macros lie side by side along the partition's outer edge, both with their
   pin rows towards the heap logic. All their signal pins are on one edge, on Metal2.
   Because they block Metal1 to Metal4 and partition signals stop at Metal5, nothing inside
   the partition can route over them, and a stacked pair could not face the logic.
 * The two 256x64 macros lie side by side along the spine-side edge, at its west end, pins
-  inward. The 191 um left at the east end of that edge take the partition's ports.
-* Between the two rows, 700 - 64.36 - 118.78 = 517 um of rows hold the heap flops by the
+  inward. The partition's 238 ports lie on that edge from 20 um past the store pair to 10
+  um short of the corner (1,593 to 2,150 um), on Metal2 and Metal4.
+* Between the two rows, 899.64 - 64.36 - 118.78 = 716 um of rows hold the heap flops by the
   64x64 pins, the store logic by the 256x64 pins, and the frame ring, drain and enqueue
   logic towards the ports.
 
@@ -739,8 +813,8 @@ in the top's grid, because the drops of the two levels add.
 The top's ``clk_core`` tree drives the partitions' clock pins, the flow-table macros and
 the top's registers, balanced against the insertion delay in the partition's timing view.
 ``clk_pp`` drives only the west-edge FIFO halves, ``in_ready``, the response register and
-the reset handshake. Insertion delay and skew across the levels: to be measured at the
-first clock tree.
+the reset handshake. Insertion delay and skew across the levels are not measured yet,
+because no clock tree has been built.
 
 Verification
 ------------
@@ -813,25 +887,27 @@ The workload run prints these lines, which the sign-off limits bound.
      - descriptors accepted per ``clk_core`` cycle over at least 20,000 cycles of
        saturated ingress with ports drawn at random
      - >= 1.0
-     - to be measured
+     - 1.000
    * - ``FIGURE heap_ops_per_cycle``
      - heap operations per cycle at a saturated port, the lowest of the four, while every
        port has a full heap and requests on every allowed cycle
      - >= 0.5
-     - to be measured
+     - 0.500
    * - ``FIGURE drain_per_cycle``
      - descriptors walked per cycle while a frame of at least 128 descriptors drains into
        a heap with room and pushes run
      - >= 0.5
-     - to be measured
+     - 0.500
    * - ``FIGURE deq_latency_max``
      - cycles from an accepted request at the pins to its descriptor at the pins, worst in
        the run
      - <= 6
-     - to be measured
+     - 4
 
 A figure that cannot be seen at the pins is read from the block's own counters over the
-configuration stream.
+configuration stream. The measured figures are from the RTL of 7443cfe, on which 11 of the
+12 runs pass. ``+test=config`` fails there because the testbench expects four waiting
+responses where the design holds five, as the interface document now states.
 
 *Sign-off.* ``signoff run`` is configured for ``sch_port`` and for ``mirabelle_sch`` in
 ``signoff/``. It checks the testbench on the RTL and on the netlists, coverage, mutants,
@@ -839,5 +915,6 @@ equivalence, clock-domain crossings, timing in both modes at the slow and fast c
 port budgets, electrical rules, placement, routing, the power grid, IR drop, DRC and LVS.
 The project's own scripts cover a scan shift simulation through every chain, a four-state
 simulation in which no control output is unknown after reset, flat timing across both
-levels, and the targets that the command does not measure. Results: to be measured at the
-first sign-off run.
+levels, and the targets that the command does not measure. No sign-off run has been made,
+and nothing past placement (clock tree, routing, IR drop, DRC, LVS) has been measured.
+The runs so far are recorded in ``runs/``.

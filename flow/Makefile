@@ -5,7 +5,7 @@ KIT := $(BUILD)/kit/ihp-sg13g2
 STAMPS := $(BUILD)/stamps
 
 FRAMES ?= 16
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 PLACE_REPAIR_TIMING ?= 1
 RTL_DIR ?= $(PROJECT)/rtl
 RTL_FILES := $(sort $(wildcard $(RTL_DIR)/*.v))

@@ -1,0 +1,152 @@
+Mirabelle-SCH run table
+=======================
+
+Each run that decided something has a record in this folder. Placement figures are at the
+slow corner (1.08 V, 125 C) in mode ``func``, with placement parasitics, ideal clocks, scan
+flops and clock gates in, 5% derate and the setup uncertainty of the constraints. Hold is
+given as slow / fast. Top-level figures are estimates on the partition's placed views.
+Overflow and DRC are measured from global routing on, so no run has them yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 12 10 10 8 8 10 8 7 10 8
+
+   * - Run
+     - Date
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - ``01_plan_outline``
+     - 2026-12-22
+     - RTL before 7443cfe, FRAMES 32
+     - ``sch_port``
+     - global placement, stopped (GPL-0301)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 967,327 (synthesis, incl. macros)
+     - 39,256
+   * - ``02_first_placement`` (run 3)
+     - 2026-12-22
+     - 7443cfe, FRAMES 32, flow before 37171fc
+     - ``sch_port``
+     - placement
+     - -3.019
+     - -385.952
+     - -0.481 / -0.199
+     - not reached
+     - not reached
+     - 901,151 placed cells
+     - 51,979
+   * - ``02_first_placement`` (run 3)
+     - 2026-12-22
+     - 7443cfe, FRAMES 32, flow before 37171fc
+     - ``mirabelle_sch``
+     - placement
+     - -0.371
+     - -8.588
+     - -0.047 / -0.035
+     - not reached
+     - not reached
+     - 626,592 placed cells
+     - 30,097
+   * - ``03_frames16_placement`` (run 4)
+     - 2026-12-22
+     - 7443cfe, FRAMES 16, flow of 37171fc
+     - ``sch_port``
+     - placement
+     - -3.107
+     - -343.8
+     - -0.468 / -0.191
+     - not reached
+     - not reached
+     - 859,449 placed cells
+     - 49,429
+   * - ``03_frames16_placement`` (run 4)
+     - 2026-12-22
+     - 7443cfe, FRAMES 16, flow of 37171fc
+     - ``mirabelle_sch``
+     - placement
+     - -0.239
+     - -0.844
+     - -0.149 / -0.049
+     - not reached
+     - not reached
+     - 621,818 placed cells
+     - 29,792
+   * - ``frames_sweep``, FRAMES 16
+     - 2026-12-22
+     - 7443cfe
+     - ``sch_port``
+     - synthesis
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 960,796
+     - 39,386
+   * - ``frames_sweep``, FRAMES 24
+     - 2026-12-22
+     - 7443cfe
+     - ``sch_port``
+     - synthesis
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 975,553
+     - 40,339
+   * - ``frames_sweep``, FRAMES 32
+     - 2026-12-22
+     - 7443cfe
+     - ``sch_port``
+     - synthesis
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 993,887
+     - 41,533
+   * - ``frames_sweep``, FRAMES 48
+     - 2026-12-22
+     - 7443cfe
+     - ``sch_port``
+     - synthesis
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 1,023,332
+     - 43,395
+   * - ``frames_sweep``, FRAMES 64
+     - 2026-12-22
+     - 7443cfe
+     - ``sch_port``
+     - synthesis
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 1,050,656
+     - 45,287
+
+Synthesis areas include the four macros (287,339 um2). Placed areas are standard cells
+after scan replacement and repair, without macros. Cell counts include buffers. The top's
+run 4 WNS and TNS are from ``scripts/placed_timing.sh mirabelle_sch func``. The flow's own
+summary, in the mode that leaves ``scan_en`` and ``scan_mode`` free, gives -0.641 ns and
+-1.726 ns (see the run 4 record). Run 3 was measured in that mode only, so its top figures
+are the flow's summary.
