@@ -42,7 +42,7 @@ early-sch_port:
 
 early-mirabelle_sch:
 	$(FLOW) ci-synth-mirabelle_sch
-	signoff run signoff/mirabelle_sch.toml --early $(shell $(FLOW) -s print-ci-synth-mirabelle_sch) -j $(JOBS) \
+	signoff run signoff/mirabelle_sch.toml --early $(shell $(FLOW) -s print-ci-synth-mirabelle_sch) -D build=build/flow/ci -j $(JOBS) \
 	    --out $(SIGNOFF_OUT)/early-mirabelle_sch
 
 # implementation
