@@ -24,6 +24,10 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# used by the top's bench only, which tests the partition where it stands (the flow table)
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
 # partition budgets, from the top's spine pipeline
 [[timing.port]]
 name = ["*"]
