@@ -29,7 +29,7 @@ Testbench runs are named by their plusargs, model tests by their name in ``tests
      - serious
      - ``deq_req_ready`` is never high two cycles in a row, so each ready cycle's request
        is counted as a claim before ready rises again. The response FIFO is bypassed when
-       empty. Latency is at most 5 cycles.
+       empty. Latency is at most 6 cycles.
      - ``+test=heap``; ``FIGURE deq_latency_max`` in ``+test=workload``
    * - 3
      - A descriptor pushed to the current frame after its walk is never walked, and the

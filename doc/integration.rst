@@ -85,9 +85,8 @@ comes from a register at the east pins, and ``deq_req_valid`` is registered at t
 ``deq_ready`` runs straight to the load enable of the east output register and has 2.78 ns
 inside. The traffic manager must drive it from a register with no logic after it.
 
-A descriptor reaches the pins at most 5 cycles after its request is accepted, against the
-limit of 6. The route from the traffic manager can take one pipeline stage of its own only
-within that spare cycle. A port accepts at most one request every two cycles, and only
+A descriptor reaches the pins at most 6 cycles after its request is accepted, which is the
+limit. The route from the traffic manager has no spare cycle for a pipeline stage of its own. A port accepts at most one request every two cycles, and only
 while it has a descriptor to return. The traffic manager can keep ``deq_req_valid`` high
 while it wants descriptors and count the accepted requests. It must not take a low
 ``deq_req_ready`` as an empty port. While a frame's list is walked into the heap, a port

@@ -274,7 +274,7 @@ The descriptor of an accepted request appears on ``deq_valid[p]`` and
 ``deq_data[40p+39:40p]``. It is taken in the cycle in which ``deq_valid[p]`` and
 ``deq_ready[p]`` are both high. ``deq_valid[p]`` and the data hold until then. With
 ``deq_ready[p]`` high, the descriptor of a request accepted in cycle c is on the pins in
-cycle c+5 at the latest.
+cycle c+6 at the latest.
 
 .. list-table::
    :header-rows: 1
@@ -285,15 +285,15 @@ cycle c+5 at the latest.
    * - c
      - ``deq_req_valid[p]`` and ``deq_req_ready[p]`` high, request registered at the pin
    * - c+1
-     - request reaches the port's pop logic
-   * - i = c+1 or c+2
+     - request registered at the partition's pin
+   * - i = c+2 or c+3
      - pop issues at the next heap slot, descriptor store read at the root's index
    * - i+1
      - store data registered in the partition
    * - i+2
      - descriptor on the partition's output register, crossing the spine
    * - i+3
-     - descriptor on ``deq_data`` with ``deq_valid[p]`` high, at cycle c+5 at the latest
+     - descriptor on ``deq_data`` with ``deq_valid[p]`` high, at cycle c+6 at the latest
 
 Responses wait in a four-entry queue behind the output register while ``deq_ready[p]`` is
 low. The requests that ``deq_req_ready[p]`` admits never exceed the free response slots,

@@ -237,10 +237,10 @@ heap when the frame is due, and pops the heap's earliest descriptor on request.
      - 32
      - the top's cycle counter
 
-Every partition input and output is registered at the partition's pins, except
-``deq_req_valid``, which runs from the top's request register at the east pins straight
-across the spine into the pop logic, because the latency budget has no cycle for a second
-register. The partition's ports lie at the east end of its spine-side edge.
+Every partition input and output is registered at the partition's pins, ``deq_req_valid``
+included. Its second register costs one cycle of the dequeue latency (6 cycles, the limit)
+and takes the spine wire out of the pop logic, which was the partition's worst placed path
+(run 5 in the run records). The partition's ports lie at the east end of its spine-side edge.
 
 ``rst_core_n`` enters a ``sch_reset_sync`` of the partition's own, so the partition's
 reset tree starts at a local flop and not at a pin across the spine. ``scan_mode``
@@ -603,9 +603,10 @@ Dequeue latency
 ~~~~~~~~~~~~~~~
 
 The cycle-by-cycle path is given in the interface document, section Dequeue. A request
-accepted in cycle c has its descriptor at the pins in cycle c+5 at the latest, against the
-limit of 6, which leaves one cycle for a repeater stage across the die if placement needs
-one. Because requests are accepted at most every two cycles, the heap's pop rate,
+accepted in cycle c has its descriptor at the pins in cycle c+6 at the latest, which is the
+limit. The request passes a register at the top's pins and another at the partition's, and
+waits a cycle for the heap's issue slot when it arrives in the wrong phase, so the spine has
+no room for a repeater stage. Because requests are accepted at most every two cycles, the heap's pop rate,
 back-to-back requests never queue behind each other.
 
 The east edge leaves little time inside the block:

@@ -13,20 +13,22 @@ module sch_port_deq (
     output reg  [8:0]  release_index
 );
 
-    // The request is used unregistered. It already left a register at the
-    // top's east edge, and the latency budget has no cycle for another.
+    // request register at the pin
+    reg request_in;
     reg request_waiting;
     reg popped;
 
-    assign pop_req = deq_req_valid | request_waiting;
+    assign pop_req = request_in | request_waiting;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            request_in <= 1'b0;
             request_waiting <= 1'b0;
             popped <= 1'b0;
             deq_valid <= 1'b0;
             release_valid <= 1'b0;
         end else begin
+            request_in <= deq_req_valid;
             request_waiting <= pop_req & ~pop_take;
             popped <= pop_take;
             deq_valid <= popped;

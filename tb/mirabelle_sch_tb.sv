@@ -683,7 +683,7 @@ module mirabelle_sch_tb;
           latency = core_cycle - request;
           if (ready_low_last[port] < request - 8) begin
             if (latency > latency_max) latency_max = latency;
-            if (latency > 5) fail($sformatf("port %0d descriptor at the pins %0d cycles after its request", port, latency));
+            if (latency > 6) fail($sformatf("port %0d descriptor at the pins %0d cycles after its request", port, latency));
           end
         end
       end

@@ -249,7 +249,7 @@ module sch_port_tb;
                 latency = cycle - request_cycle[request_read % 16];
                 if (latency > latency_max)
                     latency_max = latency;
-                if (latency < 2 || latency > 3)
+                if (latency < 3 || latency > 4)
                     fail("dequeue latency out of range");
                 request_read = request_read + 1;
             end

@@ -491,7 +491,7 @@ module tb_top;
         wait_drained;
         $display("phase saturated: delivered %0d latency max %0d errors %0d", delivered, latency_max, errors);
         $fflush;
-        if (latency_max > 5) fail("dequeue latency above 5 cycles");
+        if (latency_max > 6) fail("dequeue latency above 6 cycles");
 
         // one flow back to back, configuration racing
         for (n = 0; n < 400; n = n + 1) push_packet(3, n % 4, 64);
