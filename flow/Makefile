@@ -30,12 +30,16 @@ TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/mirabelle_sch/$(VARIANT)
 TOP_STAMPS = $(STAMPS)/mirabelle_sch-$(VARIANT)
 
 ORFS_COMMON = KIT_DIR=$(KIT) FRAMES=$(FRAMES) NUM_CORES=$(NUM_CORES) RTL_FILES='$(RTL_FILES)'
-PORT_ARGS = DESIGN_CONFIG=$(FLOW)/sch_port/config.mk WORK_HOME=$(PORT_WORK) $(ORFS_COMMON)
-TOP_ARGS = DESIGN_CONFIG=$(FLOW)/mirabelle_sch/config.mk WORK_HOME=$(TOP_WORK) $(ORFS_COMMON) PORT_VIEWS=$(PORT_VIEWS)
+PORT_ARGS = DESIGN_CONFIG=$(FLOW)/sch_port/config.mk WORK_HOME=$(PORT_WORK) $(ORFS_COMMON) \
+    SCH_SDC=$(PROJECT)/constraints/sch_port.sdc
+TOP_ARGS = DESIGN_CONFIG=$(FLOW)/mirabelle_sch/config.mk WORK_HOME=$(TOP_WORK) $(ORFS_COMMON) PORT_VIEWS=$(PORT_VIEWS) \
+    SCH_SDC=$(PROJECT)/constraints/mirabelle_sch.sdc
 
 hooks = $(foreach name,$(1),$(FLOW)/tcl/$(name).tcl)
 FLOORPLAN_HOOKS = make_tracks fastroute scan_replace cut_rows check_pdn
 PLACE_HOOKS = scan_stitch place_repair place_report
+CTS_HOOKS = cts_repair
+ROUTE_HOOKS = global_route_layers route_report
 
 PORT_SLOW_LIBS = $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(KIT)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
@@ -45,7 +49,8 @@ TOP_SLOW_LIBS = $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(PORT_VIEWS)/sch_port_slow.lib
 
 .PHONY: kit test-kit-check \
-        synth-sch_port floorplan-sch_port place-sch_port views-sch_port check-sch_port floorplan-check-sch_port \
+        synth-sch_port floorplan-sch_port place-sch_port cts-sch_port grt-sch_port route-sch_port final-sch_port \
+        views-sch_port cts-mirabelle_sch grt-mirabelle_sch route-mirabelle_sch final-mirabelle_sch check-sch_port floorplan-check-sch_port \
         synth-mirabelle_sch floorplan-mirabelle_sch place-mirabelle_sch check-mirabelle_sch floorplan-check-mirabelle_sch \
         image-sch_port image-mirabelle_sch ci-sch_port test-floorplan-check test-check-level \
         ci-synth-mirabelle_sch print-ci-place-sch_port print-ci-synth-mirabelle_sch
@@ -79,13 +84,32 @@ place-sch_port: floorplan-sch_port
 	$(RUN) $(PORT_STAMPS)/place "$(ORFS) $(PORT_ARGS) PLACE_REPAIR_TIMING=$(PLACE_REPAIR_TIMING) do-place" \
 	    $(PORT_STAMPS)/floorplan $(FLOW)/sch_port/config.mk $(call hooks,$(PLACE_HOOKS) sch_port_pins)
 
-# timing views for the top, one corner per session
-views-sch_port: place-sch_port
+cts-sch_port: place-sch_port
+	$(RUN) $(PORT_STAMPS)/cts "$(ORFS) $(PORT_ARGS) do-cts" \
+	    $(PORT_STAMPS)/place $(FLOW)/sch_port/config.mk $(call hooks,$(CTS_HOOKS)) $(PROJECT)/constraints/sch_port.sdc
+
+grt-sch_port: cts-sch_port
+	$(RUN) $(PORT_STAMPS)/grt "$(ORFS) $(PORT_ARGS) do-grt" \
+	    $(PORT_STAMPS)/cts $(FLOW)/sch_port/config.mk $(call hooks,$(ROUTE_HOOKS))
+
+route-sch_port: grt-sch_port
+	$(RUN) $(PORT_STAMPS)/route "$(ORFS) $(PORT_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
+	    $(PORT_STAMPS)/grt $(FLOW)/sch_port/config.mk
+
+final-sch_port: route-sch_port
+	$(RUN) $(PORT_STAMPS)/final "$(ORFS) $(PORT_ARGS) do-finish $(PORT_RESULTS)/6_final.gds" \
+	    $(PORT_STAMPS)/route $(FLOW)/sch_port/config.mk
+
+# timing views for the top, one corner per session, from the routed partition once it exists
+# (VIEW_STAGE=place writes them from the placement, for a top that starts early)
+VIEW_STAGE ?= final
+VIEW_DEPENDS = $(if $(filter place,$(VIEW_STAGE)),place-sch_port,final-sch_port)
+views-sch_port: $(VIEW_DEPENDS)
 	for corner in slow typ fast; do \
 	    $(RUN) $(PORT_STAMPS)/views-$$corner \
 	        "env KIT_DIR=$(KIT) RESULTS_DIR=$(PORT_RESULTS) VIEWS_DIR=$(PORT_VIEWS) SCH_SDC=$(PROJECT)/constraints/sch_port.sdc \
-	         VIEW_CORNER=$$corner openroad -exit -no_init -threads $(NUM_CORES) $(FLOW)/tcl/write_views.tcl" \
-	        $(PORT_STAMPS)/place $(FLOW)/tcl/write_views.tcl $(PROJECT)/constraints/sch_port.sdc || exit 1; \
+	         VIEW_CORNER=$$corner VIEW_STAGE=$(VIEW_STAGE) openroad -exit -no_init -threads $(NUM_CORES) $(FLOW)/tcl/write_views.tcl" \
+	        $(PORT_STAMPS)/$(VIEW_STAGE) $(FLOW)/tcl/write_views.tcl $(PROJECT)/constraints/sch_port.sdc || exit 1; \
 	done
 
 # top level on the partition's placed views
@@ -103,6 +127,22 @@ floorplan-mirabelle_sch: synth-mirabelle_sch
 place-mirabelle_sch: floorplan-mirabelle_sch
 	$(RUN) $(TOP_STAMPS)/place "$(ORFS) $(TOP_ARGS) PLACE_REPAIR_TIMING=$(PLACE_REPAIR_TIMING) do-place" \
 	    $(TOP_STAMPS)/floorplan $(FLOW)/mirabelle_sch/config.mk $(call hooks,$(PLACE_HOOKS) mirabelle_sch_pins)
+
+cts-mirabelle_sch: place-mirabelle_sch
+	$(RUN) $(TOP_STAMPS)/cts "$(ORFS) $(TOP_ARGS) do-cts" \
+	    $(TOP_STAMPS)/place $(FLOW)/mirabelle_sch/config.mk $(call hooks,$(CTS_HOOKS)) $(PROJECT)/constraints/mirabelle_sch.sdc
+
+grt-mirabelle_sch: cts-mirabelle_sch
+	$(RUN) $(TOP_STAMPS)/grt "$(ORFS) $(TOP_ARGS) do-grt" \
+	    $(TOP_STAMPS)/cts $(FLOW)/mirabelle_sch/config.mk $(call hooks,$(ROUTE_HOOKS))
+
+route-mirabelle_sch: grt-mirabelle_sch
+	$(RUN) $(TOP_STAMPS)/route "$(ORFS) $(TOP_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
+	    $(TOP_STAMPS)/grt $(FLOW)/mirabelle_sch/config.mk
+
+final-mirabelle_sch: route-mirabelle_sch
+	$(RUN) $(TOP_STAMPS)/final "$(ORFS) $(TOP_ARGS) do-finish $(TOP_RESULTS)/6_final.gds" \
+	    $(TOP_STAMPS)/route $(FLOW)/mirabelle_sch/config.mk
 
 # constraints, legality and supplies in every mode
 check-sch_port: place-sch_port
@@ -160,12 +200,12 @@ image-mirabelle_sch: place-mirabelle_sch
 # CI: the partition through placement in a folder of its own, without the timing repair that the
 # checks do not need
 ci-sch_port:
-	$(MAKE) -f $(FLOW)/Makefile BUILD=$(BUILD)/ci PLACE_REPAIR_TIMING=0 \
+	$(MAKE) -f $(FLOW)/Makefile BUILD=$(BUILD)/ci PLACE_REPAIR_TIMING=0 VIEW_STAGE=place \
 	    test-kit-check check-sch_port floorplan-check-sch_port test-floorplan-check test-check-level
 
 # the top's synthesized netlist on the CI partition's views, for the early constraint check
 ci-synth-mirabelle_sch:
-	$(MAKE) -f $(FLOW)/Makefile BUILD=$(BUILD)/ci PLACE_REPAIR_TIMING=0 synth-mirabelle_sch
+	$(MAKE) -f $(FLOW)/Makefile BUILD=$(BUILD)/ci PLACE_REPAIR_TIMING=0 VIEW_STAGE=place synth-mirabelle_sch
 
 print-ci-place-sch_port:
 	@echo $(BUILD)/ci/sch_port/results/ihp-sg13g2/sch_port/$(VARIANT)/3_place.odb

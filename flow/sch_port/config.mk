@@ -52,8 +52,20 @@ export HOLD_SLACK_MARGIN = 0.05
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/tcl/place_report.tcl
 export SKIP_REPORT_METRICS ?= 1
 
+# clock tree
+# the kit's fanout limit of 8 binds the tree, so leaves are clustered by 8
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/tcl/cts_repair.tcl
+
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/tcl/global_route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/tcl/route_report.tcl
+
+# detailed route and finishing
+# no decap among the fillers, since decap placed after detailed routing breaks the Metal1 rules
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # targets held by the floorplan check
 export MACRO_COUNT = 4

@@ -6,13 +6,20 @@ read_liberty $kit/lib/sg13g2_stdcell_[dict get {slow slow_1p08V_125C typ typ_1p2
 foreach sram {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
     read_liberty $kit/lib/${sram}_$suffix.lib
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
-
 # the model would count the driving cell into every arc, so the views are written without it
 set ::sch_timing_view 1
-read_sdc $::env(SCH_SDC)
 source $kit/setRC.tcl
-estimate_parasitics -placement
+if {$::env(VIEW_STAGE) eq "place"} {
+    read_db $::env(RESULTS_DIR)/3_place.odb
+    read_sdc $::env(SCH_SDC)
+    estimate_parasitics -placement
+} else {
+    read_db $::env(RESULTS_DIR)/6_final.odb
+    set ::clock_tree_built 1
+    read_sdc $::env(SCH_SDC)
+    set_propagated_clock [all_clocks]
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+}
 set_clock_latency -source 0 [all_clocks]
 
 file mkdir $::env(VIEWS_DIR)

@@ -1,0 +1,14 @@
+# port budgets move to the tree's mean arrival once it is built, so the SDC is read again
+# before the repair that the stock step was told to skip
+set ::clock_tree_built 1
+read_sdc $::env(SCH_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
