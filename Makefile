@@ -8,18 +8,32 @@ FRAMES ?= 16
 FLOW := $(MAKE) --no-print-directory -f flow/Makefile FRAMES=$(FRAMES)
 SIGNOFF_OUT := build/signoff
 
-.PHONY: test model-test unit-test function-sch_port function-mirabelle_sch flow-ci early-sch_port \
+.PHONY: test model-test test-targets targets unit-test function-sch_port function-mirabelle_sch quality-sch_port quality-mirabelle_sch flow-ci early-sch_port \
         early-mirabelle_sch kit place views image clean
 
 # the project's test command (CI)
-test: model-test
+test: model-test test-targets
 	$(FLOW) test-kit-check
 	$(MAKE) --no-print-directory function-sch_port function-mirabelle_sch
+	$(MAKE) --no-print-directory quality-sch_port quality-mirabelle_sch
 	$(MAKE) --no-print-directory flow-ci
 	$(MAKE) --no-print-directory early-sch_port early-mirabelle_sch
 
 model-test:
 	python3 -m pytest -q tests/model
+
+# the targets check passes hand-made figures within bounds and refuses a late descriptor
+test-targets:
+	python3 scripts/targets/check.py tests/cases/targets_port_measure.txt tests/cases/targets_top_measure.txt \
+	    tests/cases/targets_good_bench.json
+	@if python3 scripts/targets/check.py tests/cases/targets_port_measure.txt tests/cases/targets_top_measure.txt \
+	    tests/cases/targets_late_bench.json; then \
+	    echo "test-targets: FAIL, a dequeue latency of 7 passed"; exit 1; fi
+	@echo "test-targets: PASS, a dequeue latency of 7 was refused"
+
+# targets that signoff does not measure, on the latest database of each level
+targets:
+	scripts/targets/run
 
 unit-test:
 	tests/unit/heap/run.sh 1 2
@@ -31,6 +45,13 @@ function-sch_port:
 
 function-mirabelle_sch:
 	signoff run signoff/mirabelle_sch.toml --only lock,design,bench -j $(JOBS) --out $(SIGNOFF_OUT)/function-mirabelle_sch
+
+# coverage and mutants of the testbench
+quality-sch_port:
+	signoff run signoff/sch_port.toml --only coverage,mutants -j $(JOBS) --out $(SIGNOFF_OUT)/quality-sch_port
+
+quality-mirabelle_sch:
+	signoff run signoff/mirabelle_sch.toml --only coverage,mutants -j $(JOBS) --out $(SIGNOFF_OUT)/quality-mirabelle_sch
 
 # flow through global placement of the partition, with its checks
 flow-ci:

@@ -83,6 +83,42 @@ Overflow and DRC are measured from global routing on, so no run has them yet.
      - not reached
      - 621,818 placed cells
      - 29,792
+   * - ``04_partition_clock_tree_and_route`` (run 5)
+     - 2026-12-22
+     - 3d5cfda
+     - ``sch_port``
+     - placement
+     - -1.677
+     - -24.3
+     - not recorded
+     - not reached
+     - not reached
+     - not recorded
+     - not recorded
+   * - ``04_partition_clock_tree_and_route`` (run 6)
+     - 2026-12-22
+     - 91551bd, flow of 7ac7aad
+     - ``sch_port``
+     - placement
+     - -0.530
+     - -4.461
+     - -0.474 / -0.195 (ideal clocks)
+     - not reached
+     - not reached
+     - 910,644 placed cells
+     - 51,062
+   * - ``04_partition_clock_tree_and_route`` (run 6)
+     - 2026-12-22
+     - 91551bd, flow of 7ac7aad
+     - ``sch_port``
+     - global route (flow's figures, both corners)
+     - -0.028
+     - -0.047
+     - 0.040
+     - 0
+     - not reached
+     - not recorded
+     - 54,960
    * - ``frames_sweep``, FRAMES 16
      - 2026-12-22
      - 7443cfe

@@ -1,0 +1,66 @@
+Runs 5 and 6: partition timing, clock tree and global route
+============================================================
+
+Run 5 placed the partition on commit 3d5cfda, in which the heap fetches its child values a
+cycle ahead and registers every level's write-back. The heap's compare and select paths
+dropped from -3.1 ns to about -0.6 ns, and the worst path became the dequeue request:
+
+::
+
+   timing func slow setup_wns -1.677 setup_tns -24.3
+
+``deq_req_valid`` entered the partition unregistered at 60% of the period and ran through the
+pop logic into ``drain.credits_owed``. Run 6 (commit 91551bd) registers it at the partition's
+pin. The dequeue latency rises from 5 to 6 cycles at worst, which is the limit, and the
+testbench measures ``FIGURE deq_latency_max 6`` (``signoff run signoff/mirabelle_sch.toml
+--only bench``, 16 of 16 items).
+
+Run 6, placement
+----------------
+
+From ``scripts/placed_timing.sh sch_port func`` on ``3_place.odb``:
+
+::
+
+   timing func slow setup_wns -0.530 setup_tns -4.461 hold_wns -0.474
+   timing func fast setup_wns 2.640 setup_tns 0.000 hold_wns -0.195
+   cells 51062 cell_area_um2 910644 macro_area_um2 287339 core_area_um2 2027695 utilization 0.523
+
+The worst path now ends at the level-6 macro's ``A_MEN``, which needs 1.025 ns of setup, after
+a chain of ``buf_1`` fanout buffers and a ``nand4_1`` of 1.2 ns that placement repair left in
+place. The next endpoints are the heap's ``stage_pair`` and ``stage_right`` registers at -0.38
+to -0.14 ns. Placement is within the -0.43 ns bar except for the macro enable.
+
+Run 6, clock tree
+-----------------
+
+The tree is built with clusters of 8 (the kit's fanout limit) and a buffer distance of
+100 um, then the SDC is read again with the tree's arrivals and setup and hold are repaired
+at the slow and fast corners:
+
+::
+
+   [INFO RSZ-0040] Inserted 67 buffers.
+   [INFO RSZ-0032] Inserted 693 hold buffers.
+   worst slack max -0.068
+   worst slack min 0.045
+   tns max -0.163
+
+Run 6, global route
+-------------------
+
+::
+
+   Metal2          157803        101553           64.35%             0 /  0 /  0
+   Metal3          273550        164262           60.05%             0 /  0 /  0
+   Metal4          385582         84362           21.88%             0 /  0 /  0
+   Metal5          464084         93666           20.18%             0 /  0 /  0
+   Total          1281019        443843           34.65%             0 /  0 /  0
+   worst slack max -0.028
+   worst slack min 0.040
+   tns max -0.047
+
+Global routing has no overflow, and setup is 28 ps short with both corners loaded in one
+session. Detailed routing was started from this database. These figures are the flow's own
+(both corners in one session, global-route parasitics). They are not sign-off figures, and
+``signoff run`` has not yet been run on the partition's layout.

@@ -1,0 +1,76 @@
+#!/usr/bin/env python3
+"""Hold the measured figures to their targets; any missing or unreadable input fails."""
+import json
+import re
+import sys
+
+TARGETS = [
+    # name, low, high, source
+    ("sch_port utilization", 0.0, 0.70, "floorplan ceiling, doc/specification.rst"),
+    ("mirabelle_sch utilization", 0.0, 0.70, "floorplan ceiling, doc/specification.rst"),
+    ("deq_latency_max", 0, 6, "requirements, dequeue latency"),
+    ("heap_ops_per_cycle", 0.5, None, "specification, heap issue rate"),
+    ("drain_per_cycle", 0.5, None, "specification, drain rate"),
+    ("ingress_per_cycle", 1.0, None, "specification, ingress rate"),
+    ("cross-level insertion difference (ns)", 0.0, 0.261, "setup uncertainty of clk_core"),
+]
+
+
+def read_level(path, level, figures, notes):
+    text = open(path).read()
+    match = re.search(r"^figure utilization ([0-9.]+)$", text, re.M)
+    if not match:
+        raise ValueError(f"{path}: no utilization line")
+    figures[f"{level} utilization"] = float(match.group(1))
+    if re.search(r"^figure clock_tree none$", text, re.M):
+        notes.append(f"{level}: the database has no clock tree")
+        return None
+    match = re.search(r"^rise -> rise\n.*?\n\s+([0-9.]+)\s+([0-9.]+) latency\n\s+([0-9.]+) skew", text, re.S | re.M)
+    if not match:
+        raise ValueError(f"{path}: no clock latency report")
+    low, high, skew = (float(value) for value in match.groups())
+    figures[f"{level} insertion min (ns)"] = low
+    figures[f"{level} insertion max (ns)"] = high
+    figures[f"{level} skew (ns)"] = skew
+    return (low, high)
+
+
+def main():
+    if len(sys.argv) != 4:
+        sys.exit("usage: check.py PORT_MEASURE TOP_MEASURE BENCH_REPORT_JSON")
+    figures = {}
+    notes = []
+    port = read_level(sys.argv[1], "sch_port", figures, notes)
+    top = read_level(sys.argv[2], "mirabelle_sch", figures, notes)
+    report = json.load(open(sys.argv[3]))
+    bench = report["figures"]
+    for name in ("deq_latency_max", "heap_ops_per_cycle", "drain_per_cycle", "ingress_per_cycle"):
+        figures[name] = float(bench[f"bench_{name}"])
+    if port and top:
+        # mean insertion of the top's registers against the partition's, each from its own clock pin;
+        # the top tree's delay to the partition pins is not added yet, so this is a lower bound
+        figures["cross-level insertion difference (ns)"] = abs(sum(top) / 2 - sum(port) / 2)
+
+    failed = False
+    print(f"{'target':42} {'bound':>14} {'measured':>10}  verdict")
+    for name, low, high, source in TARGETS:
+        bound = f"{low if low is not None else ''}..{high if high is not None else ''}"
+        if name not in figures:
+            print(f"{name:42} {bound:>14} {'missing':>10}  FAIL ({source})")
+            failed = True
+            continue
+        value = figures[name]
+        good = (low is None or value >= low) and (high is None or value <= high)
+        failed |= not good
+        print(f"{name:42} {bound:>14} {value:>10.3f}  {'PASS' if good else 'FAIL'}")
+    for name in sorted(figures):
+        if name.endswith("(ns)") and not name.startswith("cross"):
+            print(f"{name:42} {'reported':>14} {figures[name]:>10.3f}")
+    for note in notes:
+        print(f"note: {note}")
+    print("TARGETS FAIL" if failed else "TARGETS PASS")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()

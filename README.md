@@ -8,25 +8,34 @@ nodes and hands it to the egress traffic manager on request. There are 18 SRAM m
 
 ![placed top level](doc/layout_small.png)
 
-The design is not signed off. It is a trial placement of both levels; clock trees, routing, GDS
-and sign-off have not been run.
+The design is not signed off. Both levels are placed. The partition has a clock tree and a
+global route without overflow, and its detailed route had not finished when these figures were
+taken. The top has not been rebuilt on the current partition, and neither level has GDS or a
+full `signoff run`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| ingress | at least 1.0 descriptor per cycle | 1.000 | bench `+test=workload`, commit 3d5cfda |
+| ingress | at least 1.0 descriptor per cycle | 1.000 | bench `+test=workload`, commit 91551bd |
 | heap operations | at least 0.5 per cycle | 0.500 | same |
 | drain | at least 0.5 per cycle | 0.500 | same |
-| dequeue latency | at most 6 cycles | 4 | same |
+| dequeue latency | at most 6 cycles | 6 | same |
+| coverage, lines and branches | at least 90% | top 98.9% / 97.7%, partition 99.3% / 99.0% | `signoff run --only coverage`, commit 7ac7aad |
+| mutants caught, general / control | 26 of 30 / 14 of 20 | top 25 / 17 (miss), partition 26 / 15 | `signoff run --only mutants`, commit 7ac7aad |
 | partition cells | ceiling 34,000 | 39,386 at FRAMES 16 (miss) | synthesis sweep, runs/frames_sweep.rst |
-| placed setup slack, `sch_port`, slow | no worse than -0.43 ns | -1.677 ns (miss) | placement run 5, commit 3d5cfda |
-| placed setup slack, `mirabelle_sch`, slow | no worse than -0.43 ns | -0.239 ns (estimate on placed partition views) | placement run 4, runs/03_frames16_placement.rst |
-| clocks, routing, IR, DRC, LVS, sign-off | SIGNOFF PASS at both levels | not run | |
+| placed setup slack, `sch_port`, slow | no worse than -0.43 ns | -0.530 ns (miss, macro enable of heap level 6) | run 6, commit 91551bd |
+| setup / hold slack after the tree, `sch_port` | met | -0.068 / 0.045 ns (flow's figures) | run 6 |
+| global route, `sch_port` | no overflow | 0 overflow, -0.028 ns setup | run 6 |
+| placed setup slack, `mirabelle_sch`, slow | no worse than -0.43 ns | -0.239 ns (estimate on placed partition views, before run 6) | run 4, runs/03_frames16_placement.rst |
+| routing, IR, DRC, LVS, sign-off | SIGNOFF PASS at both levels | not run | |
 
-Run 5's partition worst path starts at `deq_req_valid`, which enters the pop logic without a pin
-register; registering it (one cycle of the latency budget) is the next change, and it also needs
-the partition unit bench's latency window widened.
+Open items that `signoff` judges are listed in signoff/pending. `make targets` holds the
+figures that `signoff` does not measure (utilization of each level's own area, clock insertion
+and skew, the dequeue latency record) to their bounds, and fails while the top has no clock
+tree. Its skew comparison across the levels leaves out the top tree's delay to the partition
+pins. The scan shift simulation, the four-state reset simulation and flat timing across the
+levels are not written yet.
 
 ## Tools
 
@@ -36,11 +45,12 @@ with pytest.
 
 ## Commands
 
-    make test        # the test command: model tests, kit check, signoff lock/design/bench on both
-                     # levels, the partition flow through global placement with its checks, and
-                     # signoff --early on both levels
+    make test        # the test command: model tests, kit check, signoff lock/design/bench,
+                     # coverage and mutants on both levels, the partition flow through global
+                     # placement with its checks, and signoff --early on both levels
     make place       # both levels through placement
     make unit-test   # unit benches of the heap, the partition and the top
 
-Mutants are not yet part of `make test`; they have not been run. Documents are in doc/, run
-records in runs/.
+The flow's stages beyond placement are `make -f flow/Makefile final-sch_port` (clock tree,
+global and detailed route, fill and GDS of the partition), then `views-sch_port` and
+`final-mirabelle_sch`. Documents are in doc/, run records in runs/.
