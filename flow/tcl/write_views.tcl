@@ -8,13 +8,14 @@ foreach sram {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
 }
 # the model would count the driving cell into every arc, so the views are written without it
 set ::sch_timing_view 1
-source $kit/setRC.tcl
 if {$::env(VIEW_STAGE) eq "place"} {
     read_db $::env(RESULTS_DIR)/3_place.odb
+    source $kit/setRC.tcl
     read_sdc $::env(SCH_SDC)
     estimate_parasitics -placement
 } else {
     read_db $::env(RESULTS_DIR)/6_final.odb
+    source $kit/setRC.tcl
     set ::clock_tree_built 1
     read_sdc $::env(SCH_SDC)
     set_propagated_clock [all_clocks]
