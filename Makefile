@@ -8,7 +8,7 @@ FRAMES ?= 16
 FLOW := $(MAKE) --no-print-directory -f flow/Makefile FRAMES=$(FRAMES)
 SIGNOFF_OUT := build/signoff
 
-.PHONY: test model-test test-targets targets unit-test function-sch_port function-mirabelle_sch quality-sch_port quality-mirabelle_sch flow-ci early-sch_port \
+.PHONY: test model-test test-targets targets scan-shift test-scan-shift unit-test function-sch_port function-mirabelle_sch quality-sch_port quality-mirabelle_sch flow-ci early-sch_port \
         early-mirabelle_sch kit place views image clean
 
 # the project's test command (CI)
@@ -30,6 +30,18 @@ test-targets:
 	    tests/cases/targets_late_bench.json; then \
 	    echo "test-targets: FAIL, a dequeue latency of 7 passed"; exit 1; fi
 	@echo "test-targets: PASS, a dequeue latency of 7 was refused"
+
+# scan shift through every chain of each level, on its latest database, and once on a broken chain
+scan-shift:
+	scripts/scan_shift/run sch_port
+	scripts/scan_shift/run mirabelle_sch
+
+test-scan-shift:
+	scripts/scan_shift/run sch_port > /dev/null
+	python3 tests/cases/scan_broken_netlist.py build/scripts/scan/sch_port/sch_port.v build/scripts/scan/broken_cut.v cut
+	@if scripts/scan_shift/run sch_port build/scripts/scan/broken_cut.v; then \
+	    echo "test-scan-shift: FAIL, a cut chain passed"; exit 1; fi
+	@echo "test-scan-shift: PASS, a cut chain was refused"
 
 # targets that signoff does not measure, on the latest database of each level
 targets:
