@@ -64,3 +64,27 @@ Global routing has no overflow, and setup is 28 ps short with both corners loade
 session. Detailed routing was started from this database. These figures are the flow's own
 (both corners in one session, global-route parasitics). They are not sign-off figures, and
 ``signoff run`` has not yet been run on the partition's layout.
+
+Run 6, top placement
+--------------------
+
+The top was placed again on the partition's run 6 placed views (``make -f flow/Makefile
+VIEW_STAGE=place place-mirabelle_sch``). From ``scripts/placed_timing.sh mirabelle_sch func``:
+
+::
+
+   timing func slow setup_wns -0.261 setup_tns -3.580 hold_wns -0.048
+   timing func fast setup_wns 1.849 setup_tns 0.000 hold_wns -0.045
+   cells 29922 cell_area_um2 624217 macro_area_um2 8496618 core_area_um2 9855429 utilization 0.459
+   u_flow_table.word0[12]$_DFF_P_/D (sg13g2_sdfrbpq_1)    8.08    8.34   -0.26 (VIOLATED)
+   u_stamp/read_data[5]$_DFF_P_/D (sg13g2_sdfrbpq_1)    8.04    8.24   -0.21 (VIOLATED)
+
+The worst paths are the flow-table read into the stamping pipeline. They lie within the
+-0.43 ns bar, and the top's figures rest on the partition's placed timing view, so they are
+estimates.
+
+Not run
+-------
+
+The partition's detailed route was still running when this record was written. Neither level
+has GDS, the top has no clock tree, and ``signoff run`` was not run on any layout.

@@ -119,6 +119,18 @@ Overflow and DRC are measured from global routing on, so no run has them yet.
      - not reached
      - not recorded
      - 54,960
+   * - ``04_partition_clock_tree_and_route`` (run 6)
+     - 2026-12-22
+     - 91551bd, flow of 7ac7aad
+     - ``mirabelle_sch``
+     - placement (on partition placed views)
+     - -0.261
+     - -3.580
+     - -0.048 / -0.045
+     - not reached
+     - not reached
+     - 624,217 placed cells
+     - 29,922
    * - ``frames_sweep``, FRAMES 16
      - 2026-12-22
      - 7443cfe

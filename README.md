@@ -10,8 +10,8 @@ nodes and hands it to the egress traffic manager on request. There are 18 SRAM m
 
 The design is not signed off. Both levels are placed. The partition has a clock tree and a
 global route without overflow, and its detailed route had not finished when these figures were
-taken. The top has not been rebuilt on the current partition, and neither level has GDS or a
-full `signoff run`.
+taken. The top is placed on the partition's placed timing views and has no clock tree. Neither level
+has GDS or a full `signoff run`.
 
 ## Targets and results
 
@@ -24,10 +24,10 @@ full `signoff run`.
 | coverage, lines and branches | at least 90% | top 98.9% / 97.7%, partition 99.3% / 99.0% | `signoff run --only coverage`, commit 7ac7aad |
 | mutants caught, general / control | 26 of 30 / 14 of 20 | top 25 / 17 (miss), partition 26 / 15 | `signoff run --only mutants`, commit 7ac7aad |
 | partition cells | ceiling 34,000 | 39,386 at FRAMES 16 (miss) | synthesis sweep, runs/frames_sweep.rst |
-| placed setup slack, `sch_port`, slow | no worse than -0.43 ns | -0.530 ns (miss, macro enable of heap level 6) | run 6, commit 91551bd |
+| placed setup slack, `sch_port`, slow | no worse than -0.43 ns | -0.530 ns (miss, macro enable of heap level 6) | run 6, commit 91551bd, runs/04_partition_clock_tree_and_route.rst |
 | setup / hold slack after the tree, `sch_port` | met | -0.068 / 0.045 ns (flow's figures) | run 6 |
 | global route, `sch_port` | no overflow | 0 overflow, -0.028 ns setup | run 6 |
-| placed setup slack, `mirabelle_sch`, slow | no worse than -0.43 ns | -0.239 ns (estimate on placed partition views, before run 6) | run 4, runs/03_frames16_placement.rst |
+| placed setup slack, `mirabelle_sch`, slow | no worse than -0.43 ns | -0.261 ns (estimate on the partition's placed views) | run 6, runs/04_partition_clock_tree_and_route.rst |
 | routing, IR, DRC, LVS, sign-off | SIGNOFF PASS at both levels | not run | |
 
 Open items that `signoff` judges are listed in signoff/pending. `make targets` holds the
