@@ -254,6 +254,7 @@ module mirabelle_sch_tb;
   bit deq_quiet;
   int latency_max;
   bit order_check;
+  bit walked_order;
   int settle_cycles;
   int walk_cycles;
   bit phase_track;
@@ -586,7 +587,7 @@ module mirabelle_sch_tb;
       frame = frame_of(descriptor_deadline_high[other]);
       seen = frame_seen(port, frame);
       passed = frame_seen(port, frame + 1);
-      if (seen <= descriptor_accept[other] || (seen != NEVER && seen + walk_cycles <= request)
+      if (walked_order || seen <= descriptor_accept[other] || (seen != NEVER && seen + walk_cycles <= request)
           || (passed != NEVER && passed + 10 <= request))
         fail($sformatf("port %0d order: descriptor %0d (deadline %0d..%0d, requested %0d) left before %0d (deadline %0d..%0d, taken at the pins %0d)",
                        port, seq, descriptor_deadline_low[seq], descriptor_deadline_high[seq], request,
@@ -1875,6 +1876,22 @@ module mirabelle_sch_tb;
     wait_ingress_empty();
     wait_port_empty(3, 3000);
 
+    // replace sequences on a sliding window, so that pushes settle at every heap level.
+    // the frame is walked already, so the order must hold without a frame condition
+    request_mode[2] = 0;
+    for (int i = 0; i < 100; i++) void'(send_at(2, base + random_range(0, 6000)));
+    wait_ingress_empty();
+    tick(300);
+    walked_order = 1'b1;
+    request_mode[2] = 1;
+    for (int i = 0; i < 200; i++) begin
+      void'(send_at(2, base + 30 * i + random_range(0, 6000)));
+      tick(2);
+    end
+    wait_ingress_empty();
+    wait_port_empty(2, 3000);
+    walked_order = 1'b0;
+
     // one heap entry with requests on consecutive cycles
     for (int i = 0; i < 4; i++) begin
       requests = port_requests[0];
@@ -2251,6 +2268,7 @@ module mirabelle_sch_tb;
     core_cycle = 0;
     pp_cycle = 0;
     error_count = 0;
+    walked_order = 1'b0;
     random_state = 32'h2545_f491;
     if ($value$plusargs("seed=%d", random_state)) random_state = random_state * 32'h9e37_79b9 + 1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";

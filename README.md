@@ -22,7 +22,7 @@ has GDS or a full `signoff run`.
 | drain | at least 0.5 per cycle | 0.500 | same |
 | dequeue latency | at most 6 cycles | 6 | same |
 | coverage, lines and branches | at least 90% | top 98.9% / 97.7%, partition 99.3% / 99.0% | `signoff run --only coverage`, commit 7ac7aad |
-| mutants caught, general / control | 26 of 30 / 14 of 20 | top 25 / 17 (miss), partition 26 / 15 | `signoff run --only mutants`, commit 7ac7aad |
+| mutants caught, general / control | 26 of 30 / 14 of 20 | top 26 / 17, partition 26 / 15 | `signoff run --only mutants`; top with the testbench of this commit, partition at commit 7ac7aad |
 | partition cells | ceiling 34,000 | 39,386 at FRAMES 16 (miss) | synthesis sweep, runs/frames_sweep.rst |
 | placed setup slack, `sch_port`, slow | no worse than -0.43 ns | -0.530 ns (miss, macro enable of heap level 6) | run 6, commit 91551bd, runs/04_partition_clock_tree_and_route.rst |
 | setup / hold slack after the tree, `sch_port` | met | -0.068 / 0.045 ns (flow's figures) | run 6 |
@@ -36,6 +36,17 @@ and skew, the dequeue latency record) to their bounds, and fails while the top h
 tree. Its skew comparison across the levels leaves out the top tree's delay to the partition
 pins. The scan shift simulation, the four-state reset simulation and flat timing across the
 levels are not written yet.
+
+## Known weaknesses
+
+- With Verilator's random start values (`+verilator+seed+5 +verilator+rand+reset+2`), run
+  `+test=heap` fails with a port 3 order error in its first full-heap phase, on the testbench of
+  commit 91551bd as well. Whether the design or the testbench depends on an uninitialized value
+  has not been found. Gate simulation from random starts, which `signoff` runs, may show it.
+- Top-level mutants that still survive, within the bar: the heap's subtree counts
+  (`sch_heap.v` lines 723 and 724), the key compare's carry terms (line 61), the reset
+  controller's `flush_start` reset, the free map's bank choice and one bit of the partition's
+  time input.
 
 ## Tools
 
