@@ -319,22 +319,15 @@ def bench(module, result, clocks, high, period, compare):
     lines.append("    );")
     lines.append("")
 
-    lines += [
-        "    function integer chain_length(input integer index);",
-        "        begin",
-        "            case (index)",
-    ]
-    for chain in chains:
-        lines.append(f"                {chain['index']}: chain_length = {chain['length']};")
-    lines += ["                default: chain_length = 0;", "            endcase", "        end", "    endfunction", ""]
-    lines += [
-        "    function integer chain_inverted(input integer index);",
-        "        begin",
-        "            case (index)",
-    ]
-    for chain in chains:
-        lines.append(f"                {chain['index']}: chain_inverted = {chain['inverted']};")
-    lines += ["                default: chain_inverted = 0;", "            endcase", "        end", "    endfunction", ""]
+    for key in ("length", "inverted"):
+        lines += [
+            f"    function integer chain_{key}(input integer index);",
+            "        begin",
+            "            case (index)",
+        ]
+        for chain in chains:
+            lines.append(f"                {chain['index']}: chain_{key} = {chain[key]};")
+        lines += [f"                default: chain_{key} = 0;", "            endcase", "        end", "    endfunction", ""]
 
     lines += [
         "    initial begin",

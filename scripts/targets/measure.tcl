@@ -6,21 +6,12 @@ foreach lib $::env(TARGET_LIBS) {
 read_db $::env(TARGET_DB)
 
 # utilization of the level's own area, macros and partitions taken out of the core
+source [file join [file dirname [info script]] .. .. flow tcl level_area.tcl]
 set block [ord::get_db_block]
-set core [$block getCoreArea]
-set core_area [expr {double([$core dx]) * [$core dy]}]
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {double([$master getWidth]) * [$master getHeight]}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } elseif {![$master isFiller]} {
-        set cell_area [expr {$cell_area + $area}]
-    }
+set area [level_area $block]
+dict with area {
+    puts [format "figure utilization %.3f" [expr {$cell_area / ($core_area - $macro_area)}]]
 }
-puts [format "figure utilization %.3f" [expr {$cell_area / ($core_area - $macro_area)}]]
 
 # clock insertion, with the tree's arrivals; before the tree is built there is nothing to measure
 set tree_buffers 0
