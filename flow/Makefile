@@ -97,7 +97,7 @@ route-sch_port: grt-sch_port
 	    $(PORT_STAMPS)/grt $(FLOW)/sch_port/config.mk
 
 final-sch_port: route-sch_port
-	$(RUN) $(PORT_STAMPS)/final "$(ORFS) $(PORT_ARGS) do-finish $(PORT_RESULTS)/6_final.gds" \
+	$(RUN) $(PORT_STAMPS)/final "$(ORFS) $(PORT_ARGS) do-finish do-klayout_tech do-klayout do-gds-merged && cp $(PORT_RESULTS)/6_1_merged.gds $(PORT_RESULTS)/6_final.gds" \
 	    $(PORT_STAMPS)/route $(FLOW)/sch_port/config.mk
 
 # timing views for the top, one corner per session, from the routed partition once it exists
@@ -141,7 +141,7 @@ route-mirabelle_sch: grt-mirabelle_sch
 	    $(TOP_STAMPS)/grt $(FLOW)/mirabelle_sch/config.mk
 
 final-mirabelle_sch: route-mirabelle_sch
-	$(RUN) $(TOP_STAMPS)/final "$(ORFS) $(TOP_ARGS) do-finish $(TOP_RESULTS)/6_final.gds" \
+	$(RUN) $(TOP_STAMPS)/final "$(ORFS) $(TOP_ARGS) do-finish do-klayout_tech do-klayout do-gds-merged && cp $(TOP_RESULTS)/6_1_merged.gds $(TOP_RESULTS)/6_final.gds" \
 	    $(TOP_STAMPS)/route $(FLOW)/mirabelle_sch/config.mk
 
 # constraints, legality and supplies in every mode

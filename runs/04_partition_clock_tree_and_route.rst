@@ -83,8 +83,31 @@ The worst paths are the flow-table read into the stamping pipeline. They lie wit
 -0.43 ns bar, and the top's figures rest on the partition's placed timing view, so they are
 estimates.
 
+Run 6, detailed route and GDS
+-----------------------------
+
+Detailed routing of the partition took 61 minutes at 8 threads and ended with 0 violations
+(``[INFO DRT-0199]   Number of violations = 0.``). Fill, the final report and the GDS followed.
+The layout is in ``runs/sch_port_route.png``. Timing on ``6_final.odb`` with the flow's own
+``6_final.spef`` (one extraction for both corners), mode ``func``, propagated clocks:
+
+::
+
+   routed func slow setup_wns -0.357 setup_tns -1.768 hold_wns -0.109
+   routed func fast setup_wns 2.491 setup_tns 0.000 hold_wns -0.066
+
+These are the flow's figures and not sign-off's, which extracts each corner on its own. Setup
+lost 0.33 ns from global route to the extracted layout, and hold misses at both corners, so the
+next round needs an ECO stage on the routed database.
+
+The stage's first command asked ORFS for ``6_final.gds`` as a file target. ORFS then judged
+its earlier results by date and began the clock tree and routing again, and that run was
+stopped. The stage now calls ``do-gds-merged`` and copies the merged GDS. The GDS of this run
+was written that way, by hand, from the run's ``6_final.def``. While the partition was
+routing, the top's placement also placed the partition again from the same inputs, because
+the flow's command line had changed. Its summary is the same line for line.
+
 Not run
 -------
 
-The partition's detailed route was still running when this record was written. Neither level
-has GDS, the top has no clock tree, and ``signoff run`` was not run on any layout.
+Neither level has a ``signoff run`` on its layout. The top has no clock tree, routing or GDS.

@@ -131,6 +131,18 @@ Overflow and DRC are measured from global routing on, so no run has them yet.
      - not reached
      - 624,217 placed cells
      - 29,922
+   * - ``04_partition_clock_tree_and_route`` (run 6)
+     - 2026-12-22
+     - 91551bd, flow of 7ac7aad
+     - ``sch_port``
+     - detailed route, GDS (flow's SPEF, both corners)
+     - -0.357
+     - -1.768
+     - -0.109 / -0.066
+     - 0
+     - 0 (router)
+     - not recorded
+     - not recorded
    * - ``frames_sweep``, FRAMES 16
      - 2026-12-22
      - 7443cfe

@@ -8,9 +8,8 @@ nodes and hands it to the egress traffic manager on request. There are 18 SRAM m
 
 ![placed top level](doc/layout_small.png)
 
-The design is not signed off. Both levels are placed. The partition has a clock tree and a
-global route without overflow, and its detailed route had not finished when these figures were
-taken. The top is placed on the partition's placed timing views and has no clock tree. Neither level
+The design is not signed off. The partition is routed with 0 router violations and has a
+GDS (run 6), with setup and hold still short on the flow's own extraction. The top is placed on the partition's placed timing views and has no clock tree. Neither level
 has GDS or a full `signoff run`.
 
 ## Targets and results
@@ -27,6 +26,7 @@ has GDS or a full `signoff run`.
 | placed setup slack, `sch_port`, slow | no worse than -0.43 ns | -0.530 ns (miss, macro enable of heap level 6) | run 6, commit 91551bd, runs/04_partition_clock_tree_and_route.rst |
 | setup / hold slack after the tree, `sch_port` | met | -0.068 / 0.045 ns (flow's figures) | run 6 |
 | global route, `sch_port` | no overflow | 0 overflow, -0.028 ns setup | run 6 |
+| routed slack, `sch_port`, slow / fast | met | setup -0.357 ns, hold -0.109 / -0.066 ns (flow's SPEF, not sign-off's) | run 6, runs/04_partition_clock_tree_and_route.rst |
 | placed setup slack, `mirabelle_sch`, slow | no worse than -0.43 ns | -0.261 ns (estimate on the partition's placed views) | run 6, runs/04_partition_clock_tree_and_route.rst |
 | routing, IR, DRC, LVS, sign-off | SIGNOFF PASS at both levels | not run | |
 
