@@ -8,11 +8,11 @@ FRAMES ?= 16
 FLOW := $(MAKE) --no-print-directory -f flow/Makefile FRAMES=$(FRAMES)
 SIGNOFF_OUT := build/signoff
 
-.PHONY: test model-test test-targets targets scan-shift test-scan-shift unit-test function-sch_port function-mirabelle_sch quality-sch_port quality-mirabelle_sch flow-ci early-sch_port \
+.PHONY: test model-test test-targets targets scan-shift test-scan-shift four-state test-four-state unit-test function-sch_port function-mirabelle_sch quality-sch_port quality-mirabelle_sch flow-ci early-sch_port \
         early-mirabelle_sch kit place views image clean
 
 # the project's test command (CI)
-test: model-test test-targets
+test: model-test test-targets four-state test-four-state
 	$(FLOW) test-kit-check
 	$(MAKE) --no-print-directory function-sch_port function-mirabelle_sch
 	$(MAKE) --no-print-directory quality-sch_port quality-mirabelle_sch
@@ -42,6 +42,19 @@ test-scan-shift:
 	@if scripts/scan_shift/run sch_port build/scripts/scan/broken_cut.v; then \
 	    echo "test-scan-shift: FAIL, a cut chain passed"; exit 1; fi
 	@echo "test-scan-shift: PASS, a cut chain was refused"
+
+# no unknown control output after reset, on the RTL and once on a copy with a register left without reset
+four-state:
+	scripts/four_state/run
+
+test-four-state:
+	python3 tests/cases/four_state_unreset.py rtl build/scripts/four_state/unreset
+	@if scripts/four_state/run build/scripts/four_state/unreset > build/scripts/four_state/unreset.log; then \
+	    echo "test-four-state: FAIL, a counter without reset passed"; exit 1; fi
+	@cat build/scripts/four_state/unreset.log
+	@grep -q '^four-state: FAIL, unknown bits on deq_req_ready' build/scripts/four_state/unreset.log || \
+	    { echo "test-four-state: FAIL, the copy was not refused for an unknown deq_req_ready"; exit 1; }
+	@echo "test-four-state: PASS, a counter without reset was refused"
 
 # targets that signoff does not measure, on the latest database of each level
 targets:
