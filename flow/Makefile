@@ -33,6 +33,7 @@ ORFS_COMMON = KIT_DIR=$(KIT) FRAMES=$(FRAMES) NUM_CORES=$(NUM_CORES) RTL_FILES='
 PORT_ARGS = DESIGN_CONFIG=$(FLOW)/sch_port/config.mk WORK_HOME=$(PORT_WORK) $(ORFS_COMMON) \
     SCH_SDC=$(PROJECT)/constraints/sch_port.sdc
 TOP_ARGS = DESIGN_CONFIG=$(FLOW)/mirabelle_sch/config.mk WORK_HOME=$(TOP_WORK) $(ORFS_COMMON) PORT_VIEWS=$(PORT_VIEWS) \
+    PORT_GDS=$(if $(filter place,$(VIEW_STAGE)),,$(PORT_ECO_RESULTS)/6_final.gds) \
     SCH_SDC=$(PROJECT)/constraints/mirabelle_sch.sdc
 
 hooks = $(foreach name,$(1),$(FLOW)/tcl/$(name).tcl)
@@ -48,7 +49,7 @@ TOP_SLOW_LIBS = $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(KIT)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
     $(PORT_VIEWS)/sch_port_slow.lib
 
-.PHONY: kit test-kit-check \
+.PHONY: kit test-kit-check eco-sch_port eco-mirabelle_sch orfs-sch_port orfs-mirabelle_sch \
         synth-sch_port floorplan-sch_port place-sch_port cts-sch_port grt-sch_port route-sch_port final-sch_port \
         views-sch_port cts-mirabelle_sch grt-mirabelle_sch route-mirabelle_sch final-mirabelle_sch check-sch_port floorplan-check-sch_port \
         synth-mirabelle_sch floorplan-mirabelle_sch place-mirabelle_sch check-mirabelle_sch floorplan-check-mirabelle_sch \
@@ -100,16 +101,40 @@ final-sch_port: route-sch_port
 	$(RUN) $(PORT_STAMPS)/final "$(ORFS) $(PORT_ARGS) do-finish do-klayout_tech do-klayout do-gds-merged && cp $(PORT_RESULTS)/6_1_merged.gds $(PORT_RESULTS)/6_final.gds" \
 	    $(PORT_STAMPS)/route $(FLOW)/sch_port/config.mk
 
+# timing ECO on the routed partition, judged on sign-off's own extraction of each corner, written
+# as a variant of its own so that the routed database stays as the flow left it
+ECO_SETUP_MARGIN ?= 0.15
+ECO_HOLD_MARGIN ?= 0.05
+PORT_ECO_RESULTS = $(PORT_WORK)/results/ihp-sg13g2/sch_port/$(VARIANT)_eco
+PORT_FAST_LIBS = $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(KIT)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
+    $(KIT)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
+eco-sch_port: final-sch_port
+	$(RUN) $(PORT_STAMPS)/eco \
+	    "env KIT_DIR=$(KIT) NUM_CORES=$(NUM_CORES) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	     SLOW_LIB_FILES='$(PORT_SLOW_LIBS)' FAST_LIB_FILES='$(PORT_FAST_LIBS)' \
+	     $(FLOW)/eco.sh sch_port $(PORT_RESULTS) $(PORT_ECO_RESULTS) $(BUILD)/eco/sch_port Metal5" \
+	    $(PORT_STAMPS)/final $(FLOW)/eco.sh $(FLOW)/tcl/eco.tcl $(PROJECT)/constraints/sch_port.sdc
+
+# ORFS with a level's settings, for scripts of the flow
+orfs-sch_port:
+	$(ORFS) $(PORT_ARGS) $(ORFS_GOALS)
+
+orfs-mirabelle_sch:
+	$(ORFS) $(TOP_ARGS) $(ORFS_GOALS)
+
 # timing views for the top, one corner per session, from the routed partition once it exists
 # (VIEW_STAGE=place writes them from the placement, for a top that starts early)
 VIEW_STAGE ?= final
-VIEW_DEPENDS = $(if $(filter place,$(VIEW_STAGE)),place-sch_port,final-sch_port)
+VIEW_DEPENDS = $(if $(filter place,$(VIEW_STAGE)),place-sch_port,eco-sch_port)
+VIEW_RESULTS = $(if $(filter place,$(VIEW_STAGE)),$(PORT_RESULTS),$(PORT_ECO_RESULTS))
+VIEW_SOURCE = $(if $(filter place,$(VIEW_STAGE)),$(PORT_STAMPS)/place,$(PORT_STAMPS)/eco)
 views-sch_port: $(VIEW_DEPENDS)
 	for corner in slow typ fast; do \
 	    $(RUN) $(PORT_STAMPS)/views-$$corner \
-	        "env KIT_DIR=$(KIT) RESULTS_DIR=$(PORT_RESULTS) VIEWS_DIR=$(PORT_VIEWS) SCH_SDC=$(PROJECT)/constraints/sch_port.sdc \
+	        "env KIT_DIR=$(KIT) RESULTS_DIR=$(VIEW_RESULTS) VIEWS_DIR=$(PORT_VIEWS) SCH_SDC=$(PROJECT)/constraints/sch_port.sdc \
 	         VIEW_CORNER=$$corner VIEW_STAGE=$(VIEW_STAGE) openroad -exit -no_init -threads $(NUM_CORES) $(FLOW)/tcl/write_views.tcl" \
-	        $(PORT_STAMPS)/$(VIEW_STAGE) $(FLOW)/tcl/write_views.tcl $(PROJECT)/constraints/sch_port.sdc || exit 1; \
+	        $(VIEW_SOURCE) $(FLOW)/tcl/write_views.tcl $(PROJECT)/constraints/sch_port.sdc || exit 1; \
 	done
 
 # top level on the partition's placed views
@@ -122,7 +147,7 @@ synth-mirabelle_sch: kit views-sch_port
 floorplan-mirabelle_sch: synth-mirabelle_sch
 	$(RUN) $(TOP_STAMPS)/floorplan "$(ORFS) $(TOP_ARGS) do-floorplan" \
 	    $(TOP_STAMPS)/synth $(FLOW)/mirabelle_sch/config.mk \
-	    $(call hooks,$(FLOORPLAN_HOOKS) mirabelle_sch_macros mirabelle_sch_pdn)
+	    $(call hooks,$(FLOORPLAN_HOOKS) mirabelle_sch_outline mirabelle_sch_macros mirabelle_sch_pdn)
 
 place-mirabelle_sch: floorplan-mirabelle_sch
 	$(RUN) $(TOP_STAMPS)/place "$(ORFS) $(TOP_ARGS) PLACE_REPAIR_TIMING=$(PLACE_REPAIR_TIMING) do-place" \
@@ -134,7 +159,7 @@ cts-mirabelle_sch: place-mirabelle_sch
 
 grt-mirabelle_sch: cts-mirabelle_sch
 	$(RUN) $(TOP_STAMPS)/grt "$(ORFS) $(TOP_ARGS) do-grt" \
-	    $(TOP_STAMPS)/cts $(FLOW)/mirabelle_sch/config.mk $(call hooks,$(ROUTE_HOOKS))
+	    $(TOP_STAMPS)/cts $(FLOW)/mirabelle_sch/config.mk $(call hooks,$(ROUTE_HOOKS) mirabelle_sch_global_route partition_antennas)
 
 route-mirabelle_sch: grt-mirabelle_sch
 	$(RUN) $(TOP_STAMPS)/route "$(ORFS) $(TOP_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
@@ -143,6 +168,18 @@ route-mirabelle_sch: grt-mirabelle_sch
 final-mirabelle_sch: route-mirabelle_sch
 	$(RUN) $(TOP_STAMPS)/final "$(ORFS) $(TOP_ARGS) do-finish do-klayout_tech do-klayout do-gds-merged && cp $(TOP_RESULTS)/6_1_merged.gds $(TOP_RESULTS)/6_final.gds" \
 	    $(TOP_STAMPS)/route $(FLOW)/mirabelle_sch/config.mk
+
+TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/mirabelle_sch/$(VARIANT)_eco
+TOP_FAST_LIBS = $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(KIT)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib \
+    $(PORT_VIEWS)/sch_port_fast.lib
+
+eco-mirabelle_sch: final-mirabelle_sch
+	$(RUN) $(TOP_STAMPS)/eco \
+	    "env KIT_DIR=$(KIT) NUM_CORES=$(NUM_CORES) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	     SLOW_LIB_FILES='$(TOP_SLOW_LIBS)' FAST_LIB_FILES='$(TOP_FAST_LIBS)' \
+	     $(FLOW)/eco.sh mirabelle_sch $(TOP_RESULTS) $(TOP_ECO_RESULTS) $(BUILD)/eco/mirabelle_sch TopMetal1" \
+	    $(TOP_STAMPS)/final $(FLOW)/eco.sh $(FLOW)/tcl/eco.tcl $(PROJECT)/constraints/mirabelle_sch.sdc
 
 # constraints, legality and supplies in every mode
 check-sch_port: place-sch_port

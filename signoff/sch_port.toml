@@ -4,11 +4,12 @@ design = "designs/sch_port.json"
 [vars]
 frames = "16"
 build = "build/flow"          # build/flow/ci for the CI runs
+eco = "_eco"                  # empty for the routed database before the timing ECO
 
 [files]
-synth = "$build/sch_port/results/ihp-sg13g2/sch_port/frames$frames/1_2_yosys.v"
-odb = "$build/sch_port/results/ihp-sg13g2/sch_port/frames$frames/6_final.odb"
-gds = "$build/sch_port/results/ihp-sg13g2/sch_port/frames$frames/6_final.gds"
+synth = "$build/sch_port/results/ihp-sg13g2/sch_port/frames$frames$eco/1_2_yosys.v"
+odb = "$build/sch_port/results/ihp-sg13g2/sch_port/frames$frames$eco/6_final.odb"
+gds = "$build/sch_port/results/ihp-sg13g2/sch_port/frames$frames$eco/6_final.gds"
 
 [[mode]]
 name = "func"

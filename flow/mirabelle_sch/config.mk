@@ -11,13 +11,12 @@ export FLOW_VARIANT = frames$(FRAMES)
 include $(FLOW_DIR)/mirabelle_sch/synth.mk
 
 # floorplan
-# the die holds two partitions a row with a 40 um channel, the 360 um spine between the rows, and
-# 20 um all round for the power ring
-PORT_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(PORT_VIEWS)/sch_port.lef 2>/dev/null)
-DIE_WIDTH ?= $(shell echo "2 * $(word 1,$(PORT_SIZE)) + 80" | bc 2>/dev/null)
-DIE_HEIGHT ?= $(shell echo "2 * $(word 2,$(PORT_SIZE)) + 400" | bc 2>/dev/null)
-export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
-export CORE_AREA = 20 20 $(shell echo "$(DIE_WIDTH) - 20" | bc 2>/dev/null) $(shell echo "$(DIE_HEIGHT) - 20" | bc 2>/dev/null)
+# the die holds two partitions a row with a 40 um channel, the spine between the rows at the
+# top's starting utilization, and 20 um all round for the power ring (tcl/mirabelle_sch_outline.tcl)
+export TOP_UTILIZATION ?= 0.52
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/tcl/mirabelle_sch_outline.tcl
+export DIE_AREA = 0 0 4400 2200
+export CORE_AREA = 20 20 4380 2180
 export MAKE_TRACKS = $(FLOW_DIR)/tcl/make_tracks.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
@@ -37,7 +36,12 @@ export POST_PDN_TCL = $(FLOW_DIR)/tcl/check_pdn.tcl
 
 # placement
 export GPL_TIMING_DRIVEN = 0
+# in the spine's thin strips between keep-outs, global placement diverged at the stock step
+# (GPL-0324) with or without its routability mode, at densities of 0.60 to 0.85, and converged
+# with a largest step of 1.02; congestion is judged at global route
+export GPL_ROUTABILITY_DRIVEN = 0
 export PLACE_DENSITY ?= 0.60
+export MAX_PLACE_STEP_COEF = 1.02
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/tcl/mirabelle_sch_pins.tcl
 export IO_PLACER_H = Metal3 Metal5
 export IO_PLACER_V = Metal2 Metal4
@@ -47,8 +51,15 @@ export SCAN_CHAINS = clk_core:8 clk_core:9 clk_pp:10
 export POST_RESIZE_TCL = $(FLOW_DIR)/tcl/place_repair.tcl
 export PLACE_REPAIR_TIMING ?= 1
 export PLACE_REPAIR_ITERATIONS ?= 300
-export SETUP_SLACK_MARGIN = 0.0
+# sign-off extracts the slow corner with 12% more capacitance than the flow estimates, and the
+# partition's routed paths came out 0.6 ns below their global-route slack (run 7), so repair
+# keeps margins on setup slack, slew and capacitance; a hold margin of 0.15 ns cost 4,273 hold
+# buffers and 0.47 ns of setup after the tree (run 8), so hold keeps 0.05 ns and the routed
+# stragglers go to the ECO
+export SETUP_SLACK_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.05
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/tcl/place_report.tcl
 export SKIP_REPORT_METRICS ?= 1
 
@@ -60,7 +71,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/tcl/cts_repair.tcl
 
 # global route
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/tcl/global_route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/tcl/mirabelle_sch_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/tcl/route_report.tcl
 
 # detailed route and finishing

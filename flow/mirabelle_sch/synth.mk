@@ -12,7 +12,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 8000
 SRAMS = RM_IHPSG13_2P_512x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(KIT_DIR)/lef/$(m).lef) $(PORT_VIEWS)/sch_port.lef
 export ADDITIONAL_LIBS = $(foreach m,$(SRAMS),$(KIT_DIR)/lib/$(m)_slow_1p08V_125C.lib) $(PORT_VIEWS)/sch_port_slow.lib
-export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(KIT_DIR)/gds/$(m).gds)
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(KIT_DIR)/gds/$(m).gds) $(PORT_GDS)
 
 # corners, with the slow one used for mapping
 export CORNERS = slow fast

@@ -47,8 +47,15 @@ export SCAN_CHAINS = clk_core:0 clk_core:1
 export POST_RESIZE_TCL = $(FLOW_DIR)/tcl/place_repair.tcl
 export PLACE_REPAIR_TIMING ?= 1
 export PLACE_REPAIR_ITERATIONS ?= 300
-export SETUP_SLACK_MARGIN = 0.0
+# sign-off extracts the slow corner with 12% more capacitance than the flow estimates, and the
+# partition's routed paths came out 0.6 ns below their global-route slack (run 7), so repair
+# keeps margins on setup slack, slew and capacitance; a hold margin of 0.15 ns cost 4,273 hold
+# buffers and 0.47 ns of setup after the tree (run 8), so hold keeps 0.05 ns and the routed
+# stragglers go to the ECO
+export SETUP_SLACK_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.05
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/tcl/place_report.tcl
 export SKIP_REPORT_METRICS ?= 1
 

@@ -165,3 +165,5 @@ foreach inst [$block getInsts] {
     }
 }
 close $report
+
+source [file join [file dirname [info script]] scan_port_buffers.tcl]

@@ -16,7 +16,10 @@ proc macros_of {block pattern} {
     return $sorted
 }
 
-# macros abut but for a gap of a few sites, since placement snaps each one to the site grid
+# macros of a pair stand 2.88 um apart, so that the p-well between their n-wells keeps the
+# kit's 1.8 um (NW.b1), which a gap of 0.96 um broke (run 7)
+set macro_gap 2.88
+
 proc place_row {macros x y orientation gap} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     foreach inst $macros {
@@ -32,7 +35,7 @@ if {[llength $heap_macros] != 2} {
     utl::error FLW 901 "expected two 64x64 heap macros, found [llength $heap_macros]"
 }
 set heap_height [expr {[[[lindex $heap_macros 0] getMaster] getHeight] / double($dbu)}]
-place_row $heap_macros [expr {[$core xMin] / double($dbu)}] [expr {[$core yMax] / double($dbu) - $heap_height}] R0 0.96
+place_row $heap_macros [expr {[$core xMin] / double($dbu)}] [expr {[$core yMax] / double($dbu) - $heap_height}] R0 $macro_gap
 
 # descriptor store banks side by side along the spine-side edge, west end, pin rows up;
 # the east end stays free for the partition ports
@@ -40,7 +43,7 @@ set store_macros [macros_of $block RM_IHPSG13_1P_256x64_*]
 if {[llength $store_macros] != 2} {
     utl::error FLW 902 "expected two 256x64 store macros, found [llength $store_macros]"
 }
-place_row $store_macros [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] MX 0.96
+place_row $store_macros [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] MX $macro_gap
 
 foreach inst [concat $heap_macros $store_macros] {
     set box [$inst getBBox]

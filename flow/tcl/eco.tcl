@@ -1,0 +1,210 @@
+# timing ECO on a routed database, timed on the sign-off extraction of each corner
+set kit $::env(KIT_DIR)
+set source_dir $::env(ECO_SOURCE)
+set target_dir $::env(ECO_TARGET)
+set_thread_count $::env(NUM_CORES)
+
+read_db $source_dir/6_final.odb
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty -corner $corner $lib
+    }
+}
+source $kit/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SCH_SDC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+}
+
+proc eco_report {label} {
+    puts [format "eco %s setup_wns %.3f setup_tns %.3f hold_wns %.3f" $label \
+        [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
+        [expr {[sta::worst_slack_cmd min] * 1e9}]]
+}
+eco_report before
+
+# cells as routed, to find what the repair changes
+set block [ord::get_db_block]
+array set routed_master {}
+array set routed_origin {}
+foreach inst [$block getInsts] {
+    set routed_master([$inst getName]) [[$inst getMaster] getName]
+    set routed_origin([$inst getName]) [$inst getOrigin]
+}
+
+source [file join [file dirname [info script]] fastroute.tcl]
+source [file join [file dirname [info script]] global_route_layers.tcl]
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+
+source [file join [file dirname [info script]] scan_port_buffers.tcl]
+
+# the resizer buffers only on its own estimates, and placement estimates missed these routed
+# nets by 0.5 ns (run 9), so buffers go in by hand on the sign-off extraction: beside the driver
+# of each net over a slew or capacitance limit, after each gate that takes more than 0.3 ns
+# on a path within 0.1 ns of failing, and in front of every group of 7 loads of a net over the fanout limit
+set_max_fanout 8 [current_design]
+set dbu [$block getDbUnitsPerMicron]
+set eco_buffers 0
+
+proc driver_pin {pin} {
+    if {[get_property $pin direction] eq "output"} {
+        return $pin
+    }
+    foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+        if {[get_property $other direction] eq "output"} {
+            return $other
+        }
+    }
+    return ""
+}
+
+proc eco_buffer {net_name x y loads} {
+    global eco_buffers
+    set name eco_buffer_$eco_buffers
+    if {[llength $loads]} {
+        insert_buffer -net $net_name -buffer_cell sg13g2_buf_8 -buffer_name $name -net_name ${name}_net \
+            -location [list $x $y] -load_pins $loads
+    } else {
+        insert_buffer -net $net_name -buffer_cell sg13g2_buf_8 -buffer_name $name -net_name ${name}_net \
+            -location [list $x $y]
+    }
+    incr eco_buffers
+}
+
+proc pin_location {pin} {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+set violators [file join $target_dir eco_violators.rpt]
+report_check_types -max_capacitance -max_slew -max_fanout -violators > $violators
+set section ""
+set buffered_nets {}
+set channel [open $violators]
+while {[gets $channel line] >= 0} {
+    if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} {
+        set section $kind
+        continue
+    }
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s*\(VIOLATED\)|^(\S+)\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> first second]} {
+        continue
+    }
+    set name [expr {$first ne "" ? $first : $second}]
+    set driver [driver_pin [get_pins $name]]
+    if {$driver eq ""} {
+        continue
+    }
+    set net [get_full_name [get_nets -of_objects $driver]]
+    if {[lsearch -exact $buffered_nets $net] >= 0} {
+        continue
+    }
+    lappend buffered_nets $net
+    lassign [pin_location $driver] x y
+    if {$section eq "fanout"} {
+        set loads {}
+        foreach load [get_pins -of_objects [get_nets $net]] {
+            if {[get_property $load direction] eq "input"} {
+                lappend loads $load
+            }
+        }
+        while {[llength $loads] > 8} {
+            eco_buffer $net $x $y [lrange $loads 0 6]
+            set loads [lrange $loads 7 end]
+        }
+    } else {
+        eco_buffer $net $x $y {}
+    }
+}
+close $channel
+utl::info FLW 912 "ECO: [llength $buffered_nets] nets over an electrical limit buffered"
+
+set slow_nets 0
+foreach end [find_timing_paths -path_delay max -slack_max 0.1 -group_path_count 1000 -endpoint_path_count 1] {
+    set previous ""
+    foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {[get_property $pin direction] eq "output" && $previous ne ""
+            && $arrival - $previous > 0.3
+            && [string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            set net [get_full_name [get_nets -of_objects $pin]]
+            if {[lsearch -exact $buffered_nets $net] < 0} {
+                lappend buffered_nets $net
+                lassign [pin_location $pin] x y
+                eco_buffer $net $x $y {}
+                incr slow_nets
+            }
+        }
+        set previous $arrival
+    }
+}
+utl::info FLW 913 "ECO: $slow_nets slow nets on failing paths buffered"
+
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+eco_report repaired
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# only new and resized cells move in legalisation
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists routed_master($name)] && $routed_master($name) eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend moved $inst
+        }
+    }
+}
+detailed_placement
+foreach inst $moved {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of every net on a new, resized or moved cell are routed again
+set changed_nets {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists routed_master($name)]
+        && $routed_master($name) eq [[$inst getMaster] getName]
+        && $routed_origin($name) eq [$inst getOrigin]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set changed_nets [$net getName] $net
+        }
+    }
+}
+set destroyed 0
+dict for {name net} $changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+utl::info FLW 910 "ECO: [dict size $changed_nets] nets touched, $destroyed wires removed"
+global_route -end_incremental
+
+detailed_route -output_drc $target_dir/eco_route_drc.rpt -verbose 1
+
+# rerouted nets can break the antenna rules again
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route -output_drc $target_dir/eco_route_drc.rpt -verbose 1
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+check_antennas -report_file $target_dir/eco_antennas.log
+
+write_db $target_dir/6_1_fill.odb
