@@ -9,7 +9,7 @@ FLOW := $(MAKE) --no-print-directory -f flow/Makefile FRAMES=$(FRAMES)
 SIGNOFF_OUT := build/signoff
 
 .PHONY: test model-test test-targets targets scan-shift test-scan-shift four-state test-four-state unit-test function-sch_port function-mirabelle_sch quality-sch_port quality-mirabelle_sch flow-ci early-sch_port \
-        early-mirabelle_sch kit place views image clean
+        early-mirabelle_sch kit place views image clean signoff signoff-sch_port signoff-mirabelle_sch flat-timing test-flat-timing
 
 # the project's test command (CI)
 test: model-test test-targets four-state test-four-state
@@ -90,6 +90,52 @@ early-mirabelle_sch:
 	$(FLOW) ci-synth-mirabelle_sch
 	signoff run signoff/mirabelle_sch.toml --early $(shell $(FLOW) -s print-ci-synth-mirabelle_sch) -D build=build/flow/ci -j $(JOBS) \
 	    --out $(SIGNOFF_OUT)/early-mirabelle_sch
+
+# every level from the RTL to GDS, the sign-off of each, then the project's own checks; every
+# step runs, and the target fails at the end if any of them failed
+SIGNOFF_INPUTS = $(wildcard rtl/*.v tb/*.sv design.json designs/*.json signoff/* constraints/*.sdc)
+STAMPS := build/flow/stamps
+
+signoff:
+	$(FLOW) eco-mirabelle_sch
+	@failed=; \
+	for level in sch_port mirabelle_sch; do \
+	    $(MAKE) --no-print-directory signoff-$$level; \
+	    tail -n 1 $(SIGNOFF_OUT)/$$level.log; \
+	    tail -n 1 $(SIGNOFF_OUT)/$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff-$$level"; \
+	done; \
+	for check in scan-shift four-state flat-timing targets; do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+# one level's sign-off, run again only when its layout or the project's sources change; the
+# verdict is read from the log
+signoff-sch_port:
+	$(FLOW) eco-sch_port
+	flow/run_stage.sh $(STAMPS)/signoff-sch_port \
+	    "mkdir -p $(SIGNOFF_OUT) && signoff run signoff/sch_port.toml -j $(JOBS) --out $(SIGNOFF_OUT)/sch_port > $(SIGNOFF_OUT)/sch_port.log 2>&1; true" \
+	    $(STAMPS)/sch_port-frames$(FRAMES)/eco $(SIGNOFF_INPUTS)
+
+signoff-mirabelle_sch:
+	$(FLOW) eco-mirabelle_sch
+	flow/run_stage.sh $(STAMPS)/signoff-mirabelle_sch \
+	    "mkdir -p $(SIGNOFF_OUT) && signoff run signoff/mirabelle_sch.toml -j $(JOBS) --out $(SIGNOFF_OUT)/mirabelle_sch > $(SIGNOFF_OUT)/mirabelle_sch.log 2>&1; true" \
+	    $(STAMPS)/mirabelle_sch-frames$(FRAMES)/eco $(STAMPS)/sch_port-frames$(FRAMES)/eco $(SIGNOFF_INPUTS)
+
+# timing of the whole hierarchy, with both levels' netlists and parasitics, at both corners
+flat-timing:
+	scripts/flat_timing/run func
+	scripts/flat_timing/run shift
+
+# flat timing must refuse a partition without parasitics
+test-flat-timing:
+	@mkdir -p build/scripts/flat_timing/empty_spef
+	@touch build/scripts/flat_timing/empty_spef/slow.spef build/scripts/flat_timing/empty_spef/fast.spef
+	@if FLAT_PORT_SPEF_DIR=build/scripts/flat_timing/empty_spef FLAT_BUILD=build/scripts/flat_timing/test \
+	    scripts/flat_timing/run func; then echo "test-flat-timing: FAIL, a partition without parasitics passed"; exit 1; fi
+	@echo "test-flat-timing: PASS, a partition without parasitics was refused"
 
 # implementation
 kit:

@@ -124,8 +124,8 @@ Testbench runs are named by their plusargs, model tests by their name in ``tests
      - The outline had no margin for the power ring or the channels.
      - minor
      - A 20 um ring margin and a 40 um channel. The outline is derived from the
-       synthesized area at 52%, 2,159.52 x 899.64 um per partition and a die of 4,399.04 x
-       2,199.28 um at FRAMES 16.
+       synthesized area at 52%, 2,212.32 x 926.10 um per partition and a die of 4,504.64 x
+       2,304.22 um at FRAMES 16.
      - ``scripts/check_floorplan.tcl`` (``make -f flow/Makefile
        floorplan-check-sch_port floorplan-check-mirabelle_sch``); ``runs/01_plan_outline.rst``
    * - 16

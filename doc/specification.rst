@@ -746,39 +746,52 @@ replacement and repair (run 4 in ``runs/``).
      - 301,329 um2
      - 1.45 mm2
    * - outline
-     - 2,159.52 x 899.64 um
+     - 2,212.32 x 926.10 um
      - spine
-     - 4,399.04 x 2,199.28 um
+     - 4,504.64 x 2,304.22 um
 
 The plan's estimates (17,000 cells, 4,000 flops and 380,000 um2 per partition, an outline
 of 1,760 x 700 um and a die of 3,600 x 1,800 um) no longer hold. In the plan's outline the
-synthesized partition stops global placement at 106% utilization. The outline is therefore
-derived from the synthesized area by the flow (``flow/tcl/sch_port_outline.tcl``):
+synthesized partition stops global placement at 106% utilization. Both levels' outlines are
+therefore derived by the flow from the synthesized cells, at a starting utilization of 52%.
+The figures below are those of the RTL at freeze.
 
-#. Cell area, with every flop counted at the area of its scan twin: 789,055 um2.
-#. Divided by the utilization of 52%: 1,517,413 um2.
+The partition (``flow/tcl/sch_port_outline.tcl``):
+
+#. Cell area, with every flop counted at the area of its scan twin: 841,882 um2.
+#. Divided by the utilization of 52%: 1,619,004 um2.
 #. Plus the macros (287,339 um2) and their keep-outs, 10 um at each end and 40 um in front
-   of the pin row (136,042 um2): 1,940,794 um2.
+   of the pin row (136,042 um2): 2,042,385 um2.
 #. The die is two partitions and a 40 um channel across, with 20 um margins, and two
-   partitions, the 360 um spine and 20 um margins up, so it is (2W + 80) x (2H + 400). With
-   W = 2H + 360 it is exactly 2:1.
-#. H = (-360 + sqrt(360^2 + 8 x 1,940,794)) / 4 = 899.2 um, rounded up to whole rows of
-   3.78 um: 899.64 um. W = 2H + 360 on the 0.48 um grid: 2,159.52 um.
+   partitions, the spine and 20 um margins up. With a partition width of W = 2H + 360 the
+   die is about 2:1 for any spine near 360 um.
+#. H = (-360 + sqrt(360^2 + 8 x 2,042,385)) / 4 = 924.5 um, rounded up to whole rows of
+   3.78 um: 926.10 um. W = 2H + 360 on the 0.48 um grid: 2,212.32 um.
 
-The die follows as 4,399.04 x 2,199.28 um. The 20 um margin inside the die edge is kept
-for the top's power ring.
+The top (``flow/tcl/mirabelle_sch_outline.tcl``):
 
-* A horizontal spine of top logic, 360 um high, runs the full width through the middle.
+#. The top's own cells, flops at their scan twins' area: 547,457 um2, which at 52% need
+   1,052,802 um2 of free rows.
+#. The two flow-table macros (301,300 um2) with their keep-outs of 10 um at the ends and
+   40 um above and below take 422,969 um2 of the spine.
+#. The partitions keep 40 um free in front of their spine-side edges, on both sides of the
+   spine. The core is 2W + 40 = 4,464.64 um wide, so the spine is
+   (1,052,802 + 422,969) / 4,464.64 + 2 x 40 = 410.5 um, rounded up to whole rows: 412.02 um.
+
+The die is 4,504.64 x 2,304.22 um (1.95:1), with a core of 4,464.64 x 2,264.22 um. The 20 um
+margin inside the die edge is kept for the top's power ring.
+
+* A horizontal spine of top logic, 412.02 um high, runs the full width through the middle.
 * Two partitions lie above the spine in orientation R0 and two below it mirrored (MX). The
   plain channel between the two of a row is 40 um, and the partitions abut the core edge.
-* The partition outline is set again from the synthesized area whenever the RTL changes.
-  The die to freeze is the one of the RTL at freeze.
+* Both outlines are set again from the synthesized area whenever the RTL changes.
 
 Partition
 ~~~~~~~~~
 
-All four macros of a partition are 784.48 um wide. Each pair side by side takes 1,569 um
-with a 0.96 um gap and leaves about 585 um of the 2,159.52 um width.
+All four macros of a partition are 784.48 um wide. Each pair side by side takes 1,571.84 um
+with a 2.88 um gap, which keeps the p-well between the two macros' n-wells at the kit's
+1.8 um, and leaves about 640 um of the 2,212.32 um width.
 
 * The two 64x64 macros lie side by side along the partition's outer edge, both with their
   pin rows towards the heap logic. All their signal pins are on one edge, on Metal2.
@@ -786,8 +799,8 @@ with a 0.96 um gap and leaves about 585 um of the 2,159.52 um width.
   the partition can route over them, and a stacked pair could not face the logic.
 * The two 256x64 macros lie side by side along the spine-side edge, at its west end, pins
   inward. The partition's 238 ports lie on that edge from 20 um past the store pair to 10
-  um short of the corner (1,593 to 2,150 um), on Metal2 and Metal4.
-* Between the two rows, 899.64 - 64.36 - 118.78 = 716 um of rows hold the heap flops by the
+  um short of the corner (1,593 to 2,202 um), on Metal2 and Metal4.
+* Between the two rows, 926.10 - 64.36 - 118.78 = 743 um of rows hold the heap flops by the
   64x64 pins, the store logic by the 256x64 pins, and the frame ring, drain and enqueue
   logic towards the ports.
 
@@ -903,19 +916,26 @@ The workload run prints these lines, which the sign-off limits bound.
      - cycles from an accepted request at the pins to its descriptor at the pins, worst in
        the run
      - <= 6
-     - 4
+     - 6
 
 A figure that cannot be seen at the pins is read from the block's own counters over the
-configuration stream. The measured figures are from the RTL of 7443cfe, on which 11 of the
-12 runs pass. ``+test=config`` fails there because the testbench expects four waiting
-responses where the design holds five, as the interface document now states.
+configuration stream. The measured figures are from the frozen RTL (commit 91551bd), on
+which all 12 runs pass (``signoff run signoff/mirabelle_sch.toml --only bench``).
 
 *Sign-off.* ``signoff run`` is configured for ``sch_port`` and for ``mirabelle_sch`` in
 ``signoff/``. It checks the testbench on the RTL and on the netlists, coverage, mutants,
 equivalence, clock-domain crossings, timing in both modes at the slow and fast corners,
 port budgets, electrical rules, placement, routing, the power grid, IR drop, DRC and LVS.
-The project's own scripts cover a scan shift simulation through every chain, a four-state
-simulation in which no control output is unknown after reset, flat timing across both
-levels, and the targets that the command does not measure. No sign-off run has been made,
-and nothing past placement (clock tree, routing, IR drop, DRC, LVS) has been measured.
-The runs so far are recorded in ``runs/``.
+The project's own scripts cover a scan shift simulation through every chain
+(``scripts/scan_shift``), a four-state simulation in Icarus in which no control output is
+unknown from reset through the first traffic (``scripts/four_state``), flat timing of the
+whole hierarchy with both levels' netlists and parasitics (``scripts/flat_timing``), and
+the targets that the command does not measure (``scripts/targets``). ``make signoff`` runs
+them all after building both levels to GDS. Results are recorded in ``runs/``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 91551bd. Both levels' outlines and the die above are derived
+from its synthesis. A later RTL change needs a reason from a sign-off report, a review
+finding or a failing test, named in its commit.
