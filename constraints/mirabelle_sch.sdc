@@ -47,9 +47,6 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-# the kit's fanout limit, so that repair keeps to it before sign-off counts it
-set_max_fanout 8 [current_design]
-
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 set pp_outside [at_mean_arrival clk_pp]

@@ -44,9 +44,6 @@ if {![info exists ::sch_timing_view] || !$::sch_timing_view} {
 }
 set_load 0.020 [all_outputs]
 
-# the kit's fanout limit, so that repair keeps to it before sign-off counts it
-set_max_fanout 8 [current_design]
-
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 

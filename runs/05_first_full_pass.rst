@@ -88,8 +88,13 @@ path within 0.1 ns of failing. It then resizes and repairs hold on the same extr
    FAIL  slack        41 of 42 items passed
          fail setup/func/slow_1p08V_125C: -0.024959 ns, heap/level6/macro/A_DOUT[6] to heap/stage_left[134]$_DFF_P_/D; 1 of 17997 endpoints miss
 
-Run 10 places each macro pair 2.88 um apart and sets the kit's fanout limit of 8 in both
-levels' constraints, so that repair keeps to it before the ECO.
+Run 10 placed each macro pair 2.88 um apart and set the kit's fanout limit of 8 in both
+levels' constraints. Setup fell to -1.124 ns after the tree and -0.372 ns at global route, and
+the run was stopped. Run 11 took the fanout limit out again and gave the same figures: the
+placement's 807 fanout repairs (6,142 buffers in 1,034 nets) come from the Liberty limit in
+runs 9 to 11 alike, so the SDC line changed nothing. The drop after the tree comes with the
+2 um shift of one macro of each pair, which moves the heap and store logic beside it, and is
+left to the ECO.
 
 Top level on the new outline
 ----------------------------
