@@ -115,13 +115,13 @@ signoff:
 signoff-sch_port:
 	$(FLOW) eco-sch_port
 	flow/run_stage.sh $(STAMPS)/signoff-sch_port \
-	    "mkdir -p $(SIGNOFF_OUT) && signoff run signoff/sch_port.toml -j $(JOBS) --out $(SIGNOFF_OUT)/sch_port > $(SIGNOFF_OUT)/sch_port.log 2>&1; true" \
+	    "mkdir -p $(SIGNOFF_OUT) && signoff run signoff/sch_port.toml --record -j $(JOBS) --out $(SIGNOFF_OUT)/sch_port > $(SIGNOFF_OUT)/sch_port.log 2>&1; true" \
 	    $(STAMPS)/sch_port-frames$(FRAMES)/eco $(SIGNOFF_INPUTS)
 
 signoff-mirabelle_sch:
 	$(FLOW) eco-mirabelle_sch
 	flow/run_stage.sh $(STAMPS)/signoff-mirabelle_sch \
-	    "mkdir -p $(SIGNOFF_OUT) && signoff run signoff/mirabelle_sch.toml -j $(JOBS) --out $(SIGNOFF_OUT)/mirabelle_sch > $(SIGNOFF_OUT)/mirabelle_sch.log 2>&1; true" \
+	    "mkdir -p $(SIGNOFF_OUT) && signoff run signoff/mirabelle_sch.toml --record -j $(JOBS) --out $(SIGNOFF_OUT)/mirabelle_sch > $(SIGNOFF_OUT)/mirabelle_sch.log 2>&1; true" \
 	    $(STAMPS)/mirabelle_sch-frames$(FRAMES)/eco $(STAMPS)/sch_port-frames$(FRAMES)/eco $(SIGNOFF_INPUTS)
 
 # timing of the whole hierarchy, with both levels' netlists and parasitics, at both corners

@@ -89,6 +89,9 @@ if {$mode eq "flow"} {
     # scan_en and scan_mode change only between test cycles of 40 ns, four functional cycles
     set_multicycle_path -setup 4 -from $test_controls
     set_multicycle_path -hold 3 -from $test_controls
+    # their input delay counts from clk_core, so the clock-crossing bound below would hold their
+    # paths into clk_pp registers to one cycle; they get the same four cycles there
+    set_max_delay [expr {4 * $pp_period}] -from $test_controls -to [get_clocks clk_pp]
 }
 
 # resets
