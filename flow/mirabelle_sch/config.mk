@@ -43,6 +43,8 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PLACE_DENSITY ?= 0.60
 export MAX_PLACE_STEP_COEF = 1.02
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/tcl/mirabelle_sch_pins.tcl
+# port buffers drive nets of 140 to 170 fF across the spine, where the stock buf_1 took 0.74 ns
+export BUFFER_PORTS_ARGS = -buffer_cell sg13g2_buf_4
 export IO_PLACER_H = Metal3 Metal5
 export IO_PLACER_V = Metal2 Metal4
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks

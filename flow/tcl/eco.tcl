@@ -38,6 +38,48 @@ foreach inst [$block getInsts] {
 source [file join [file dirname [info script]] fastroute.tcl]
 source [file join [file dirname [info script]] global_route_layers.tcl]
 remove_fillers
+
+# chains of three or more single-load rebuffers that timing repair strung along a path and
+# then gave up on (run 11: 0.11 to 0.14 ns each) are taken out before new buffers go in
+set chained {}
+foreach inst [$block getInsts] {
+    if {![string match *rebuffer* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {$load ne $inst && [string match *rebuffer* [$load getName]]
+            && [string match sg13g2_buf_* [[$load getMaster] getName]]} {
+            dict set chained [$inst getName] 1
+            dict set chained [$load getName] 1
+        }
+    }
+}
+set chain_names [dict keys $chained]
+set chain_nets {}
+foreach name $chain_names {
+    foreach iterm [[$block findInst $name] getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            lappend chain_nets [[$iterm getNet] getName]
+        }
+    }
+}
+if {[llength $chain_names] >= 3} {
+    remove_buffers {*}$chain_names
+}
+foreach name $chain_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+utl::info FLW 914 "ECO: [llength $chain_names] chained rebuffers removed"
+
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -82,6 +124,7 @@ proc pin_location {pin} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
+
 
 set violators [file join $target_dir eco_violators.rpt]
 report_check_types -max_capacitance -max_slew -max_fanout -violators > $violators
@@ -182,6 +225,12 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
             dict set changed_nets [$net getName] $net
         }
+    }
+}
+foreach name $chain_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set changed_nets $name $net
     }
 }
 set destroyed 0

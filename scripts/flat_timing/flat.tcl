@@ -33,28 +33,57 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
-# every net with a load must carry parasitics
+# every driver must carry parasitics, but for the clock tree's dummy loads, which drive nothing
 report_parasitic_annotation -report_unannotated > $::env(FLAT_REPORTS)/$corner.annotation.rpt
 set unannotated 0
+set partial {}
+set section ""
 set channel [open $::env(FLAT_REPORTS)/$corner.annotation.rpt]
 while {[gets $channel line] >= 0} {
-    if {[regexp {Found (\d+) unannotated drivers} $line -> count]} {
-        set unannotated $count
+    if {[regexp {^Found (\d+) unannotated drivers} $line]} {
+        set section unannotated
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
+        set section partial
+        set partial $count
+    } elseif {$section eq "unannotated" && [regexp {^ (\S+)$} $line -> driver] && ![string match clkload* $driver]} {
+        incr unannotated
     }
 }
 close $channel
+if {$partial eq {}} {
+    error "no annotation summary in $::env(FLAT_REPORTS)/$corner.annotation.rpt"
+}
 
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
-set tns [sta::total_negative_slack_cmd max]
+set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+set tns [expr {[sta::total_negative_slack_cmd max] * 1e9}]
 report_checks -path_delay max -group_path_count 10 -format end -digits 3 > $::env(FLAT_REPORTS)/$corner.setup.rpt
 report_checks -path_delay min -group_path_count 10 -format end -digits 3 > $::env(FLAT_REPORTS)/$corner.hold.rpt
 report_checks -path_delay max -digits 3 -fields {slew cap fanout} > $::env(FLAT_REPORTS)/$corner.setup_path.rpt
 report_checks -path_delay min -digits 3 -fields {slew cap fanout} > $::env(FLAT_REPORTS)/$corner.hold_path.rpt
 
+# insertion and skew of clk_core over the registers of both levels
+report_clock_latency -clock clk_core -include_internal_latency -digits 3 > $::env(FLAT_REPORTS)/$corner.latency.rpt
+set latency {}
+set skew {}
+set channel [open $::env(FLAT_REPORTS)/$corner.latency.rpt]
+while {[gets $channel line] >= 0} {
+    if {$latency eq {} && [regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency$} $line -> low high]} {
+        set latency [list $low $high]
+    }
+    if {$skew eq {} && [regexp {^\s*(-?[0-9.]+)\s+skew$} $line -> value]} {
+        set skew $value
+    }
+}
+close $channel
+if {$latency eq {} || $skew eq {}} {
+    error "no clk_core latency in $::env(FLAT_REPORTS)/$corner.latency.rpt"
+}
+puts [format "flat %s %s clk_core insertion %s to %s skew %s" $::env(FLAT_MODE) $corner {*}$latency $skew]
+
 set verdict met
 if {$setup < 0 || $hold < 0 || $unannotated > 0} {
     set verdict missed
 }
-puts [format "flat %s %s setup_wns %.3f setup_tns %.3f hold_wns %.3f unannotated %d verdict %s" \
-    $::env(FLAT_MODE) $corner $setup $tns $hold $unannotated $verdict]
+puts [format "flat %s %s setup_wns %.3f setup_tns %.3f hold_wns %.3f unannotated %d partially %d verdict %s" \
+    $::env(FLAT_MODE) $corner $setup $tns $hold $unannotated $partial $verdict]
