@@ -33,11 +33,13 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
-# every driver must carry parasitics, but for the clock tree's dummy loads, which drive nothing
+# every driver with a load must carry parasitics; the clock tree's dummy loads and the flow
+# table's unused read outputs drive nothing
 report_parasitic_annotation -report_unannotated > $::env(FLAT_REPORTS)/$corner.annotation.rpt
 set unannotated 0
 set partial {}
 set section ""
+set driver ""
 set channel [open $::env(FLAT_REPORTS)/$corner.annotation.rpt]
 while {[gets $channel line] >= 0} {
     if {[regexp {^Found (\d+) unannotated drivers} $line]} {
@@ -45,8 +47,13 @@ while {[gets $channel line] >= 0} {
     } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
         set section partial
         set partial $count
-    } elseif {$section eq "unannotated" && [regexp {^ (\S+)$} $line -> driver] && ![string match clkload* $driver]} {
-        incr unannotated
+    } elseif {$section eq "unannotated" && [regexp {^ (\S+)$} $line -> name]} {
+        set driver $name
+    } elseif {$section eq "unannotated" && $driver ne "" && [regexp {^  \S} $line]} {
+        if {![string match *clkload* $driver]} {
+            incr unannotated
+        }
+        set driver ""
     }
 }
 close $channel
