@@ -96,6 +96,23 @@ runs 9 to 11 alike, so the SDC line changed nothing. The drop after the tree com
 2 um shift of one macro of each pair, which moves the heap and store logic beside it, and is
 left to the ECO.
 
+Run 11 routed with 0 violations and reached -1.137 ns of setup on sign-off's extraction (67
+endpoints, TNS -16.86 ns). Its worst path ran through a chain of about twenty single-load
+``rebuffer`` cells of 0.11 to 0.14 ns each, which timing repair had strung along a side path.
+The ECO now removes such chains (161 cells) before it inserts buffers (4 nets over a limit, 176
+slow nets). On run 11 with the ECO (``make signoff-sch_port``, whole run):
+
+::
+
+   PASS  electrical   19 of 19 items passed
+   PASS  antenna      1 of 1 items passed
+   FAIL  slack        41 of 42 items passed
+         fail setup/func/slow_1p08V_125C: -0.7387 ns, heap/level6/macro/A_DOUT[4] to heap/stage_right[132]$_DFF_P_/D; 15 of 17997 endpoints miss, by 5.447 ns in all
+
+Hold is met at every corner in both modes. The level-6 and level-7 macro reads into the
+heap's stage registers remain the worst paths of every run: the macro's clock-to-output is
+5.39 to 5.49 ns at the slow corner, which leaves about 2.6 ns for the compare and select.
+
 Top level on the new outline
 ----------------------------
 

@@ -203,6 +203,54 @@ Overflow and DRC are measured from global routing on, so no run has them yet.
      - not reached
      - 1,050,656
      - 45,287
+   * - ``05_first_full_pass`` (run 7)
+     - 2026-12-23
+     - 382ddbb
+     - ``sch_port``
+     - routed, first ECO, whole sign-off
+     - -0.519 (sign-off)
+     - -7.36 (before ECO -13.66)
+     - met / met
+     - 0
+     - 4 (NW.b1)
+     - 1,051,739 (sign-off)
+     - 55,064
+   * - ``05_first_full_pass`` (run 9)
+     - 2026-12-23
+     - 8c474dd, macro gap 0.96 um
+     - ``sch_port``
+     - routed, ECO, sign-off timing
+     - -0.025 (sign-off)
+     - -0.025
+     - met / met
+     - 0
+     - not run
+     - not read
+     - not read
+   * - ``05_first_full_pass`` (run 11)
+     - 2026-12-23
+     - 0a11505
+     - ``sch_port``
+     - routed, ECO, whole sign-off
+     - -0.739 (sign-off)
+     - -5.447
+     - met / met
+     - 0
+     - DRC_PORT
+     - AREA_PORT
+     - CELLS_PORT
+   * - ``05_first_full_pass`` (run 11)
+     - 2026-12-23
+     - 0a11505
+     - ``mirabelle_sch``
+     - placement
+     - -0.319
+     - -3.033
+     - -0.173 / -0.568 (ideal clocks)
+     - not reached
+     - not reached
+     - 629,350 placed cells
+     - 30,046
 
 Synthesis areas include the four macros (287,339 um2). Placed areas are standard cells
 after scan replacement and repair, without macros. Cell counts include buffers. The top's

@@ -5,6 +5,7 @@ design = "design.json"
 frames = "16"
 build = "build/flow"          # build/flow/ci for the CI runs
 eco = "_eco"                  # empty for the routed database before the timing ECO
+port_eco = "_eco"             # the same for the partition
 
 [files]
 synth = "$build/mirabelle_sch/results/ihp-sg13g2/mirabelle_sch/frames$frames$eco/1_2_yosys.v"
@@ -31,7 +32,7 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "sch_port"
 lef = "$build/sch_port/views/frames$frames/sch_port.lef"
-gds = "$build/sch_port/results/ihp-sg13g2/sch_port/frames$frames$eco/6_final.gds"
+gds = "$build/sch_port/results/ihp-sg13g2/sch_port/frames$frames$port_eco/6_final.gds"
 lib = { slow = "$build/sch_port/views/frames$frames/sch_port_slow.lib", typical = "$build/sch_port/views/frames$frames/sch_port_typ.lib", fast = "$build/sch_port/views/frames$frames/sch_port_fast.lib" }
 
 # test ports, the specification's 40% of the period in every mode
