@@ -65,3 +65,35 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain ones at the floorplan and the chains are stitched after global placement"
+
+# clock-domain crossings between clk_pp and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress_fifo.read_gray", "u_ingress_fifo.read_pointer[4]", "u_ingress_fifo.write_gray", "u_ingress_fifo.write_pointer[4]", "u_reset_ctrl.core_flush", "u_reset_ctrl.flush_ack", "u_reset_ctrl.halt_ack", "u_reset_ctrl.hold", "u_reset_ctrl.open", "u_reset_ctrl.pp_flush_request", "u_reset_ctrl.request", "u_rsp_fifo.read_gray", "u_rsp_fifo.read_pointer[2]", "u_rsp_fifo.write_gray"]
+reason = "Gray pointers of both FIFOs (the pointer's top bit is the Gray code's own) and the reset handshake levels, each into a two-stage synchronizer in the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_ctrl.u_request_sync.stage1"]
+modes = ["func"]
+reason = "the core reset enters the reset controller through its request synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_pp_n"]
+to = ["u_reset_ctrl.u_pp_reset_sync.stage1", "u_reset_ctrl.u_pp_reset_sync.stage2"]
+modes = ["func"]
+reason = "the packet-processor reset asserts asynchronously into both stages of its reset synchronizer and is released on clk_pp"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress_fifo.g_entry[*].word"]
+to = ["u_ingress_fifo.head_data"]
+reason = "ingress FIFO words, read only below the write pointer that the core's synchronizer has passed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rsp_fifo.g_entry[*].word"]
+to = ["u_rsp_fifo.cfg_rsp_data"]
+reason = "configuration response words, read only below the write pointer that the packet-processor side's synchronizer has passed"
