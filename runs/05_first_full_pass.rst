@@ -139,3 +139,55 @@ partition pins 14 ns late and padded the register tree with delay buffers to mat
    -8.348   slack (VIOLATED)
 
 The top's clock tree and routing therefore wait for the routed partition's views.
+
+Run 11, top
+-----------
+
+The top was built on run 11's routed partition views (clock pin 0.155 pF, clock-tree path 1.75
+to 2.10 ns at the slow corner). Two changes came from a trial of the top on run 9's routed
+views. The flow's constraints held ``scan_en`` and ``scan_mode`` to one ``clk_pp`` cycle through
+the clock-crossing bound, which left -3.44 ns and TNS -4,515 ns after the tree; with four cycles,
+as into ``clk_core``, the trial had -0.36 ns. Global routing left one overflow on Metal5 in the
+spine, and with Metal3 held back by 0.3 in place of 0.5 it had none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage (flow's figures)
+     - Setup (ns)
+     - Hold (ns)
+   * - placement (``scripts/placed_timing.sh``), slow / fast
+     - -0.319 / 1.744
+     - -0.173 / -0.568 (ideal clocks)
+   * - after the tree and repair
+     - -1.752 (TNS -27.7)
+     - 0.047
+   * - global route (0 overflow, 1,392 diodes at partition pins)
+     - -0.716 (TNS -6.8)
+     - -0.020
+   * - detailed route
+     - 0 violations
+     -
+
+``signoff run signoff/mirabelle_sch.toml -D eco=`` on the routed top, before its ECO:
+
+::
+
+   fail setup/func/slow_1p08V_125C: -3.3313 ns, u_ingress_fifo/read_pointer[0]$_DFFE_PN0P_/Q to u_ingress_fifo/head_data[22]$_DFF_P_/D; 204 of 13908 endpoints miss
+   fail hold/func/fast_1p32V_m40C: -0.020117 ns ... 3 of 13881 endpoints miss
+   fail slew/func/slow_1p08V_125C: 68 pins over; capacitance: 50 pins over; fanout: 1 pin over
+   fail synth/test=workload: fails from seed3: ... port 1 returned unknown descriptor 0x96ee9e19aa
+   fail shorts: 2 shorts: VSS to the obstruction of u_port0 on Metal1 at 1836.000 1360.800 um ...
+   fail macro/sch_port: 1593 faults at the macro's edge: a wire touches its inner Metal1 at (1917.84, 1360.80) ...
+   fail unlisted/func: 1434 crossings with no [[crossing]] entry
+
+The worst setup path is the ingress FIFO's read multiplexer: the read pointer drives a tree
+of ``buf_1`` cells of 100 to 330 fF each, 9.4 ns in all, where the flow's global-route
+estimate gave -0.7 ns. The crossings are now listed in ``signoff/mirabelle_sch.toml`` and
+pass (7 of 7). The top's ECO stopped before its changes with ``invalid command name "NULL"``:
+looking up a driver by name failed for names with brackets. The partition's ECO results
+were rebuilt from the unchanged script.
+
+Not run on the top: its ECO, the kit's stricter antenna deck, flat timing on the ECO result.
+

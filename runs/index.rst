@@ -236,9 +236,9 @@ Overflow and DRC are measured from global routing on, so no run has them yet.
      - -5.447
      - met / met
      - 0
-     - DRC_PORT
-     - AREA_PORT
-     - CELLS_PORT
+     - 0
+     - 1,057,561 (sign-off)
+     - 55,280
    * - ``05_first_full_pass`` (run 11)
      - 2026-12-23
      - 0a11505
@@ -251,6 +251,18 @@ Overflow and DRC are measured from global routing on, so no run has them yet.
      - not reached
      - 629,350 placed cells
      - 30,046
+   * - ``05_first_full_pass`` (run 11)
+     - 2026-12-23
+     - 0a11505
+     - ``mirabelle_sch``
+     - routed, before the ECO, whole sign-off
+     - -3.331 (sign-off)
+     - -180.9
+     - -0.020 (fast)
+     - 0
+     - TOPDRC
+     - not read
+     - not read
 
 Synthesis areas include the four macros (287,339 um2). Placed areas are standard cells
 after scan replacement and repair, without macros. Cell counts include buffers. The top's

@@ -8,52 +8,67 @@ nodes and hands it to the egress traffic manager on request. There are 18 SRAM m
 
 ![placed top level](doc/layout_small.png)
 
-The design is not signed off. The RTL is frozen at commit 91551bd. The partition is routed
-with a scripted timing ECO and a GDS; on run 9 its sign-off timing misses setup by 0.025 ns at
-one endpoint, with hold, slew, capacitance, fanout and antennas clean. The whole `signoff run`
-on the partition (run 7's layout, before the later fixes) passes 22 checks and fails `drc`
-(NW.b1 between the macros of a pair, since fixed in the flow), `rtl`, `slack`, `electrical`,
-`antenna` and `record`. The top is placed on its derived outline; its clock tree, routing and
-GDS are in progress. Figures come from the runs named in the table, records in runs/.
+The design is not signed off. The RTL is frozen at commit 91551bd. Both levels are routed
+with 0 router violations and have GDS (run 11). The partition's whole `signoff run` ends in
+SIGNOFF FAIL with 26 checks passed, DRC and LVS among them, and two failed: `slack` (setup
+-0.739 ns at 15 endpoints after the timing ECO) and `rtl` (37 registers whose next states the
+check cannot match to the RTL). The top's whole run, on its layout before the ECO, fails
+`slack` (setup -3.33 ns), `electrical`, `gatesim` (from one random start), `routing` (2
+shorts at a partition edge) and `lvs` (wires touching the partition's edge), and its `drc`
+was still running when these figures were written; its `crossings` failure of that run is
+mended since. The top's ECO stopped on a script error, mended in the flow but not yet run.
+Every open item stands in signoff/pending.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| ingress | at least 1.0 descriptor per cycle | 1.000 | bench `+test=workload`, RTL 91551bd |
+| ingress | at least 1.0 descriptor per cycle | 1.000 | bench `+test=workload`, RTL 91551bd, in both levels' sign-off runs of run 11 |
 | heap operations | at least 0.5 per cycle | 0.500 | same |
 | drain | at least 0.5 per cycle | 0.500 | same |
 | dequeue latency | at most 6 cycles | 6 | same |
-| coverage, lines and branches | at least 90% | top 98.9% / 97.7%, partition 99.3% / 99.0% | `signoff run --only coverage`, commit 7ac7aad; partition passes again in run 7's whole run |
-| mutants | 26 of 30 and 14 of 20 | top 26 / 17, partition pass | `signoff run --only mutants`; partition in run 7's whole run |
+| coverage, lines and branches | at least 90% | pass at both levels | whole sign-off runs, run 11 |
+| mutants | 26 of 30 and 14 of 20 | pass at both levels | same |
 | size (logic cells, buffers and ties aside) | at most 1.5 x 34,000 (partition), 1.5 x 24,000 (top) | 37,249 / 19,030 | `signoff run --only size`, runs 7 and 9 |
-| placed setup slack, `sch_port`, slow | no worse than -0.43 ns | -0.393 ns | run 9, `scripts/placed_timing.sh sch_port func` |
-| placed setup slack, `mirabelle_sch`, slow | no worse than -0.43 ns | -0.362 ns (on run 9's placed views) | run 9 |
-| routed slack, `sch_port`, sign-off | met | setup -0.025 ns at 1 endpoint, hold met | run 9 with its ECO, `signoff run --only timing,antenna` |
-| electrical and antennas, `sch_port` | clean | clean | same |
-| DRC, LVS, IR, gate simulation, `sch_port` | clean | LVS, IR and gate simulation pass; DRC 4 NW.b1 (fixed in the flow from run 10) | run 7 with the first ECO, whole `signoff run` |
-| sign-off, both levels | SIGNOFF PASS | not reached | |
+| placed setup slack, slow corner | no worse than -0.43 ns | partition -0.393 ns (run 9), top -0.319 ns on the routed views (run 11) | `scripts/placed_timing.sh LEVEL func` |
+| routed setup / hold, `sch_port` | met | -0.739 ns at 15 endpoints / met | run 11 with its ECO, whole `signoff run` |
+| routed setup / hold, `mirabelle_sch` | met | -3.331 ns at 204 endpoints / -0.020 ns at 3 | run 11 before its ECO, whole `signoff run` |
+| DRC, LVS, IR, antennas, `sch_port` | clean | clean | run 11, whole `signoff run` |
+| scan shift | every chain | sch_port 2 x 4,346 and top 11 chains pass | `make scan-shift`, run 11 |
+| four-state reset | no unknown control output | pass | `make four-state` |
+| sign-off, both levels | SIGNOFF PASS | SIGNOFF FAIL at both | run 11 |
 
 Open items that `signoff` judges are listed in signoff/pending. The run records, with the
 report lines behind each figure, are in runs/.
 
 ## Known weaknesses
 
-- With Verilator's random start values (`+verilator+seed+5 +verilator+rand+reset+2`), run
-  `+test=heap` fails with a port 3 order error in its first full-heap phase, on the testbench of
-  commit 91551bd as well. Whether the design or the testbench depends on an uninitialized value
-  has not been found. Gate simulation from random starts, which `signoff` runs, passes on the
-  partition's netlists (run 7).
+- The design depends on a start value somewhere in a partition. With Verilator's random start
+  values (`+verilator+seed+5 +verilator+rand+reset+2`), RTL run `+test=heap` fails with a port 3
+  order error; in the top's gate simulation (run 11) 22 of 24 runs fail from the third random
+  start, with port 1 returning an unknown descriptor and reading a heap count of 255 after
+  reset. The partition's own gate simulation passes from every start. The state behind it has
+  not been found, and the fix will be an RTL change after the freeze, with this as its reason.
+- `signoff`'s `rtl` check on the partition (run 11) finds 37 registers (`drain.claims`, and the
+  enqueue stage's `stage_fine`, `link_slot`, `bypass_offset`, `stage_beyond`, `stage_bypass`)
+  whose next states differ from the RTL on its counterexamples, while `equiv` (final against
+  synthesized netlist) and gate simulation pass. On run 7's layout the same check found 6,343.
+  The cause has not been found.
+- The heap's level-6 and level-7 macro reads into its stage registers are the partition's
+  worst paths in every run (5.4 ns of clock-to-output at the slow corner). The ECO reached
+  -0.025 ns on run 9 and -0.739 ns on run 11, so whether they close without an RTL change is
+  open.
+- The top's ingress FIFO sits east of the flow-table macros, away from its west pins, and its
+  read multiplexer misses by 3.3 ns on sign-off's extraction where the flow estimated 0.7 ns.
 - Top-level mutants that still survive, within the bar: the heap's subtree counts
   (`sch_heap.v` lines 723 and 724), the key compare's carry terms (line 61), the reset
   controller's `flush_start` reset, the free map's bank choice and one bit of the partition's
   time input.
-- `signoff`'s `rtl` check on the partition finds 101 RTL registers without a partner in the final
-  netlist (among them `heap.write_node`, `ring.frame_key`, `enq.late_limit`) and then 6,343
-  registers whose next states it cannot match, while `equiv` (final against synthesized netlist)
-  and gate simulation pass. The cause has not been found.
 - The top's clock tree cannot be built on the partition's placed timing view, whose clock pin
-  carries the partition's unbuffered clock net (11.3 pF); the top waits for the routed view.
+  carries the partition's unbuffered clock net (11.3 pF), so the top waits for the routed view.
+- `signoff` does not see antennas across a partition's edge. The top puts diodes at the
+  partition pins before routing (1,392 in run 11), and the kit's stricter antenna deck has not
+  been run on the top's GDS.
 
 ## Tools
 
