@@ -119,7 +119,7 @@ proc eco_buffer {net_name x y loads} {
 }
 
 proc pin_location {pin} {
-    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set box [$inst getBBox]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
@@ -140,7 +140,11 @@ while {[gets $channel line] >= 0} {
         continue
     }
     set name [expr {$first ne "" ? $first : $second}]
-    set driver [driver_pin [get_pins $name]]
+    set pins [get_pins -quiet $name]
+    if {![llength $pins]} {
+        continue
+    }
+    set driver [driver_pin $pins]
     if {$driver eq ""} {
         continue
     }
