@@ -260,7 +260,7 @@ Overflow and DRC are measured from global routing on, so no run has them yet.
      - -180.9
      - -0.020 (fast)
      - 0
-     - TOPDRC
+     - not finished
      - not read
      - not read
 

@@ -15,7 +15,7 @@ SIGNOFF FAIL with 26 checks passed, DRC and LVS among them, and two failed: `sla
 check cannot match to the RTL). The top's whole run, on its layout before the ECO, fails
 `slack` (setup -3.33 ns), `electrical`, `gatesim` (from one random start), `routing` (2
 shorts at a partition edge) and `lvs` (wires touching the partition's edge), and its `drc`
-was still running when these figures were written; its `crossings` failure of that run is
+did not finish in the session; its `crossings` failure of that run is
 mended since. The top's ECO stopped on a script error, mended in the flow but not yet run.
 Every open item stands in signoff/pending.
 
@@ -36,6 +36,9 @@ Every open item stands in signoff/pending.
 | DRC, LVS, IR, antennas, `sch_port` | clean | clean | run 11, whole `signoff run` |
 | scan shift | every chain | sch_port 2 x 4,346 and top 11 chains pass | `make scan-shift`, run 11 |
 | four-state reset | no unknown control output | pass | `make four-state` |
+| flat timing, func, slow | met | setup -3.331 ns, hold 0.065 ns, clk_core insertion 3.73 to 5.18 ns (skew 1.45 ns) over both levels | `scripts/flat_timing/run func`, run 11 top before its ECO; fast corner and shift mode not finished |
+| utilization, top's own area / partition | at most 0.70 | 0.504 / 0.608 | `scripts/targets/run`, run 11 |
+| insertion difference across the levels | at most 0.261 ns | 2.600 ns (fail; the script leaves out the top tree's delay to the partition pins) | same |
 | sign-off, both levels | SIGNOFF PASS | SIGNOFF FAIL at both | run 11 |
 
 Open items that `signoff` judges are listed in signoff/pending. The run records, with the
