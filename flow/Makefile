@@ -109,12 +109,14 @@ PORT_ECO_RESULTS = $(PORT_WORK)/results/ihp-sg13g2/sch_port/$(VARIANT)_eco
 PORT_FAST_LIBS = $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $(KIT)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
     $(KIT)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
+ECO = $(RUN) $(STAMPS)/$(1)-$(VARIANT)/eco \
+    "env KIT_DIR=$(KIT) NUM_CORES=$(NUM_CORES) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+     SLOW_LIB_FILES='$(2)' FAST_LIB_FILES='$(3)' \
+     $(FLOW)/eco.sh $(1) $(4) $(5) $(BUILD)/eco/$(1) $(6)" \
+    $(STAMPS)/$(1)-$(VARIANT)/final $(FLOW)/eco.sh $(FLOW)/tcl/eco.tcl $(PROJECT)/constraints/$(1).sdc
+
 eco-sch_port: final-sch_port
-	$(RUN) $(PORT_STAMPS)/eco \
-	    "env KIT_DIR=$(KIT) NUM_CORES=$(NUM_CORES) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	     SLOW_LIB_FILES='$(PORT_SLOW_LIBS)' FAST_LIB_FILES='$(PORT_FAST_LIBS)' \
-	     $(FLOW)/eco.sh sch_port $(PORT_RESULTS) $(PORT_ECO_RESULTS) $(BUILD)/eco/sch_port Metal5" \
-	    $(PORT_STAMPS)/final $(FLOW)/eco.sh $(FLOW)/tcl/eco.tcl $(PROJECT)/constraints/sch_port.sdc
+	$(call ECO,sch_port,$(PORT_SLOW_LIBS),$(PORT_FAST_LIBS),$(PORT_RESULTS),$(PORT_ECO_RESULTS),Metal5)
 
 # ORFS with a level's settings, for scripts of the flow
 orfs-sch_port:
@@ -175,11 +177,7 @@ TOP_FAST_LIBS = $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $(PORT_VIEWS)/sch_port_fast.lib
 
 eco-mirabelle_sch: final-mirabelle_sch
-	$(RUN) $(TOP_STAMPS)/eco \
-	    "env KIT_DIR=$(KIT) NUM_CORES=$(NUM_CORES) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	     SLOW_LIB_FILES='$(TOP_SLOW_LIBS)' FAST_LIB_FILES='$(TOP_FAST_LIBS)' \
-	     $(FLOW)/eco.sh mirabelle_sch $(TOP_RESULTS) $(TOP_ECO_RESULTS) $(BUILD)/eco/mirabelle_sch TopMetal1" \
-	    $(TOP_STAMPS)/final $(FLOW)/eco.sh $(FLOW)/tcl/eco.tcl $(PROJECT)/constraints/mirabelle_sch.sdc
+	$(call ECO,mirabelle_sch,$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS),$(TOP_RESULTS),$(TOP_ECO_RESULTS),TopMetal1)
 
 # constraints, legality and supplies in every mode
 check-sch_port: place-sch_port

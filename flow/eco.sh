@@ -23,7 +23,6 @@ if [ "$(cat "$work/signoff.digest" 2> /dev/null)" != "$digest" ]; then
     rm -rf "$work/signoff" "$work/signoff.digest"
     signoff run "signoff/$level.toml" --only timing -D eco= -D build="$build" -j "$NUM_CORES" --out "$work/signoff" \
         > "$work/signoff.log" || true
-    echo "$digest" > "$work/signoff.digest"
 fi
 tail -1 "$work/signoff.log"
 mkdir -p "$work/spef"
@@ -32,6 +31,7 @@ for corner in slow fast; do
     [ -s "$spef" ] || { echo "eco: no $corner SPEF from sign-off" >&2; exit 1; }
     ln -sf "$spef" "$work/spef/$corner.spef"
 done
+echo "$digest" > "$work/signoff.digest"
 
 cp "$routed/1_2_yosys.v" "$routed/5_route.sdc" "$target/"
 cp "$routed/5_route.sdc" "$target/6_1_fill.sdc"
