@@ -82,9 +82,11 @@ module sch_port_cfg #(
 
             assign counter_write[counter] = request & write & (address == PUSH_COUNT + counter);
 
+            // open in reset, so that simulation clears the counter also when
+            // rst_n powers up low and never falls
             sch_clock_gate gate (
                 .clk(clk),
-                .enable(counter_write[counter] | events[counter]),
+                .enable(counter_write[counter] | events[counter] | ~rst_n),
                 .test_enable(test_enable),
                 .gated_clk(gated_clk)
             );

@@ -62,9 +62,11 @@ module sch_port_ring #(
             wire       detach_here = detach & (detach_slot == slot);
             wire       gated_clk;
 
+            // open in reset: a reset that powers up asserted has no falling
+            // edge, and simulation clears the count only on a clock edge then
             sch_clock_gate gate (
                 .clk(clk),
-                .enable(link_here | detach_here),
+                .enable(link_here | detach_here | ~rst_n),
                 .test_enable(test_enable),
                 .gated_clk(gated_clk)
             );
