@@ -39,7 +39,7 @@ TOP_ARGS = DESIGN_CONFIG=$(FLOW)/mirabelle_sch/config.mk WORK_HOME=$(TOP_WORK) $
 hooks = $(foreach name,$(1),$(FLOW)/tcl/$(name).tcl)
 FLOORPLAN_HOOKS = make_tracks fastroute scan_replace cut_rows check_pdn
 PLACE_HOOKS = scan_stitch place_repair place_report level_area
-CTS_HOOKS = cts_repair
+CTS_HOOKS = cts_repair early_macro_clock
 ROUTE_HOOKS = global_route_layers route_report
 
 PORT_SLOW_LIBS = $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \

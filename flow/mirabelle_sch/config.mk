@@ -10,6 +10,11 @@ export FLOW_VARIANT = frames$(FRAMES)
 
 include $(FLOW_DIR)/mirabelle_sch/synth.mk
 
+# every top net crosses part of a spine 4.4 mm long, and the weakest buffer and inverter were
+# left driving 270 to 310 fF at 1.7 ns on the ingress FIFO's read select (run 11), so the top
+# maps to drive strength 2 and up
+export DONT_USE_CELLS = sg13g2_buf_1 sg13g2_inv_1
+
 # floorplan
 # the die holds two partitions a row with a 40 um channel, the spine between the rows at the
 # top's starting utilization, and 20 um all round for the power ring (tcl/mirabelle_sch_outline.tcl)

@@ -65,6 +65,9 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/tcl/cts_repair.tcl
+# the heap's level-6 and level-7 macros are clocked from the tree ahead of its delay buffers
+# (tcl/early_macro_clock.tcl)
+export EARLY_CLOCK_MACROS = RM_IHPSG13_1P_64x64_c2_bm_bist
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/tcl/global_route_layers.tcl

@@ -1,5 +1,9 @@
 # port budgets move to the tree's mean arrival once it is built, so the SDC is read again
 # before the repair that the stock step was told to skip
+if {[info exists ::env(EARLY_CLOCK_MACROS)]} {
+    source [file join [file dirname [info script]] early_macro_clock.tcl]
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(SCH_SDC)
 set_propagated_clock [all_clocks]
