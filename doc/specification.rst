@@ -939,3 +939,20 @@ RTL freeze
 The RTL is frozen at commit 91551bd. Both levels' outlines and the die above are derived
 from its synthesis. A later RTL change needs a reason from a sign-off report, a review
 finding or a failing test, named in its commit.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Commit
+     - Change
+     - Reason
+   * - 7d00d8a
+     - The clock gates of the frame ring's list counts and of the partition's event counters
+       are open while the partition's reset is asserted.
+     - The top's gate simulation of run 11 failed 11 of 12 tests from random start seed 3.
+       A port reset that powers up asserted has no falling edge, so a simulator never
+       cleared the registers behind those closed gates (a real asynchronous clear acts on
+       the level).

@@ -121,6 +121,9 @@ proc eco_buffer {net_name x y loads} {
 proc pin_location {pin} {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} {
+        set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+    }
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
@@ -198,7 +201,8 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 eco_report repaired
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
-# only new and resized cells move in legalisation
+# only new and resized cells move in legalisation; the strip under the top's flow table is full,
+# and the stock limit of 100 rows and 500 sites left 44 new buffers unplaced there (run 11)
 set moved {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -209,7 +213,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-detailed_placement
+detailed_placement -max_displacement {2000 200}
 foreach inst $moved {
     $inst setPlacementStatus PLACED
 }
