@@ -42,11 +42,13 @@ export POST_PDN_TCL = $(FLOW_DIR)/tcl/check_pdn.tcl
 # placement
 export GPL_TIMING_DRIVEN = 0
 # in the spine's thin strips between keep-outs, global placement diverged at the stock step
-# (GPL-0324) with or without its routability mode, at densities of 0.60 to 0.85, and converged
-# with a largest step of 1.02; congestion is judged at global route
+# (GPL-0324) with or without its routability mode, at densities of 0.60 to 0.85; a largest
+# step of 1.02 converged in run 11 and diverged at iteration 990 in run 12 (overflow 0.26 to
+# 0.61, HPWL up 126%), and 1.01 converged on the same input in 1,900 iterations; congestion is
+# judged at global route
 export GPL_ROUTABILITY_DRIVEN = 0
 export PLACE_DENSITY ?= 0.60
-export MAX_PLACE_STEP_COEF = 1.02
+export MAX_PLACE_STEP_COEF = 1.01
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/tcl/mirabelle_sch_pins.tcl
 # port buffers drive nets of 140 to 170 fF across the spine, where the stock buf_1 took 0.74 ns
 export BUFFER_PORTS_ARGS = -buffer_cell sg13g2_buf_4
