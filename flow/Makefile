@@ -157,11 +157,12 @@ place-mirabelle_sch: floorplan-mirabelle_sch
 
 cts-mirabelle_sch: place-mirabelle_sch
 	$(RUN) $(TOP_STAMPS)/cts "$(ORFS) $(TOP_ARGS) do-cts" \
-	    $(TOP_STAMPS)/place $(FLOW)/mirabelle_sch/config.mk $(call hooks,$(CTS_HOOKS)) $(PROJECT)/constraints/mirabelle_sch.sdc
+	    $(TOP_STAMPS)/place $(FLOW)/mirabelle_sch/config.mk \
+	    $(call hooks,$(CTS_HOOKS) mirabelle_sch_cts wide_legalisation) $(PROJECT)/constraints/mirabelle_sch.sdc
 
 grt-mirabelle_sch: cts-mirabelle_sch
 	$(RUN) $(TOP_STAMPS)/grt "$(ORFS) $(TOP_ARGS) do-grt" \
-	    $(TOP_STAMPS)/cts $(FLOW)/mirabelle_sch/config.mk $(call hooks,$(ROUTE_HOOKS) mirabelle_sch_global_route partition_antennas)
+	    $(TOP_STAMPS)/cts $(FLOW)/mirabelle_sch/config.mk $(call hooks,$(ROUTE_HOOKS) mirabelle_sch_global_route partition_antennas wide_legalisation)
 
 route-mirabelle_sch: grt-mirabelle_sch
 	$(RUN) $(TOP_STAMPS)/route "$(ORFS) $(TOP_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \

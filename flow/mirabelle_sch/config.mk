@@ -77,7 +77,7 @@ export SKIP_REPORT_METRICS ?= 1
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/tcl/cts_repair.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/tcl/mirabelle_sch_cts.tcl
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/tcl/mirabelle_sch_global_route.tcl

@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] wide_legalisation.tcl]
+source [file join [file dirname [info script]] cts_repair.tcl]
