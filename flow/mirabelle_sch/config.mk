@@ -49,6 +49,7 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export PLACE_DENSITY ?= 0.60
 export MAX_PLACE_STEP_COEF = 1.01
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/tcl/mirabelle_sch_global_place.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/tcl/mirabelle_sch_pins.tcl
 # port buffers drive nets of 140 to 170 fF across the spine, where the stock buf_1 took 0.74 ns
 export BUFFER_PORTS_ARGS = -buffer_cell sg13g2_buf_4
