@@ -956,3 +956,9 @@ Changes after the freeze:
        A port reset that powers up asserted has no falling edge, so a simulator never
        cleared the registers behind those closed gates (a real asynchronous clear acts on
        the level).
+   * - (this commit)
+     - The frame ring no longer keeps a register of N shifted by the frame shift. A descriptor
+       is beyond the horizon when its frame offset is N or more.
+     - The partition's ``rtl`` check of runs 11 and 12 listed 37 registers, every one of which
+       reads that register. Synthesis had merged four of its bits with four equal bits of
+       the late limit, so the final netlist lacked the register that the check looked for.

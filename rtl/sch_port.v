@@ -86,7 +86,6 @@ module sch_port #(
     wire [31:0] frame_base;
     wire [22:0] clamp_key;
     wire [31:0] late_limit;
-    wire [31:0] beyond_limit;
     wire [5:0]  current_slot;
     wire [5:0]  last_slot;
     wire [5:0]  walk_ahead;
@@ -148,7 +147,6 @@ module sch_port #(
         .frame_base(frame_base),
         .clamp_key(clamp_key),
         .late_limit(late_limit),
-        .beyond_limit(beyond_limit),
         .current_slot(current_slot),
         .last_slot(last_slot),
         .walk_ahead(walk_ahead),
@@ -181,7 +179,6 @@ module sch_port #(
         .frame_base(frame_base),
         .clamp_key(clamp_key),
         .late_limit(late_limit),
-        .beyond_limit(beyond_limit),
         .current_slot(current_slot),
         .last_slot(last_slot),
         .walk_ahead(walk_ahead),

@@ -12,7 +12,6 @@ module sch_port_enq #(
     input  wire [31:0] frame_base,
     input  wire [22:0] clamp_key,
     input  wire [31:0] late_limit,
-    input  wire [31:0] beyond_limit,
     input  wire [5:0]  current_slot,
     input  wire [5:0]  last_slot,
     input  wire [5:0]  walk_ahead,
@@ -40,7 +39,8 @@ module sch_port_enq #(
     output wire        beyond_take
 );
 
-    localparam [5:0] LAST = FRAMES - 1;
+    localparam [5:0]  LAST = FRAMES - 1;
+    localparam [31:0] SPAN = FRAMES;
 
     // pin registers
     reg        pin_valid;
@@ -184,7 +184,7 @@ module sch_port_enq #(
     wire [31:0] frame_offset = ahead >> shift;
     wire        behind = ahead[31];
     wire        later = ~ahead[31] & (frame_offset != 32'd0);
-    wire        beyond = ~ahead[31] & (ahead >= beyond_limit);
+    wire        beyond = ~ahead[31] & (frame_offset >= SPAN);
     wire        late = ahead[31] & ($signed(ahead) < $signed(late_limit));
     wire [6:0]  slot_sum = {1'b0, current_slot} + {1'b0, frame_offset[5:0]};
     wire [6:0]  slot_wrap = slot_sum - FRAMES;

@@ -33,7 +33,6 @@ module sch_port_ring #(
     output reg  [31:0] frame_base,
     output reg  [22:0] clamp_key,
     output reg  [31:0] late_limit,
-    output reg  [31:0] beyond_limit,
     output reg  [5:0]  current_slot,
     output reg  [5:0]  last_slot,
     output reg  [5:0]  walk_ahead,
@@ -41,7 +40,6 @@ module sch_port_ring #(
 );
 
     localparam [5:0]  LAST = FRAMES - 1;
-    localparam [31:0] SPAN = FRAMES;
 
     reg [22:0] frame_key;
 
@@ -278,14 +276,12 @@ module sch_port_ring #(
             frame_key <= 23'd0;
             clamp_key <= 23'd0;
             late_limit <= 32'd0;
-            beyond_limit <= 32'd0;
             last_slot <= LAST;
         end else begin
             frame_base <= current_frame << shift;
             frame_key <= shifted_frame[22:0];
             clamp_key <= frame_key - last_span;
             late_limit <= 32'd0 - last_limit;
-            beyond_limit <= SPAN << shift;
             last_slot <= (current_slot == 6'd0) ? LAST : current_slot - 6'd1;
         end
     end
