@@ -956,7 +956,7 @@ Changes after the freeze:
        A port reset that powers up asserted has no falling edge, so a simulator never
        cleared the registers behind those closed gates (a real asynchronous clear acts on
        the level).
-   * - (this commit)
+   * - eb57f4e
      - The frame ring no longer keeps a register of N shifted by the frame shift. A descriptor
        is beyond the horizon when its frame offset is N or more.
      - The partition's ``rtl`` check of runs 11 and 12 listed 37 registers, every one of which
