@@ -827,8 +827,12 @@ in the top's grid, because the drops of the two levels add.
 The top's ``clk_core`` tree drives the partitions' clock pins, the flow-table macros and
 the top's registers, balanced against the insertion delay in the partition's timing view.
 ``clk_pp`` drives only the west-edge FIFO halves, ``in_ready``, the response register and
-the reset handshake. Insertion delay and skew across the levels are not measured yet,
-because no clock tree has been built.
+the reset handshake. In the partition, the clock pins of the heap's two 64x64 macros are
+taken from the tree ahead of the delay buffers that would balance them against the
+registers, about 1 ns earlier. Their reads into the heap's stage registers gain that time,
+and their inputs lose it. In run 12 the worst input, ``A_MEN`` of level 6, kept 0.39 ns of
+setup slack at the slow corner. Insertion delay and
+skew across the levels were measured by flat timing on run 11 (``runs/``).
 
 Verification
 ------------

@@ -263,6 +263,42 @@ Overflow and DRC are measured from global routing on, so no run has them yet.
      - not finished
      - not read
      - not read
+   * - ``06_run12`` (run 12)
+     - 2026-12-23
+     - RTL 7d00d8a, flow 0699224
+     - ``sch_port``
+     - routed, ECO, whole sign-off
+     - -0.313 (sign-off)
+     - -0.398
+     - 0.208 / 0.011
+     - 0
+     - 0
+     - 1,053,125 (sign-off)
+     - 55,107
+   * - ``06_run12`` (run 12)
+     - 2026-12-23
+     - 25119be
+     - ``mirabelle_sch``
+     - clock tree, global route stopped
+     - -2.351 (after the tree)
+     - -27.8
+     - 0.040
+     - 7,065 (trial)
+     - not reached
+     - 810,110 placed cells
+     - 34,671
+   * - ``06_run12`` (run 13)
+     - 2026-12-23
+     - 8b6fc9c
+     - ``mirabelle_sch``
+     - clock tree, global route stopped
+     - -2.041 (after the tree)
+     - -23.9
+     - 0.039
+     - not converged
+     - not reached
+     - 813,604 placed cells
+     - 34,882
 
 Synthesis areas include the four macros (287,339 um2). Placed areas are standard cells
 after scan replacement and repair, without macros. Cell counts include buffers. The top's

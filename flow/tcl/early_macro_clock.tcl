@@ -1,7 +1,8 @@
-# the heap's level-6 and level-7 macros launch the partition's worst paths (5.5 ns from clock to
-# output at the slow corner, run 11), while their inputs have 4 ns to spare; the tree builder
-# delays their clock pins by about 1 ns of delay buffers to match the registers, so those pins
-# are moved back to the tree net ahead of the delay buffers
+# the heap's level-6 and level-7 macros launched the partition's worst paths (5.5 ns from clock
+# to output at the slow corner, run 11), and the tree builder delays their clock pins by about
+# 1 ns of delay buffers to match the registers, so those pins are moved back to the tree net
+# ahead of the delay buffers; their inputs lose that time (level 6's A_MEN kept 0.39 ns in
+# run 12)
 set block [ord::get_db_block]
 set moved_pins 0
 foreach inst [$block getInsts] {

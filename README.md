@@ -8,61 +8,71 @@ nodes and hands it to the egress traffic manager on request. There are 18 SRAM m
 
 ![placed top level](doc/layout_small.png)
 
-The design is not signed off. The RTL is frozen at commit 91551bd. Both levels are routed
-with 0 router violations and have GDS (run 11). The partition's whole `signoff run` ends in
-SIGNOFF FAIL with 26 checks passed, DRC and LVS among them, and two failed: `slack` (setup
--0.739 ns at 15 endpoints after the timing ECO) and `rtl` (37 registers whose next states the
-check cannot match to the RTL). The top's whole run, on its layout before the ECO, fails
-`slack` (setup -3.33 ns), `electrical`, `gatesim` (from one random start), `routing` (2
-shorts at a partition edge) and `lvs` (wires touching the partition's edge), and its `drc`
-did not finish in the session; its `crossings` failure of that run is
-mended since. The top's ECO stopped on a script error, mended in the flow but not yet run.
-Every open item stands in signoff/pending.
+The design is not signed off. The RTL is frozen at commit 91551bd, with the later changes
+and their reasons listed in the specification. The partition of run 12 (RTL 7d00d8a) is
+routed with 0 router violations and has GDS. Its whole `signoff run` ends in SIGNOFF OPEN
+with 26 checks passed, DRC and LVS among them, and two open: `slack` (setup -0.313 ns at 3
+endpoints after the timing ECO) and `rtl` (37 registers whose merged bits the check cannot
+find, taken out in commit eb57f4e, which no layout has yet). The top was not routed in run 12
+or run 13. Global placement diverged, then legalisation after the tree failed, and global
+routing did not converge. The top's last whole sign-off is run 11's, before its ECO (SIGNOFF
+FAIL). Every open item stands in signoff/pending.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| ingress | at least 1.0 descriptor per cycle | 1.000 | bench `+test=workload`, RTL 91551bd, in both levels' sign-off runs of run 11 |
+| ingress | at least 1.0 descriptor per cycle | 1.000 | bench `+test=workload`, partition sign-off of run 12 (RTL 7d00d8a) and top sign-off of run 11 |
 | heap operations | at least 0.5 per cycle | 0.500 | same |
 | drain | at least 0.5 per cycle | 0.500 | same |
 | dequeue latency | at most 6 cycles | 6 | same |
-| coverage, lines and branches | at least 90% | pass at both levels | whole sign-off runs, run 11 |
+| coverage, lines and branches | at least 90% | pass at both levels | partition run 12, top run 11, whole sign-off |
 | mutants | 26 of 30 and 14 of 20 | pass at both levels | same |
-| size (logic cells, buffers and ties aside) | at most 1.5 x 34,000 (partition), 1.5 x 24,000 (top) | 37,249 / 19,030 | `signoff run --only size`, runs 7 and 9 |
-| placed setup slack, slow corner | no worse than -0.43 ns | partition -0.393 ns (run 9), top -0.319 ns on the routed views (run 11) | `scripts/placed_timing.sh LEVEL func` |
-| routed setup / hold, `sch_port` | met | -0.739 ns at 15 endpoints / met | run 11 with its ECO, whole `signoff run` |
+| size (logic cells, buffers and ties aside) | at most 1.5 x 34,000 (partition), 1.5 x 24,000 (top) | 37,238 / 19,030 | `signoff run`, partition run 12, top run 9 |
+| placed setup slack, slow corner | no worse than -0.43 ns | partition -0.393 ns (run 9), top -0.033 ns on the routed views (run 13) | `scripts/placed_timing.sh LEVEL func` for run 9, the flow's placement report for run 13 |
+| routed setup / hold, `sch_port` | met | -0.313 ns at 3 endpoints / 0.011 ns | run 12 with its ECO, whole `signoff run` |
 | routed setup / hold, `mirabelle_sch` | met | -3.331 ns at 204 endpoints / -0.020 ns at 3 | run 11 before its ECO, whole `signoff run` |
-| DRC, LVS, IR, antennas, `sch_port` | clean | clean | run 11, whole `signoff run` |
-| scan shift | every chain | sch_port 2 x 4,346 and top 11 chains pass | `make scan-shift`, run 11 |
+| DRC, LVS, IR, antennas, `sch_port` | clean | clean | run 12, whole `signoff run` |
+| scan shift | every chain | sch_port 2 x 4,346 (run 12) and top 11 chains (run 11) pass | `make scan-shift` |
 | four-state reset | no unknown control output | pass | `make four-state` |
-| flat timing, func, slow | met | setup -3.331 ns, hold 0.065 ns, clk_core insertion 3.73 to 5.18 ns (skew 1.45 ns) over both levels | `scripts/flat_timing/run func`, run 11 top before its ECO; fast corner and shift mode not finished |
+| flat timing, func | met | slow: setup -3.331 ns, hold 0.065 ns, clk_core insertion 3.73 to 5.18 ns (skew 1.45 ns); fast: setup 1.669 ns, hold -0.017 ns | `scripts/flat_timing/run func`, run 11 top before its ECO with run 11's partition; mode `shift` not run |
 | utilization, top's own area / partition | at most 0.70 | 0.504 / 0.608 | `scripts/targets/run`, run 11 |
 | insertion difference across the levels | at most 0.261 ns | 2.600 ns (fail; the script leaves out the top tree's delay to the partition pins) | same |
-| sign-off, both levels | SIGNOFF PASS | SIGNOFF FAIL at both | run 11 |
+| sign-off, both levels | SIGNOFF PASS | partition SIGNOFF OPEN (run 12), top SIGNOFF FAIL (run 11) | whole `signoff run` |
 
 Open items that `signoff` judges are listed in signoff/pending. The run records, with the
 report lines behind each figure, are in runs/.
 
 ## Known weaknesses
 
-- The design depends on a start value somewhere in a partition. With Verilator's random start
-  values (`+verilator+seed+5 +verilator+rand+reset+2`), RTL run `+test=heap` fails with a port 3
-  order error; in the top's gate simulation (run 11) 22 of 24 runs fail from the third random
-  start, with port 1 returning an unknown descriptor and reading a heap count of 255 after
-  reset. The partition's own gate simulation passes from every start. The state behind it has
-  not been found, and the fix will be an RTL change after the freeze, with this as its reason.
-- `signoff`'s `rtl` check on the partition (run 11) finds 37 registers (`drain.claims`, and the
-  enqueue stage's `stage_fine`, `link_slot`, `bypass_offset`, `stage_beyond`, `stage_bypass`)
-  whose next states differ from the RTL on its counterexamples, while `equiv` (final against
-  synthesized netlist) and gate simulation pass. On run 7's layout the same check found 6,343.
-  The cause has not been found.
-- The heap's level-6 and level-7 macro reads into its stage registers are the partition's
-  worst paths in every run (5.4 ns of clock-to-output at the slow corner). The ECO reached
-  -0.025 ns on run 9 and -0.739 ns on run 11, so whether they close without an RTL change is
-  open.
-- The top's ingress FIFO sits east of the flow-table macros, away from its west pins, and its
-  read multiplexer misses by 3.3 ns on sign-off's extraction where the flow estimated 0.7 ns.
+- The top's global placement is chaotic in the spine's thin strips. A largest step of 1.02
+  converged in run 11 and diverged in run 12 on a slightly different netlist, and 1.01 is
+  kept because it converged there. At the default 10% overflow, run 12 packed the strip under
+  the flow table to 96%, and legalisation failed there after the tree. Placement now stops at
+  5% overflow, which put that strip at 62% in run 13.
+- The top did not finish global routing in runs 12 and 13. In a trial global route of run
+  12's database, the overflow on Metal3 and Metal5 lay at x 250 to 750 um, from the upper
+  edge of u_port2 over the strip to the flow table. After the tree, 3,455 `sg13g2_buf_16`
+  cells (157,000 um2, against 591,000 um2 of cells at placement) fill the spine. 1,740 of
+  them are in the trees of small gated clocks (the ingress FIFO's words, the dispatch lanes,
+  the dequeue edges), and they brought the strip under the flow table back to 96%.
+- The top's ingress FIFO (16 words of 80 bits in flops) spreads over 2.2 mm of the spine, and
+  its read multiplexer is the top's worst path in every run: -3.33 ns on sign-off's
+  extraction in run 11, and -2.35 and -2.04 ns after the tree in runs 12 and 13.
+- Timing repair in the flow strings chains of up to fifty single-load `rebuffer` cells along
+  a path (run 12: placement -1.465 ns at the partition). The ECO takes them out (70 in run
+  12), but the stages between see the chains.
+- The partition's remaining setup miss (-0.313 ns, run 12) is a path of 40 gates from the
+  drain's walk counter through the enqueue classification and the frame ring's list select.
+  Whether a second ECO round closes it has not been tried.
+- The partition's `rtl` failure of runs 11 and 12 came from the frame ring's `beyond_limit`
+  register, four bits of which synthesis merged into equal bits of `late_limit`. Commit
+  eb57f4e removes the register, and no layout has that change yet.
+- Registers behind clock gates that stayed shut during reset kept random start values in
+  simulation when the port's reset powered up asserted (the top's gate simulation of run 11,
+  22 of 24 runs failed). Commit 7d00d8a opens those gates during reset, and the partition's
+  gate simulation passes from every start in run 12. The top's gate simulation has not been
+  run with it.
 - Top-level mutants that still survive, within the bar: the heap's subtree counts
   (`sch_heap.v` lines 723 and 724), the key compare's carry terms (line 61), the reset
   controller's `flush_start` reset, the free map's bank choice and one bit of the partition's
