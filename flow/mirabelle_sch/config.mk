@@ -77,6 +77,10 @@ export SKIP_REPORT_METRICS ?= 1
 # the kit's fanout limit of 8 binds the tree, so leaves are clustered by 8
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# with the builder's own choice every tree buffer was a buf_16, 3,455 of them and 157,000 um2
+# with the repair's, most in the trees of small gated clocks (run 13: -2.04 ns after the tree,
+# global route not converged); with buf_8, -0.76 ns and 17 overflows (run 14)
+export CTS_BUF_LIST = sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/tcl/mirabelle_sch_cts.tcl
 

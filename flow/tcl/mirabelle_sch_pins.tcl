@@ -30,8 +30,11 @@ foreach bterm [$block getBTerms] {
         lappend west [$bterm getName]
     }
 }
-set_io_pin_constraint -pin_names $west -region left:[expr {$spine_bottom + 10}]-[expr {$table_bottom - 10}]
+# west pins stop at the flow table's keep-out: with pins up to 10 um below the table, global
+# routing overflowed between the upper pins and the table's corner (run 14, x 0 to 80 um)
+set west_top [expr {$table_bottom - $::env(MACRO_HALO_Y)}]
+set_io_pin_constraint -pin_names $west -region left:[expr {$spine_bottom + 10}]-$west_top
 set_io_pin_constraint -pin_names $east -region right:[expr {$spine_bottom + 10}]-[expr {$spine_top - 10}]
 utl::info FLW 925 [format "%d west pins from %.1f to %.1f um, %d east pins from %.1f to %.1f um" \
-    [llength $west] [expr {$spine_bottom + 10}] [expr {$table_bottom - 10}] \
+    [llength $west] [expr {$spine_bottom + 10}] $west_top \
     [llength $east] [expr {$spine_bottom + 10}] [expr {$spine_top - 10}]]
