@@ -832,7 +832,7 @@ taken from the tree ahead of the delay buffers that would balance them against t
 registers, about 1 ns earlier. Their reads into the heap's stage registers gain that time,
 and their inputs lose it. In run 12 the worst input, ``A_MEN`` of level 6, kept 0.39 ns of
 setup slack at the slow corner. Insertion delay and
-skew across the levels were measured by flat timing on run 11 (``runs/``).
+skew across the levels were measured by flat timing on run 15 (``runs/``).
 
 Verification
 ------------

@@ -4,7 +4,8 @@ Run 12: both levels rebuilt after the random-start fix
 Run 12 is ``make signoff`` from synthesis on commit 6804d4e, with the ECO script of 0699224
 and the top's placement and legalisation settings of 2964138 and 25119be. The partition was
 rebuilt from the RTL change 7d00d8a and reached a whole sign-off. The top stopped in global
-routing, which did not converge, and had no ECO and no sign-off of its own in this run.
+routing, which did not converge, and had no ECO and no sign-off of its own in this run. Runs
+13 to 15 changed the top's placement, tree and pin settings, and run 15 reached GDS.
 
 Changes that went in
 --------------------
@@ -168,8 +169,76 @@ dequeue edges' gated clocks, 639 wire repeaters and 198 delay buffers. Global ro
 took the non-default rule off clock nets, and the run was stopped in global routing. The
 picture after the tree is ``runs/mirabelle_sch_cts.png``.
 
-Not run in runs 12 and 13: the top's detailed route, its ECO, its whole sign-off, its gate
-simulation, flat timing, scan shift of the top and the targets script.
+Runs 14 and 15, top
+-------------------
+
+Both runs started from run 13's synthesis, with the flow's stages called one by one, so
+their stage records were not kept. Run 14 took run 13's placement and built the trees from
+``sg13g2_buf_8`` alone. Run 15 also placed the west pins below the flow table's keep-out (up
+to 1,087.2 um in place of 1,117.2 um) and was placed again (2,194 iterations, -0.037 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Flow's figures
+     - Run 13 (buf_16 trees)
+     - Run 14 (buf_8 trees)
+     - Run 15 (buf_8, pins lowered)
+   * - after the tree, setup (TNS) / hold
+     - -2.041 (-23.9) / 0.039
+     - -0.763 (-15.7) / 0.046
+     - -0.737 (-13.8) / 0.026
+   * - cells after the tree (um2)
+     - 813,604
+     - 753,373
+     - not measured
+   * - hold buffers after the tree
+     - not recorded
+     - 1,836
+     - 1,655
+   * - global route overflow
+     - not converged, stopped
+     - 17 (GRT-0116)
+     - 0
+   * - after global route, setup (TNS) / hold
+     - not reached
+     - not reached
+     - -0.081 (-0.081) / -0.011
+
+Run 14's 17 overflows lay at x 0 to 80 um and y 1,116 to 1,152 um, between the highest west
+pins and the flow table's lower west corner. Both settings are in the flow since 9978bf5.
+
+Run 15 then routed with 0 violations and was finished to GDS. ``signoff run
+signoff/mirabelle_sch.toml -D eco=`` on it, before any ECO, at 14 jobs:
+
+::
+
+   PASS  gatesim, routing, lvs, rtl, crossings, equiv, structure, grid, antenna, ir, power,
+         placement, macros, bench, coverage, clocks, sdc, constrained, exceptions, corners
+   OPEN  slack  fail setup/func/slow_1p08V_125C: -1.2513 ns, u_ingress_fifo/read_pointer[1]$_DFFE_PN0P_/Q
+                to u_ingress_fifo/head_data[12]$_DFF_P_/D; 29 of 13908 endpoints miss
+                fail hold/func/fast_1p32V_m40C: -0.080745 ns, g_lane[2].u_dispatch.g_entry[0].word[26]$_DFF_P_/Q
+                to g_lane[2].u_dispatch.send_entry[26]$_DFF_P_/D; 63 of 13881 endpoints miss
+   OPEN  electrical  slew 29, capacitance 34, fanout 2 pins over at the slow corner
+
+``gatesim`` passes 24 of 24 runs from every start, with the partition's RTL of eb57f4e, so
+the row for it goes, and so do the rows for the shorts and the LVS faults at u_port0's
+edge. ``drc`` and ``mutants`` had not finished when the session closed. Flat timing on this
+top and run 12's partition (``scripts/flat_timing/run``, sign-off's parasitics of both):
+
+::
+
+   flat func slow setup_wns -1.251 setup_tns -11.458 hold_wns -0.114 ... verdict missed
+   flat func fast setup_wns 1.820 setup_tns 0.000 hold_wns -0.100 ... verdict missed
+   flat func slow clk_core insertion 3.462 to 5.432 skew 1.970
+
+Scan shift passes through the top's 11 chains (``scripts/scan_shift/run mirabelle_sch``).
+The targets script on the same databases: utilization 0.478 at the top and 0.605 in the
+partition (met), insertion difference across the levels 2.103 ns (missed). The routed top
+is ``runs/mirabelle_sch_route.png``.
+
+Not run on the tops of runs 12 to 15: the top's ECO. Runs 12 to 14 have no detailed route.
 
 Top ECO on run 11
 -----------------

@@ -299,6 +299,30 @@ Overflow and DRC are measured from global routing on, so no run has them yet.
      - not reached
      - 813,604 placed cells
      - 34,882
+   * - ``06_run12`` (run 14)
+     - 2026-12-23
+     - 8b6fc9c with trees of buf_8
+     - ``mirabelle_sch``
+     - global route
+     - -0.763 (after the tree)
+     - -15.7
+     - 0.046
+     - 17
+     - not reached
+     - 753,373 placed cells
+     - 34,884
+   * - ``06_run12`` (run 15)
+     - 2026-12-23
+     - 9978bf5
+     - ``mirabelle_sch``
+     - routed, GDS, sign-off before the ECO (drc, mutants not finished)
+     - -1.251 (sign-off)
+     - -9.888
+     - -0.094 / -0.081
+     - 0
+     - 0 (router)
+     - not read
+     - not read
 
 Synthesis areas include the four macros (287,339 um2). Placed areas are standard cells
 after scan replacement and repair, without macros. Cell counts include buffers. The top's
