@@ -215,7 +215,8 @@ signoff/mirabelle_sch.toml -D eco=`` on it, before any ECO, at 14 jobs:
 ::
 
    PASS  gatesim, routing, lvs, rtl, crossings, equiv, structure, grid, antenna, ir, power,
-         placement, macros, bench, coverage, clocks, sdc, constrained, exceptions, corners
+         placement, macros, bench, coverage, mutants, clocks, sdc, constrained, exceptions,
+         corners
    OPEN  slack  fail setup/func/slow_1p08V_125C: -1.2513 ns, u_ingress_fifo/read_pointer[1]$_DFFE_PN0P_/Q
                 to u_ingress_fifo/head_data[12]$_DFF_P_/D; 29 of 13908 endpoints miss
                 fail hold/func/fast_1p32V_m40C: -0.080745 ns, g_lane[2].u_dispatch.g_entry[0].word[26]$_DFF_P_/Q
@@ -224,7 +225,8 @@ signoff/mirabelle_sch.toml -D eco=`` on it, before any ECO, at 14 jobs:
 
 ``gatesim`` passes 24 of 24 runs from every start, with the partition's RTL of eb57f4e, so
 the row for it goes, and so do the rows for the shorts and the LVS faults at u_port0's
-edge. ``drc`` and ``mutants`` had not finished when the session closed. Flat timing on this
+edge. The run had begun with those rows in place, so it lists each of the three as a row to
+remove. ``drc`` had not finished when the session closed. Flat timing on this
 top and run 12's partition (``scripts/flat_timing/run``, sign-off's parasitics of both):
 
 ::

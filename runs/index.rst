@@ -315,7 +315,7 @@ Overflow and DRC are measured from global routing on, so no run has them yet.
      - 2026-12-23
      - 9978bf5
      - ``mirabelle_sch``
-     - routed, GDS, sign-off before the ECO (drc, mutants not finished)
+     - routed, GDS, sign-off before the ECO (drc not finished)
      - -1.251 (sign-off)
      - -9.888
      - -0.094 / -0.081

@@ -8,18 +8,17 @@ nodes and hands it to the egress traffic manager on request. There are 18 SRAM m
 
 ![placed top level](doc/layout_small.png)
 
-The design is not signed off. The RTL is frozen at commit 91551bd, with the later changes
-and their reasons listed in the specification. The partition of run 12 (RTL 7d00d8a) is
-routed with 0 router violations and has GDS. Its whole `signoff run` ends in SIGNOFF OPEN
-with 26 checks passed, DRC and LVS among them, and two open: `slack` (setup -0.313 ns at 3
-endpoints after the timing ECO) and `rtl` (37 registers whose merged bits the check cannot
-find, taken out in commit eb57f4e, which no layout has yet). The top of run 15 (flow of
-9978bf5, on run 12's partition) is routed with 0 router violations and has GDS, without its
-timing ECO. Its `signoff run` before the ECO passes `routing`, `lvs`, `gatesim`, `rtl`,
-`crossings`, `ir` and the rest that had finished, and fails `slack` (setup -1.251 ns at 29
-endpoints, hold -0.094 ns) and `electrical`. Its `drc` and `mutants` had not finished when
-the session closed, so the top has no verdict of run 15. Every open item stands in
-signoff/pending.
+The design is not signed off. The RTL is frozen at commit 91551bd, with the later changes and
+their reasons listed in the specification. The partition of run 12 (RTL 7d00d8a) is routed with
+0 router violations and has GDS. Its whole `signoff run` ends in SIGNOFF OPEN with 26 checks
+passed, DRC and LVS among them, and two open: `slack` (setup -0.313 ns at 3 endpoints after the
+timing ECO) and `rtl` (37 registers whose merged bits the check cannot find, taken out in
+commit eb57f4e, which no layout has yet). The top of run 15 (flow of 9978bf5, on run 12's
+partition) is routed with 0 router violations and has GDS, without its timing ECO. Its `signoff
+run` before the ECO passes `routing`, `lvs`, `gatesim`, `rtl`, `crossings`, `ir`, `mutants` and
+the rest that had finished, and fails `slack` (setup -1.251 ns at 29 endpoints, hold -0.094 ns)
+and `electrical`. Its `drc` had not finished when the session closed, so the top has no verdict
+of run 15. Every open item stands in signoff/pending.
 
 ## Targets and results
 
@@ -41,7 +40,7 @@ signoff/pending.
 | flat timing, `func` and `shift` | met | `func` slow: setup -1.251 ns, hold -0.114 ns, clk_core insertion 3.46 to 5.43 ns (skew 1.97 ns); `func` fast: setup 1.820 ns, hold -0.100 ns; `shift`: setup met, hold -0.114 / -0.100 ns | `scripts/flat_timing/run`, run 15 top with run 12's partition, both on sign-off's parasitics |
 | utilization, top's own area / partition | at most 0.70 | 0.478 / 0.605 | `scripts/targets/run`, run 15 top and run 12 partition |
 | insertion difference across the levels | at most 0.261 ns | 2.103 ns (fail; the script leaves out the top tree's delay to the partition pins) | same |
-| sign-off, both levels | SIGNOFF PASS | partition SIGNOFF OPEN (run 12), top without a verdict (run 15, `drc` and `mutants` not finished) | whole `signoff run` |
+| sign-off, both levels | SIGNOFF PASS | partition SIGNOFF OPEN (run 12), top without a verdict (run 15, `drc` not finished) | whole `signoff run` |
 
 Open items that `signoff` judges are listed in signoff/pending. The run records, with the
 report lines behind each figure, are in runs/.
