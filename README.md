@@ -36,7 +36,7 @@ of run 15. Every open item stands in signoff/pending.
 | routed setup / hold, `mirabelle_sch` | met | -1.251 ns at 29 endpoints / -0.094 ns at 3 (slow), -0.081 ns at 63 (fast) | run 15 without its ECO, `signoff run -D eco=` |
 | DRC, LVS, IR, antennas, `sch_port` | clean | clean | run 12, whole `signoff run` |
 | scan shift | every chain | sch_port 2 x 4,346 (run 12) and top 11 chains (run 15) pass | `scripts/scan_shift/run LEVEL` |
-| four-state reset | no unknown control output | pass | `make four-state` |
+| four-state reset | no unknown control output | pass | `make four-state`, RTL eb57f4e |
 | flat timing, `func` and `shift` | met | `func` slow: setup -1.251 ns, hold -0.114 ns, clk_core insertion 3.46 to 5.43 ns (skew 1.97 ns); `func` fast: setup 1.820 ns, hold -0.100 ns; `shift`: setup met, hold -0.114 / -0.100 ns | `scripts/flat_timing/run`, run 15 top with run 12's partition, both on sign-off's parasitics |
 | utilization, top's own area / partition | at most 0.70 | 0.478 / 0.605 | `scripts/targets/run`, run 15 top and run 12 partition |
 | insertion difference across the levels | at most 0.261 ns | 2.103 ns (fail; the script leaves out the top tree's delay to the partition pins) | same |
