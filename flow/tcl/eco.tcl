@@ -83,6 +83,113 @@ utl::info FLW 914 "ECO: [llength $chain_names] chained rebuffers removed"
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
+# the tree builder balances the trees behind clock gates against the free registers only
+# coarsely: on the routed top of run 15 the registers behind 14 of its 74 gates arrived 0.13 to
+# 0.58 ns before the clock's free registers on average, among them the ingress FIFO's head
+# registers, 0.52 ns before the read pointer that feeds them (setup -1.251 ns at sign-off); so on
+# the routed extraction each gate whose registers arrive earlier on average than its clock's free
+# registers gets buffers ahead of its clock pin, one at a time until the mean difference is under
+# half a buffer's delay; on run 15 with the flow's extraction, 25 buffers took setup from -0.76
+# to -0.30 ns and hold from -0.11 to 0.02 ns before any other repair
+proc ::sch_clock_loads {net} {
+    # register clock pins, clock gates and macros reached from a net through buffers and inverters
+    set registers {}
+    set gates {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lassign [::sch_clock_loads [$output getNet]] r g
+                    lappend registers {*}$r
+                    lappend gates {*}$g
+                }
+            }
+        } elseif {[string match sg13g2_*lgcp* $master]} {
+            lappend gates $inst
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [[$inst getMaster] getType] eq "CORE"} {
+            lappend registers $iterm
+        }
+    }
+    return [list $registers $gates]
+}
+
+proc ::sch_mean_arrival {iterms} {
+    set sum 0.0
+    set count 0
+    foreach iterm $iterms {
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq "NULL" || $pin eq ""} {
+            utl::error FLW 941 "no timing pin for [[$iterm getInst] getName]"
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+            continue
+        }
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    if {$count == 0} {
+        return ""
+    }
+    return [expr {$sum / $count}]
+}
+
+proc ::sch_balance_gates {clocks buffer step limit} {
+    set block [ord::get_db_block]
+    set added 0
+    foreach clock $clocks {
+        set port [$block findBTerm $clock]
+        if {$port eq "NULL"} {
+            utl::error FLW 942 "no clock port $clock"
+        }
+        lassign [::sch_clock_loads [$port getNet]] free gates
+        set reference [::sch_mean_arrival $free]
+        if {$reference eq ""} {
+            utl::error FLW 943 "no timed free register on $clock"
+        }
+        foreach gate $gates {
+            set clock_pin [$gate findITerm CLK]
+            set gated_net [[$gate findITerm GCLK] getNet]
+            lassign [::sch_clock_loads $gated_net] registers nested
+            set mean [::sch_mean_arrival $registers]
+            if {$mean eq ""} {
+                continue
+            }
+            set before $mean
+            set count 0
+
+            while {$reference - $mean > $step / 2.0 && $count < $limit} {
+                lassign [$gate getLocation] x y
+                set name [$gate getName]
+                insert_buffer -buffer_cell $buffer -load_pins [sta::find_pin "$name/CLK"] \
+                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                    -buffer_name gate_delay -net_name gate_delay_net
+                incr count
+                set mean [::sch_mean_arrival $registers]
+            }
+            if {$count > 0} {
+                incr added $count
+                utl::info FLW 944 [format "%s: %d buffers, mean arrival %.3f to %.3f ns against %.3f ns" \
+                    [$gate getName] $count $before $mean $reference]
+            }
+        }
+    }
+    utl::info FLW 945 "$added delay buffers ahead of clock gates"
+}
+
+# every clock of the level enters at a port of its own name
+set eco_clocks {}
+foreach clock [all_clocks] {
+    lappend eco_clocks [get_property $clock name]
+}
+::sch_balance_gates $eco_clocks sg13g2_buf_4 0.13 10
+
+
 source [file join [file dirname [info script]] scan_port_buffers.tcl]
 
 # the resizer buffers only on its own estimates, and placement estimates missed these routed
