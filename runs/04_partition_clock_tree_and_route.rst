@@ -88,7 +88,7 @@ Run 6, detailed route and GDS
 
 Detailed routing of the partition took 61 minutes at 8 threads and ended with 0 violations
 (``[INFO DRT-0199]   Number of violations = 0.``). Fill, the final report and the GDS followed.
-The layout is in ``runs/sch_port_route.png``. Timing on ``6_final.odb`` with the flow's own
+The layout was in ``runs/sch_port_route.png``, which now shows run 16. Timing on ``6_final.odb`` with the flow's own
 ``6_final.spef`` (one extraction for both corners), mode ``func``, propagated clocks:
 
 ::

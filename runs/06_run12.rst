@@ -96,8 +96,8 @@ Hold is met at every corner in both modes (0.011 ns at the fast corner). The hea
 reads, the worst paths of runs 7 to 11, are no longer among the failing endpoints. The
 figures of this run are in ``runs/signoff.csv`` (55,107 placed cells, 1,053,125 um2 of cells,
 49.5 mW). Scan shift passes through both chains of 4,346 flops (``scripts/scan_shift/run
-sch_port``), and the four-state simulation passes on RTL eb57f4e. The layout picture is
-``runs/sch_port_route.png``.
+sch_port``), and the four-state simulation passes on RTL eb57f4e. The layout picture was
+``runs/sch_port_route.png``, which now shows run 16.
 
 The remaining path is 40 gates long. It runs from the drain's walk counter through the
 enqueue classification into the frame ring's list select and back, and in it a ``nand3_1``
@@ -238,7 +238,7 @@ top and run 12's partition (``scripts/flat_timing/run``, sign-off's parasitics o
 Scan shift passes through the top's 11 chains (``scripts/scan_shift/run mirabelle_sch``).
 The targets script on the same databases: utilization 0.478 at the top and 0.605 in the
 partition (met), insertion difference across the levels 2.103 ns (missed). The routed top
-is ``runs/mirabelle_sch_route.png``.
+was ``runs/mirabelle_sch_route.png``, which now shows run 16.
 
 Not run on the tops of runs 12 to 15: the top's ECO. Runs 12 to 14 have no detailed route.
 

@@ -324,6 +324,31 @@ Overflow and DRC are measured from global routing on, so no run has them yet.
      - not read
      - not read
 
+   * - ``07_run16`` (run 16)
+     - 2026-12-23
+     - 65a80a1 with the ECO of cf2c675
+     - ``sch_port``
+     - routed, ECO, GDS, whole sign-off (SIGNOFF FAIL: rtl on a stale pending row, slack)
+     - -1.034 (sign-off)
+     - -4.583
+     - 0.004
+     - 0
+     - 0 (sign-off)
+     - 1,055,940 (sign-off)
+     - 37,053 logic
+   * - ``07_run16`` (run 16)
+     - 2026-12-23
+     - 65a80a1 with the ECO of cf2c675
+     - ``mirabelle_sch``
+     - routed, ECO, GDS, whole sign-off (SIGNOFF FAIL: lvs, levels; drc not finished)
+     - -0.395 (sign-off)
+     - -4.747
+     - -0.006 / -0.020
+     - 0
+     - not finished
+     - 771,940 (sign-off)
+     - 18,899 logic
+
 Synthesis areas include the four macros (287,339 um2). Placed areas are standard cells
 after scan replacement and repair, without macros. Cell counts include buffers. The top's
 run 4 WNS and TNS are from ``scripts/placed_timing.sh mirabelle_sch func``. The flow's own

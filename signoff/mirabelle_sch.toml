@@ -1,5 +1,8 @@
 include = "signoff/mirabelle_sch.limits.toml"
 design = "design.json"
+# the top's DRC ran past three times the tools' time-outs in run 16 (the latch-up deck alone over
+# 180 minutes at 14 jobs), and a check that times out fails; eight times leaves it room
+patience = 8
 
 [vars]
 frames = "16"

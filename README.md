@@ -9,38 +9,40 @@ nodes and hands it to the egress traffic manager on request. There are 18 SRAM m
 ![placed top level](doc/layout_small.png)
 
 The design is not signed off. The RTL is frozen at commit 91551bd, with the later changes and
-their reasons listed in the specification. The partition of run 12 (RTL 7d00d8a) is routed with
-0 router violations and has GDS. Its whole `signoff run` ends in SIGNOFF OPEN with 26 checks
-passed, DRC and LVS among them, and two open: `slack` (setup -0.313 ns at 3 endpoints after the
-timing ECO) and `rtl` (37 registers whose merged bits the check cannot find, taken out in
-commit eb57f4e, which no layout has yet). The top of run 15 (flow of 9978bf5, on run 12's
-partition) is routed with 0 router violations and has GDS, without its timing ECO. Its `signoff
-run` before the ECO passes `routing`, `lvs`, `gatesim`, `rtl`, `crossings`, `ir`, `mutants` and
-the rest that had finished, and fails `slack` (setup -1.251 ns at 29 endpoints, hold -0.094 ns)
-and `electrical`. Its `drc` had not finished when the session closed, so the top has no verdict
-of run 15. Every open item stands in signoff/pending.
+their reasons listed in the specification. Run 16 (`make signoff` started on commit 65a80a1,
+with the ECO of cf2c675) built both levels from synthesis to GDS through their timing ECOs,
+each routed with 0 router violations. The partition's whole `signoff run` ends in SIGNOFF FAIL
+with 26 checks passed, DRC and LVS among them: `slack` is open (setup -1.034 ns at 16
+endpoints, hold met), and `rtl` fails only because its pending row had become stale, and that
+row is gone. The top's whole `signoff run` ends in SIGNOFF FAIL with 25 checks passed:
+`slack` (setup -0.395 ns at 28 endpoints, hold -0.020 ns at 4) and `electrical` (7 pins) are
+open; `drc` has no verdict, since its latch-up deck ran past the 180-minute time-out, and the
+decks that finished mark off-grid pins inside the kit's SRAMs and a 0.91 um gap between the
+flow table's macros; `lvs` erred on the partition while the partition's sign-off ran beside it
+(alone afterwards it passed), and `levels` fails since the partition's own verdict is not PASS.
+Every open item stands in signoff/pending.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| ingress | at least 1.0 descriptor per cycle | 1.000 | bench `+test=workload`, partition sign-off of run 12 (RTL 7d00d8a) and top sign-off of run 11 |
+| ingress | at least 1.0 descriptor per cycle | 1.000 | bench `+test=workload`, partition sign-off of run 16 |
 | heap operations | at least 0.5 per cycle | 0.500 | same |
 | drain | at least 0.5 per cycle | 0.500 | same |
 | dequeue latency | at most 6 cycles | 6 | same |
-| coverage, lines and branches | at least 90% | pass at both levels | partition run 12, top run 11, whole sign-off |
+| coverage, lines and branches | at least 90% | pass at both levels | run 16, whole sign-off of each level |
 | mutants | 26 of 30 and 14 of 20 | pass at both levels | same |
-| size (logic cells, buffers and ties aside) | at most 1.5 x 34,000 (partition), 1.5 x 24,000 (top) | 37,238 / 19,030 | `signoff run`, partition run 12, top run 9 |
-| placed setup slack, slow corner | no worse than -0.43 ns | partition -0.393 ns (run 9), top -0.037 ns on the routed views (run 15) | `scripts/placed_timing.sh LEVEL func` for run 9, the flow's placement report for run 15 |
-| routed setup / hold, `sch_port` | met | -0.313 ns at 3 endpoints / 0.011 ns | run 12 with its ECO, whole `signoff run` |
-| routed setup / hold, `mirabelle_sch` | met | -1.251 ns at 29 endpoints / -0.094 ns at 3 (slow), -0.081 ns at 63 (fast) | run 15 without its ECO, `signoff run -D eco=` |
-| DRC, LVS, IR, antennas, `sch_port` | clean | clean | run 12, whole `signoff run` |
-| scan shift | every chain | sch_port 2 x 4,346 (run 12) and top 11 chains (run 15) pass | `scripts/scan_shift/run LEVEL` |
-| four-state reset | no unknown control output | pass | `make four-state`, RTL eb57f4e |
-| flat timing, `func` and `shift` | met | `func` slow: setup -1.251 ns, hold -0.114 ns, clk_core insertion 3.46 to 5.43 ns (skew 1.97 ns); `func` fast: setup 1.820 ns, hold -0.100 ns; `shift`: setup met, hold -0.114 / -0.100 ns | `scripts/flat_timing/run`, run 15 top with run 12's partition, both on sign-off's parasitics |
-| utilization, top's own area / partition | at most 0.70 | 0.478 / 0.605 | `scripts/targets/run`, run 15 top and run 12 partition |
-| insertion difference across the levels | at most 0.261 ns | 2.103 ns (fail; the script leaves out the top tree's delay to the partition pins) | same |
-| sign-off, both levels | SIGNOFF PASS | partition SIGNOFF OPEN (run 12), top without a verdict (run 15, `drc` not finished) | whole `signoff run` |
+| size (logic cells, buffers and ties aside) | at most 1.5 x 34,000 (partition), 1.5 x 24,000 (top) | 37,053 / 18,899 | `signoff run`, run 16 |
+| placed setup slack, slow corner | no worse than -0.43 ns | partition -1.417 ns (missed), top -0.158 ns on the routed views (run 16); partition -0.393 ns in run 9 | the flow's placement report for run 16, `scripts/placed_timing.sh LEVEL func` for run 9 |
+| routed setup / hold, `sch_port` | met | -1.034 ns at 16 endpoints / 0.004 ns | run 16 with its ECO, whole `signoff run`; the ECO of 2c224f1 gave -0.135 ns / 0.001 ns on the same routed partition (trial, `--only timing`) |
+| routed setup / hold, `mirabelle_sch` | met | -0.395 ns at 28 endpoints / -0.006 ns at 1 (slow), -0.020 ns at 4 (fast) | run 16 with its ECO, whole `signoff run` |
+| DRC, LVS, IR, antennas, `sch_port` | clean | clean | run 16, whole `signoff run` |
+| scan shift | every chain | sch_port 2 x 4,340 and top 11 chains pass | `scripts/scan_shift/run LEVEL`, run 16 |
+| four-state reset | no unknown control output | pass | `make four-state`, RTL of run 16 |
+| flat timing, `func` and `shift` | met | `func` slow: setup -1.033 ns, hold -0.034 ns, clk_core insertion 3.44 to 5.58 ns (skew 2.14 ns); `func` fast: setup 1.848 ns, hold -0.020 ns; `shift`: setup met, hold -0.034 / -0.020 ns | `scripts/flat_timing/run`, run 16, both levels on sign-off's parasitics |
+| utilization, top's own area / partition | at most 0.70 | 0.484 / 0.607 | `scripts/targets/run`, run 16 |
+| insertion difference across the levels | at most 0.261 ns | 2.165 ns (fail; the script leaves out the top tree's delay to the partition pins) | same |
+| sign-off, both levels | SIGNOFF PASS | partition SIGNOFF FAIL (run 16; `rtl` on its stale pending row, `slack` open), top SIGNOFF FAIL (run 16; `lvs` and `levels` failed, `drc` not finished, `slack` and `electrical` open) | whole `signoff run` |
 
 Open items that `signoff` judges are listed in signoff/pending. The run records, with the
 report lines behind each figure, are in runs/.
@@ -59,20 +61,25 @@ report lines behind each figure, are in runs/.
   flow table back to 96%. Trees of `sg13g2_buf_8` and west pins below the flow table's
   keep-out (run 15) routed with 0 overflow, but the spine remains full and the settings were
   judged in one run only.
-- The top's timing ECO has not run on a top since run 11, where its incremental detailed
-  routing took 45 minutes to reach 4 violations and its antenna round was stopped.
+- The top's timing ECO ran again in run 16, in 13 minutes with sign-off's extraction, and its
+  incremental detailed route ended with 0 violations.
 - The top's ingress FIFO (16 words of 80 bits in flops) spreads over 2.2 mm of the spine, and
-  its read multiplexer is the top's worst path in every run: -3.33 ns on sign-off's
-  extraction in run 11 and -1.25 ns in run 15, both before the ECO.
-- Timing repair in the flow strings chains of up to fifty single-load `rebuffer` cells along
-  a path (run 12: placement -1.465 ns at the partition). The ECO takes them out (70 in run
-  12), but the stages between see the chains.
-- The partition's remaining setup miss (-0.313 ns, run 12) is a path of 40 gates from the
-  drain's walk counter through the enqueue classification and the frame ring's list select.
-  Whether a second ECO round closes it has not been tried.
-- The partition's `rtl` failure of runs 11 and 12 came from the frame ring's `beyond_limit`
-  register, four bits of which synthesis merged into equal bits of `late_limit`. Commit
-  eb57f4e removes the register, and no layout has that change yet.
+  its read multiplexer was the top's worst path up to run 15 (-1.25 ns before the ECO). The
+  tree had clocked its head registers 0.52 ns before the read pointer; with the ECO's
+  clock-gate buffers (cf2c675) it is no longer among run 16's failing endpoints.
+- The top's worst path in run 16 (-0.395 ns) is 46 gates of the stamp's deadline arithmetic,
+  from `u_stamp/read_data` to `u_stamp/delta5`.
+- Timing repair in the flow strings chains of single-load `rebuffer` cells along a path, and
+  the ECO takes them out. In run 16 it also took out chains that carried long nets (740 um in
+  the partition's worst path), which its own estimate did not see: the partition read -0.441
+  ns in the ECO and -1.034 ns at sign-off. The ECO of 2c224f1 keeps chains that span more than
+  200 um, and on the same routed partition gave -0.135 ns at sign-off (trial, timing only); at
+  the top the same trial gave -0.415 ns against -0.395 ns. No full run has used it yet.
+- The partition's other long net on its worst path (`ring/_5547_`, a `nand4_1` driving 480 um)
+  was long before the ECO as well; placement put the two gates apart.
+- Flat timing of run 16 misses hold by 0.034 ns at the slow corner from the input `deq_ready[0]`
+  into the dequeue edge's `read_pointer[0]`, a path that the top's own sign-off does not list
+  among its misses, and by 0.020 ns at the fast corner on the dispatch path that it does list.
 - Registers behind clock gates that stayed shut during reset kept random start values in
   simulation when the port's reset powered up asserted (the top's gate simulation of run 11,
   22 of 24 runs failed). Commit 7d00d8a opens those gates during reset, and the partition's
