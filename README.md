@@ -80,6 +80,13 @@ report lines behind each figure, are in runs/.
 - Flat timing of run 16 misses hold by 0.034 ns at the slow corner from the input `deq_ready[0]`
   into the dequeue edge's `read_pointer[0]`, a path that the top's own sign-off does not list
   among its misses, and by 0.020 ns at the fast corner on the dispatch path that it does list.
+- The top's DRC (run 16) marks NW.b1, NBL.c and NBL.d in the 0.91 um gap between the flow
+  table's two macros, which `flow/tcl/mirabelle_sch_macros.tcl` places side by side; the
+  placement has not been changed yet. It also marks off-grid Metal1 pin shapes inside the
+  partitions' SRAMs, which are in the kit's own layout of those macros and which the
+  partition's own check takes as black boxes.
+- A second ECO round on the partition (trial) made setup worse, -0.135 ns to -0.442 ns, so
+  the flow runs one round.
 - Registers behind clock gates that stayed shut during reset kept random start values in
   simulation when the port's reset powered up asserted (the top's gate simulation of run 11,
   22 of 24 runs failed). Commit 7d00d8a opens those gates during reset, and the partition's
