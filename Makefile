@@ -113,17 +113,17 @@ signoff:
 # one level's sign-off, run again only when its layout or the project's sources change; a run
 # that ends in a verdict is kept, SIGNOFF FAIL too (exit 1), and one that ends in SIGNOFF ERROR or
 # without a verdict, such as a second run on a folder in use, is not; the verdict is read from the log
+SIGNOFF_LEVEL = flow/run_stage.sh $(STAMPS)/signoff-$(1) \
+    "mkdir -p $(SIGNOFF_OUT) && { signoff run signoff/$(1).toml --record -j $(JOBS) --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_OUT)/$(1).log 2>&1 || true; } && tail -n 1 $(SIGNOFF_OUT)/$(1).log | grep -Eq '^SIGNOFF (PASS|OPEN|FAIL) '" \
+    $(2) $(SIGNOFF_INPUTS)
+
 signoff-sch_port:
 	$(FLOW) eco-sch_port
-	flow/run_stage.sh $(STAMPS)/signoff-sch_port \
-	    "mkdir -p $(SIGNOFF_OUT) && { signoff run signoff/sch_port.toml --record -j $(JOBS) --out $(SIGNOFF_OUT)/sch_port > $(SIGNOFF_OUT)/sch_port.log 2>&1 || true; } && tail -n 1 $(SIGNOFF_OUT)/sch_port.log | grep -Eq '^SIGNOFF (PASS|OPEN|FAIL) '" \
-	    $(STAMPS)/sch_port-frames$(FRAMES)/eco $(SIGNOFF_INPUTS)
+	$(call SIGNOFF_LEVEL,sch_port,$(STAMPS)/sch_port-frames$(FRAMES)/eco)
 
 signoff-mirabelle_sch:
 	$(FLOW) eco-mirabelle_sch
-	flow/run_stage.sh $(STAMPS)/signoff-mirabelle_sch \
-	    "mkdir -p $(SIGNOFF_OUT) && { signoff run signoff/mirabelle_sch.toml --record -j $(JOBS) --out $(SIGNOFF_OUT)/mirabelle_sch > $(SIGNOFF_OUT)/mirabelle_sch.log 2>&1 || true; } && tail -n 1 $(SIGNOFF_OUT)/mirabelle_sch.log | grep -Eq '^SIGNOFF (PASS|OPEN|FAIL) '" \
-	    $(STAMPS)/mirabelle_sch-frames$(FRAMES)/eco $(STAMPS)/sch_port-frames$(FRAMES)/eco $(SIGNOFF_INPUTS)
+	$(call SIGNOFF_LEVEL,mirabelle_sch,$(STAMPS)/mirabelle_sch-frames$(FRAMES)/eco $(STAMPS)/sch_port-frames$(FRAMES)/eco)
 
 # timing of the whole hierarchy, with both levels' netlists and parasitics, at both corners, in
 # each mode even when the first misses

@@ -137,10 +137,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 # registers, 0.52 ns before the read pointer that feeds them (setup -1.251 ns at sign-off); so on
 # the routed extraction each gate whose registers arrive earlier on average than its clock's free
 # registers gets buffers ahead of its clock pin, one at a time until the mean difference is under
-# half a buffer's delay; on run 15 with the flow's extraction, 25 buffers took setup from -0.76
-# to -0.30 ns and hold from -0.11 to 0.02 ns before any other repair
+# half a buffer's delay; on run 15 with the flow's extraction and both corners loaded, 25 buffers
+# took setup from -0.76 to -0.30 ns and hold from -0.11 to -0.02 ns before any other repair
 proc ::sch_clock_loads {net} {
-    # register clock pins, clock gates and macros reached from a net through buffers and inverters
+    # register clock pins and clock gates reached from a net through buffers and inverters
     set registers {}
     set gates {}
     foreach iterm [$net getITerms] {
@@ -201,29 +201,26 @@ proc ::sch_balance_gates {clocks buffer step limit} {
             utl::error FLW 943 "no timed free register on $clock"
         }
         foreach gate $gates {
-            set clock_pin [$gate findITerm CLK]
-            set gated_net [[$gate findITerm GCLK] getNet]
-            lassign [::sch_clock_loads $gated_net] registers nested
+            lassign [::sch_clock_loads [[$gate findITerm GCLK] getNet]] registers
             set mean [::sch_mean_arrival $registers]
             if {$mean eq ""} {
                 continue
             }
             set before $mean
             set count 0
-
+            set name [$gate getName]
+            lassign [$gate getLocation] x y
+            set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
             while {$reference - $mean > $step / 2.0 && $count < $limit} {
-                lassign [$gate getLocation] x y
-                set name [$gate getName]
                 insert_buffer -buffer_cell $buffer -load_pins [sta::find_pin "$name/CLK"] \
-                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                    -buffer_name gate_delay -net_name gate_delay_net
+                    -location $location -buffer_name gate_delay -net_name gate_delay_net
                 incr count
                 set mean [::sch_mean_arrival $registers]
             }
             if {$count > 0} {
                 incr added $count
                 utl::info FLW 944 [format "%s: %d buffers, mean arrival %.3f to %.3f ns against %.3f ns" \
-                    [$gate getName] $count $before $mean $reference]
+                    $name $count $before $mean $reference]
             }
         }
     }
@@ -236,7 +233,6 @@ foreach clock [all_clocks] {
     lappend eco_clocks [get_property $clock name]
 }
 ::sch_balance_gates $eco_clocks sg13g2_buf_4 0.13 10
-
 
 source [file join [file dirname [info script]] scan_port_buffers.tcl]
 
