@@ -8,11 +8,11 @@ FRAMES ?= 16
 FLOW := $(MAKE) --no-print-directory -f flow/Makefile FRAMES=$(FRAMES)
 SIGNOFF_OUT := build/signoff
 
-.PHONY: test model-test test-targets targets scan-shift test-scan-shift four-state test-four-state unit-test function-sch_port function-mirabelle_sch quality-sch_port quality-mirabelle_sch flow-ci early-sch_port \
+.PHONY: test stamp-ranges test-stamp-ranges model-test test-targets targets scan-shift test-scan-shift four-state test-four-state unit-test function-sch_port function-mirabelle_sch quality-sch_port quality-mirabelle_sch flow-ci early-sch_port \
         early-mirabelle_sch kit place views image clean signoff signoff-sch_port signoff-mirabelle_sch flat-timing test-flat-timing
 
 # the project's test command (CI)
-test: model-test test-targets four-state test-four-state
+test: model-test test-targets four-state test-four-state stamp-ranges test-stamp-ranges
 	$(FLOW) test-kit-check
 	$(MAKE) --no-print-directory function-sch_port function-mirabelle_sch
 	$(MAKE) --no-print-directory quality-sch_port quality-mirabelle_sch
@@ -55,6 +55,23 @@ test-four-state:
 	@grep -q '^four-state: FAIL, unknown bits on deq_req_ready' build/scripts/four_state/unreset.log || \
 	    { echo "test-four-state: FAIL, the copy was not refused for an unknown deq_req_ready"; exit 1; }
 	@echo "test-four-state: PASS, a counter without reset was refused"
+
+# the stamp's range tests, which read sign bits only, against the specification's ranges, by a
+# sat proof; and once on a copy whose clamp misses the negative differences
+stamp-ranges:
+	yosys -q -p "read_verilog tests/cases/stamp_ranges.v; prep -top stamp_ranges; sat -prove agree 1 -verify"
+	@echo "stamp-ranges: PASS, the range tests equal the specification's for every input"
+
+test-stamp-ranges:
+	@mkdir -p build/scripts/stamp_ranges
+	sed 's/wire clamp = finish_less\[31\] | ~over_limit\[31\];/wire clamp = ~over_limit[31];/' tests/cases/stamp_ranges.v \
+	    > build/scripts/stamp_ranges/broken.v
+	@if cmp -s tests/cases/stamp_ranges.v build/scripts/stamp_ranges/broken.v; then \
+	    echo "test-stamp-ranges: FAIL, the broken copy is unchanged"; exit 1; fi
+	@if yosys -q -p "read_verilog build/scripts/stamp_ranges/broken.v; prep -top stamp_ranges; sat -prove agree 1 -verify" \
+	    > build/scripts/stamp_ranges/broken.log 2>&1; then \
+	    echo "test-stamp-ranges: FAIL, a clamp without the sign bit was proved"; exit 1; fi
+	@echo "test-stamp-ranges: PASS, a clamp without the sign bit was refused"
 
 # targets that signoff does not measure, on the latest database of each level
 targets:

@@ -79,6 +79,8 @@ module sch_stamp (
     reg [23:0] product_high;
     reg [25:0] cost;
     reg [31:0] cost_after;
+    reg [31:0] cost_limit;
+    reg [31:0] scrub_limit;
     reg [31:0] finish_fresh;
     reg [31:0] base4;
     reg        loop_hit;
@@ -94,14 +96,16 @@ module sch_stamp (
     wire [31:0] last_finish;
     wire [31:0] a;
     wire [31:0] cost_wide;
-    wire [31:0] difference;
+    wire [31:0] start_less;
     wire        use_last;
     wire [31:0] sum_last;
     wire [31:0] delta_last;
+    wire [31:0] over_limit;
     wire        clamp;
     wire [31:0] finish;
     wire [31:0] delta;
     wire [31:0] behind;
+    wire [31:0] behind_limit;
     wire        stale;
     wire [31:0] scrubbed;
 
@@ -186,6 +190,9 @@ module sch_stamp (
     always @(posedge clk) begin
         cost <= product[33:8];
         cost_after <= {6'd0, product[33:8]} - a3;
+        // cost_after - 2^30 - 1 and a - 2^30 - 1, for the range tests of the loop
+        cost_limit <= {6'd0, product[33:8]} + (32'hBFFF_FFFF - a3);
+        scrub_limit <= a3 + 32'hBFFF_FFFF;
         finish_fresh <= a3 + {6'd0, product[33:8]};
         base4 <= arrival3 + {12'd0, word0_3[11:0], 8'd0};
     end
@@ -196,18 +203,28 @@ module sch_stamp (
     assign a = {arrival4, 4'd0};
     assign cost_wide = {6'd0, cost};
 
-    assign difference = last_finish - a;
-    assign use_last = (|difference) & ~difference[31];
+    // Each range test below reads the sign bits of sums, with no reduction across a sum, since
+    // the finish-time loop closes in one cycle (the setup misses of run 16 at the top ran
+    // through the reduction of (finish - a) and its fanout):
+    // (L - a) lies in 1 to 2^31 - 1 when L + ~a = (L - a) - 1 is not negative and L is not
+    // a + 2^31
+    assign start_less = last_finish + ~a;
+    assign use_last = ~start_less[31] & (last_finish != (a ^ 32'h8000_0000));
     assign sum_last = last_finish + cost_wide;
     assign delta_last = last_finish + cost_after;
-    assign clamp = delta_last[31] | (delta_last[30] & (|delta_last[29:0]));
+    // (finish - a) exceeds 2^30 when it is negative as a signed number, or when
+    // (finish - a) - 2^30 - 1 is not
+    assign over_limit = last_finish + cost_limit;
+    assign clamp = delta_last[31] | ~over_limit[31];
 
     assign finish = ~use_last ? finish_fresh : (clamp ? a + HORIZON : sum_last);
     assign delta = ~use_last ? cost_wide : (clamp ? HORIZON : delta_last);
 
-    // scrub moves a stale finish time up to 2^26 cycles behind arrival
+    // scrub moves a stale finish time up to 2^26 cycles behind arrival: (a - L) lies strictly
+    // between 2^30 and 2^31 when it is not negative and (a - L) - 2^30 - 1 is not
     assign behind = a - last_finish;
-    assign stale = ~behind[31] & behind[30] & (|behind[29:0]);
+    assign behind_limit = scrub_limit - last_finish;
+    assign stale = ~behind[31] & ~behind_limit[31];
     assign scrubbed = stale ? a - HORIZON : last_finish;
 
     always @(posedge clk) begin
