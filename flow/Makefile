@@ -105,18 +105,21 @@ final-sch_port: route-sch_port
 # as a variant of its own so that the routed database stays as the flow left it
 ECO_SETUP_MARGIN ?= 0.15
 ECO_HOLD_MARGIN ?= 0.05
+# the top's ECO left hold at -0.020 ns on 4 scan inputs of the dispatch entries at sign-off's fast
+# corner (run 16), after its rerouted nets had moved, so the top keeps a wider hold margin
+TOP_ECO_HOLD_MARGIN ?= 0.08
 PORT_ECO_RESULTS = $(PORT_WORK)/results/ihp-sg13g2/sch_port/$(VARIANT)_eco
 PORT_FAST_LIBS = $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $(KIT)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
     $(KIT)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
 ECO = $(RUN) $(STAMPS)/$(1)-$(VARIANT)/eco \
-    "env KIT_DIR=$(KIT) NUM_CORES=$(NUM_CORES) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+    "env KIT_DIR=$(KIT) NUM_CORES=$(NUM_CORES) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(7) \
      SLOW_LIB_FILES='$(2)' FAST_LIB_FILES='$(3)' \
      $(FLOW)/eco.sh $(1) $(4) $(5) $(BUILD)/eco/$(1) $(6)" \
     $(STAMPS)/$(1)-$(VARIANT)/final $(FLOW)/eco.sh $(FLOW)/tcl/eco.tcl $(PROJECT)/constraints/$(1).sdc
 
 eco-sch_port: final-sch_port
-	$(call ECO,sch_port,$(PORT_SLOW_LIBS),$(PORT_FAST_LIBS),$(PORT_RESULTS),$(PORT_ECO_RESULTS),Metal5)
+	$(call ECO,sch_port,$(PORT_SLOW_LIBS),$(PORT_FAST_LIBS),$(PORT_RESULTS),$(PORT_ECO_RESULTS),Metal5,$(ECO_HOLD_MARGIN))
 
 # ORFS with a level's settings, for scripts of the flow
 orfs-sch_port:
@@ -178,7 +181,7 @@ TOP_FAST_LIBS = $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $(PORT_VIEWS)/sch_port_fast.lib
 
 eco-mirabelle_sch: final-mirabelle_sch
-	$(call ECO,mirabelle_sch,$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS),$(TOP_RESULTS),$(TOP_ECO_RESULTS),TopMetal1)
+	$(call ECO,mirabelle_sch,$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS),$(TOP_RESULTS),$(TOP_ECO_RESULTS),TopMetal1,$(TOP_ECO_HOLD_MARGIN))
 
 # constraints, legality and supplies in every mode
 check-sch_port: place-sch_port

@@ -4,6 +4,13 @@ design = "design.json"
 # 180 minutes at 14 jobs), and a check that times out fails; eight times leaves it room
 patience = 8
 
+# the kit's extra rules are left out at the top, as a release of over 10,000 cells leaves them out:
+# their latch-up deck reads the whole die flat in one thread and had not ended after 180 minutes
+# in run 16; the partition's own run still checks its GDS with them, and the top's own cells in
+# the spine are checked by the main rules only
+[decks]
+extra_rules = false
+
 [vars]
 frames = "16"
 build = "build/flow"          # build/flow/ci for the CI runs

@@ -280,51 +280,65 @@ proc pin_location {pin} {
 }
 
 
-set violators [file join $target_dir eco_violators.rpt]
-report_check_types -max_capacitance -max_slew -max_fanout -violators > $violators
-set section ""
-set buffered_nets {}
-set channel [open $violators]
-while {[gets $channel line] >= 0} {
-    if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} {
-        set section $kind
-        continue
-    }
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s*\(VIOLATED\)|^(\S+)\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> first second]} {
-        continue
-    }
-    set name [expr {$first ne "" ? $first : $second}]
-    set pins [get_pins -quiet $name]
-    if {![llength $pins]} {
-        continue
-    }
-    set driver [driver_pin $pins]
-    if {$driver eq ""} {
-        continue
-    }
-    set net [get_full_name [get_nets -of_objects $driver]]
-    if {[lsearch -exact $buffered_nets $net] >= 0} {
-        continue
-    }
-    lappend buffered_nets $net
-    lassign [pin_location $driver] x y
-    if {$section eq "fanout"} {
-        set loads {}
-        foreach load [get_pins -of_objects [get_nets $net]] {
-            if {[get_property $load direction] eq "input"} {
-                lappend loads $load
+# the nets over a limit, each buffered once a pass; the second pass, after the timing repair,
+# takes the nets that the repair's own buffers left over a limit (run 16 at the top: 2 slew,
+# 3 capacitance and 2 fanout pins at sign-off after the first pass alone)
+proc ::eco_electrical {label} {
+    global target_dir
+    set violators [file join $target_dir eco_violators_$label.rpt]
+    report_check_types -max_capacitance -max_slew -max_fanout -violators > $violators
+    set section ""
+    set nets {}
+    set channel [open $violators]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} {
+            set section $kind
+            continue
+        }
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s*\(VIOLATED\)|^(\S+)\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> first second]} {
+            continue
+        }
+        set name [expr {$first ne "" ? $first : $second}]
+        set pins [get_pins -quiet $name]
+        if {![llength $pins]} {
+            continue
+        }
+        set driver [driver_pin $pins]
+        if {$driver eq ""} {
+            continue
+        }
+        set net [get_full_name [get_nets -of_objects $driver]]
+        if {[lsearch -exact $nets $net] >= 0} {
+            continue
+        }
+        lappend nets $net
+        lassign [pin_location $driver] x y
+        if {$section eq "fanout"} {
+            set loads {}
+            foreach load [get_pins -of_objects [get_nets $net]] {
+                if {[get_property $load direction] eq "input"} {
+                    lappend loads $load
+                }
             }
+            while {[llength $loads] > 8} {
+                eco_buffer $net $x $y [lrange $loads 0 6]
+                set loads [lrange $loads 7 end]
+            }
+        } elseif {$section eq "slew" && [get_property $pins direction] eq "input"} {
+            # a slow edge at a load of a long net: the buffer goes halfway along, where it
+            # shortens the wire that each driver sees (a buffer at the driver left a clock gate's
+            # enable at 2.85 ns in run 16)
+            lassign [pin_location $pins] load_x load_y
+            eco_buffer $net [expr {($x + $load_x) / 2.0}] [expr {($y + $load_y) / 2.0}] {}
+        } else {
+            eco_buffer $net $x $y {}
         }
-        while {[llength $loads] > 8} {
-            eco_buffer $net $x $y [lrange $loads 0 6]
-            set loads [lrange $loads 7 end]
-        }
-    } else {
-        eco_buffer $net $x $y {}
     }
+    close $channel
+    utl::info FLW 912 "ECO $label: [llength $nets] nets over an electrical limit buffered"
+    return $nets
 }
-close $channel
-utl::info FLW 912 "ECO: [llength $buffered_nets] nets over an electrical limit buffered"
+set buffered_nets [::eco_electrical first]
 
 set slow_nets 0
 foreach end [find_timing_paths -path_delay max -slack_max 0.1 -group_path_count 1000 -endpoint_path_count 1] {
@@ -351,6 +365,8 @@ utl::info FLW 913 "ECO: $slow_nets slow nets on failing paths buffered"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 eco_report repaired
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+::eco_electrical second
+eco_report electrical
 
 # only new and resized cells move in legalisation; the strip under the top's flow table is full,
 # and the stock limit of 100 rows and 500 sites left 44 new buffers unplaced there (run 11)

@@ -49,7 +49,9 @@ set spine_bottom [expr {$core_bottom + $height}]
 set spine_top [expr {$core_top - $height}]
 
 # flow table in the spine's west half, against the upper partitions, pin rows down
-# towards the stamping logic; it stops short of the west partitions' ports
+# towards the stamping logic; it stops short of the west partitions' ports. The macros stand
+# 4.75 um apart: at 0.91 um (run 16) their wells broke NW.b1 (1.80 um), NBL.c (3.20 um) and
+# NBL.d (2.20 um) of the kit's front-end rules
 set tables [macros_of $block RM_IHPSG13_2P_512x32_*]
 if {[llength $tables] != 2} {
     utl::error FLW 922 "expected two flow-table macros, found [llength $tables]"
@@ -59,7 +61,7 @@ set x [expr {$core_left + 40}]
 set y [expr {$spine_top - 10 - $table_height}]
 foreach inst $tables {
     fix $inst [expr {round($x / 0.48) * 0.48}] $y R0
-    set x [expr {[[$inst getBBox] xMax] / double($dbu) + 0.96}]
+    set x [expr {[[$inst getBBox] xMax] / double($dbu) + 4.80}]
 }
 
 foreach inst [concat $partitions $tables] {
