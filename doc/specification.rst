@@ -966,3 +966,13 @@ Changes after the freeze:
      - The partition's ``rtl`` check of runs 11 and 12 listed 37 registers, every one of which
        reads that register. Synthesis had merged four of its bits with four equal bits of
        the late limit, so the final netlist lacked the register that the check looked for.
+   * - 6280ea4
+     - The stamp's finish-time loop decides its three ranges (start from L, clamp, scrub) from
+       the sign bits of sums, with two new 32-bit registers in the stage before that hold
+       (cost - a) - 2^30 - 1 and a - 2^30 - 1. The arithmetic of section Deadline stamping of
+       the interface is unchanged; ``make stamp-ranges`` proves the new range tests equal to
+       its ranges for every input.
+     - The top's sign-off of run 16 failed setup by 0.395 ns at 28 endpoints, from
+       ``u_stamp/read_data`` to ``u_stamp/delta5``: 2.2 ns of the path reduced (finish - a)
+       across 30 bits after the sum, and 1.8 ns spread the clamp to the 59 bits of finish and
+       delta that it selects.

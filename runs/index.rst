@@ -4,8 +4,9 @@ Mirabelle-SCH run table
 Each run that decided something has a record in this folder. Placement figures are at the
 slow corner (1.08 V, 125 C) in mode ``func``, with placement parasitics, ideal clocks, scan
 flops and clock gates in, 5% derate and the setup uncertainty of the constraints. Hold is
-given as slow / fast. Top-level figures are estimates on the partition's placed views.
-Overflow and DRC are measured from global routing on, so no run has them yet.
+given as slow / fast. Top-level figures of runs 3 to 9 are estimates on the partition's placed
+views; later top-level runs are on its routed views. Overflow is measured at global routing and
+DRC from detailed routing on, so placement-only runs have neither.
 
 .. list-table::
    :header-rows: 1
