@@ -125,7 +125,7 @@ Testbench runs are named by their plusargs, model tests by their name in ``tests
      - minor
      - A 20 um ring margin and a 40 um channel. The outline is derived from the
        synthesized area at 52%, 2,212.32 x 926.10 um per partition and a die of 4,504.64 x
-       2,304.22 um at FRAMES 16.
+       2,304.22 um at FRAMES 16 (4,504.64 x 2,308.00 um since the stamp change of 6280ea4).
      - ``scripts/check_floorplan.tcl`` (``make -f flow/Makefile
        floorplan-check-sch_port floorplan-check-mirabelle_sch``); ``runs/01_plan_outline.rst``
    * - 16

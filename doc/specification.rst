@@ -748,13 +748,15 @@ replacement and repair (run 4 in ``runs/``).
    * - outline
      - 2,212.32 x 926.10 um
      - spine
-     - 4,504.64 x 2,304.22 um
+     - 4,504.64 x 2,308.00 um
 
 The plan's estimates (17,000 cells, 4,000 flops and 380,000 um2 per partition, an outline
 of 1,760 x 700 um and a die of 3,600 x 1,800 um) no longer hold. In the plan's outline the
 synthesized partition stops global placement at 106% utilization. Both levels' outlines are
 therefore derived by the flow from the synthesized cells, at a starting utilization of 52%.
-The figures below are those of the RTL at freeze.
+The partition's figures below are those of the RTL at freeze; the top's are those of the RTL
+of 6280ea4, whose two new registers in the stamp grew the spine by one pair of rows (floorplan
+of run 17, ``FLW-0942``).
 
 The partition (``flow/tcl/sch_port_outline.tcl``):
 
@@ -770,18 +772,18 @@ The partition (``flow/tcl/sch_port_outline.tcl``):
 
 The top (``flow/tcl/mirabelle_sch_outline.tcl``):
 
-#. The top's own cells, flops at their scan twins' area: 547,457 um2, which at 52% need
-   1,052,802 um2 of free rows.
+#. The top's own cells, flops at their scan twins' area: 554,907 um2, which at 52% need
+   1,067,129 um2 of free rows.
 #. The two flow-table macros (301,300 um2) with their keep-outs of 10 um at the ends and
    40 um above and below take 422,969 um2 of the spine.
 #. The partitions keep 40 um free in front of their spine-side edges, on both sides of the
    spine. The core is 2W + 40 = 4,464.64 um wide, so the spine is
-   (1,052,802 + 422,969) / 4,464.64 + 2 x 40 = 410.5 um, rounded up to whole rows: 412.02 um.
+   (1,067,129 + 422,969) / 4,464.64 + 2 x 40 = 413.8 um, rounded up to whole rows: 415.80 um.
 
-The die is 4,504.64 x 2,304.22 um (1.95:1), with a core of 4,464.64 x 2,264.22 um. The 20 um
+The die is 4,504.64 x 2,308.00 um (1.95:1), with a core of 4,464.64 x 2,268.00 um. The 20 um
 margin inside the die edge is kept for the top's power ring.
 
-* A horizontal spine of top logic, 412.02 um high, runs the full width through the middle.
+* A horizontal spine of top logic, 415.80 um high, runs the full width through the middle.
 * Two partitions lie above the spine in orientation R0 and two below it mirrored (MX). The
   plain channel between the two of a row is 40 um, and the partitions abut the core edge.
 * Both outlines are set again from the synthesized area whenever the RTL changes.
