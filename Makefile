@@ -129,9 +129,11 @@ signoff:
 
 # one level's sign-off, run again only when its layout or the project's sources change; a run
 # that ends in a verdict is kept, SIGNOFF FAIL too (exit 1), and one that ends in SIGNOFF ERROR or
-# without a verdict, such as a second run on a folder in use, is not; the verdict is read from the log
-SIGNOFF_LEVEL = flow/run_stage.sh $(STAMPS)/signoff-$(1) \
-    "mkdir -p $(SIGNOFF_OUT) && { signoff run signoff/$(1).toml --record -j $(JOBS) --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_OUT)/$(1).log 2>&1 || true; } && tail -n 1 $(SIGNOFF_OUT)/$(1).log | grep -Eq '^SIGNOFF (PASS|OPEN|FAIL) '" \
+# without a verdict, such as a second run on a folder in use, is not; the verdict is read from the log;
+# the job count stays out of the stage's command, so that a run at another count is not redone
+# (in run 17 a change from 7 to 14 jobs started the partition's finished sign-off again)
+SIGNOFF_LEVEL = SIGNOFF_JOBS=$(JOBS) flow/run_stage.sh $(STAMPS)/signoff-$(1) \
+    "mkdir -p $(SIGNOFF_OUT) && { signoff run signoff/$(1).toml --record -j \$$SIGNOFF_JOBS --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_OUT)/$(1).log 2>&1 || true; } && tail -n 1 $(SIGNOFF_OUT)/$(1).log | grep -Eq '^SIGNOFF (PASS|OPEN|FAIL) '" \
     $(2) $(SIGNOFF_INPUTS)
 
 signoff-sch_port:

@@ -349,6 +349,31 @@ DRC from detailed routing on, so placement-only runs have neither.
      - not finished
      - 771,940 (sign-off)
      - 18,899 logic
+   * - ``08_run17`` (run 17)
+     - 2026-12-23
+     - 166b7ed (RTL of 6280ea4)
+     - ``sch_port``
+     - routed, ECO, GDS, whole sign-off (SIGNOFF OPEN: slack)
+     - -0.133 (sign-off)
+     - -0.301
+     - 0.003
+     - 0
+     - 0 (sign-off)
+     - 1,056,200 (sign-off)
+     - 37,053 logic
+   * - ``08_run17`` (run 17)
+     - 2026-12-23
+     - 166b7ed (RTL of 6280ea4)
+     - ``mirabelle_sch``
+     - routed, ECO, GDS, whole sign-off (SIGNOFF FAIL: drc and lvs on stale pending rows;
+       slack, electrical, levels open)
+     - -0.192 (sign-off)
+     - -0.414
+     - 0.011
+     - 0
+     - 0 (sign-off)
+     - 781,470 (sign-off)
+     - 19,060 logic
 
 Synthesis areas include the four macros (287,339 um2). Placed areas are standard cells
 after scan replacement and repair, without macros. Cell counts include buffers. The top's

@@ -4,33 +4,33 @@ mirabelle_sch,bench_deq_latency_max,6
 mirabelle_sch,bench_drain_per_cycle,0.5
 mirabelle_sch,bench_heap_ops_per_cycle,0.5
 mirabelle_sch,bench_ingress_per_cycle,1
-mirabelle_sch,cell_area_um2,771936
-mirabelle_sch,core_area_um2,1.00917e+07
-mirabelle_sch,die_area_um2,1.03797e+07
-mirabelle_sch,excepted_endpoints,1314
+mirabelle_sch,cell_area_um2,781475
+mirabelle_sch,core_area_um2,1.01086e+07
+mirabelle_sch,die_area_um2,1.03967e+07
+mirabelle_sch,excepted_endpoints,1334
 mirabelle_sch,exceptions,10
-mirabelle_sch,hold_slack_ns,-0.020066
+mirabelle_sch,hold_slack_ns,0.010962
 mirabelle_sch,max_delays_ns,48
 mirabelle_sch,period_ns,8.695
-mirabelle_sch,power_mw,50.0458
-mirabelle_sch,setup_slack_ns,-0.395056
-mirabelle_sch,synth_cells,20175
-mirabelle_sch,timed_endpoints,28986
-mirabelle_sch,wire_length_um,3.2558e+06
+mirabelle_sch,power_mw,250.606
+mirabelle_sch,setup_slack_ns,-0.192208
+mirabelle_sch,synth_cells,20365
+mirabelle_sch,timed_endpoints,29236
+mirabelle_sch,wire_length_um,3.26994e+06
 sch_port,bench_cycles,27030
 sch_port,bench_deq_latency_max,6
 sch_port,bench_drain_per_cycle,0.5
 sch_port,bench_heap_ops_per_cycle,0.5
 sch_port,bench_ingress_per_cycle,1
-sch_port,cell_area_um2,1.05594e+06
+sch_port,cell_area_um2,1.05618e+06
 sch_port,core_area_um2,2.0277e+06
 sch_port,die_area_um2,2.04883e+06
 sch_port,excepted_endpoints,0
 sch_port,exceptions,4
-sch_port,hold_slack_ns,0.003766
+sch_port,hold_slack_ns,0.003047
 sch_port,period_ns,8.695
-sch_port,power_mw,49.9814
-sch_port,setup_slack_ns,-1.0335
+sch_port,power_mw,49.9863
+sch_port,setup_slack_ns,-0.133094
 sch_port,synth_cells,40176
 sch_port,timed_endpoints,39992
-sch_port,wire_length_um,3.20667e+06
+sch_port,wire_length_um,3.20676e+06
