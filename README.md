@@ -132,8 +132,8 @@ OpenROAD and Yosys, Verilator, Icarus Verilog, OpenSTA (`sta`), KLayout, the IHP
 
 ## Commands
 
-    make test        # the test command (CI): model tests, targets and four-state checks with
-                     # their refusals, kit check, signoff lock/design/bench, coverage and mutants
+    make test        # the test command (CI): model tests, targets and four-state checks and
+                     # the stamp's range proof, each with its refusal, kit check, signoff lock/design/bench, coverage and mutants
                      # on both levels, the partition flow through global placement with its
                      # checks, and signoff --early on both levels
     make signoff     # both levels from the RTL to GDS with the timing ECO, signoff run on
