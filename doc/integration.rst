@@ -4,7 +4,8 @@ Mirabelle-SCH integration notes
 Mirabelle-SCH is a hard block of 4,504.64 x 2,308.00 um with the packet-processor
 interface on its west edge and the dequeue interface on its east edge. The die follows the
 partition outline and the top's own area, both derived from the synthesized cells (the
-partition's at the RTL freeze, the top's at the stamp change of 6280ea4). These notes list what the chip must provide and respect.
+partition's at the RTL freeze, the top's at the stamp change of 6280ea4). These notes list
+what the chip must provide and respect.
 Ports, registers and timing at the pins are specified in the Mirabelle-SCH interface
 document.
 

@@ -1164,6 +1164,7 @@ module mirabelle_sch_tb;
   task automatic test_stamp();
     int id;
     int value;
+    int kept;
     int first;
     longint last;
     longint frame;
@@ -1242,13 +1243,13 @@ module mirabelle_sch_tb;
 
     // a finish 2^22 cycles short of the clamp, by the same cost, is kept as L + cost
     last = 16 * (now_estimate() + (64'd1 << 26) - 200000) - (64'd1 << 27);
+    kept = int'(last + ((longint'(16383) * 20'hfffff) >>> 8));
     set_flow(31, 20'hfffff, 0, last);
     void'(send_packet(0, 31, 16383));
     id = cfg_read(31 * 2 + 1, READ_FLOW, 0);
     wait_read(id, value);
-    if (value != int'(last + ((longint'(16383) * 20'hfffff) >>> 8)))
-      fail($sformatf("L of flow 31 below the clamp is 0x%08x, not 0x%08x", value,
-                     int'(last + ((longint'(16383) * 20'hfffff) >>> 8))));
+    if (value != kept)
+      fail($sformatf("L of flow 31 below the clamp is 0x%08x, not 0x%08x", value, kept));
     expected_beyond[0] = 3;
     tick(100);
     expect_port_register(0, PORT_BEYOND_COUNT, 3, "BEYOND_COUNT after a third packet beyond the horizon");
