@@ -44,7 +44,8 @@ GDS with them. Every open item stands in signoff/pending.
 | insertion difference across the levels | at most 0.261 ns | 2.186 ns (fail; the script leaves out the top tree's delay to the partition pins) | same |
 | sign-off, both levels | SIGNOFF PASS | partition SIGNOFF OPEN (run 17; `slack` open), top SIGNOFF FAIL (run 17; `drc` and `lvs` on stale pending rows, now removed; `slack`, `electrical` and `levels` open) | whole `signoff run` |
 
-Open items that `signoff` judges are listed in signoff/pending. The run records, with the
+Open items that `signoff` judges are listed in signoff/pending, and the misses of the project's
+own scripts stand there too, under keys that begin with `project:`. The run records, with the
 report lines behind each figure, are in runs/.
 
 ## Known weaknesses
