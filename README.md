@@ -106,7 +106,7 @@ report lines behind each figure, are in runs/.
   had started the partition's finished sign-off again. The job count is now kept out of the
   stage's command. Run 16 is the last run of `make signoff` from synthesis to its scripts.
 - The ECO stage's inputs (the content that decides whether it runs again) are `eco.sh`,
-  `eco.tcl` and the SDC, not the helper scripts that `eco.tcl` sources (`fastroute.tcl`,
+  `eco.tcl` and the SDC, not the scripts that `eco.tcl` sources (`fastroute.tcl`,
   `global_route_layers.tcl`, `scan_port_buffers.tcl`); a change to those alone does not redo
   the ECO. The two outline scripts repeat the loop that counts flops at their scan twins' area.
 - A second ECO round on the partition (trial) made setup worse, -0.135 ns to -0.442 ns, so
