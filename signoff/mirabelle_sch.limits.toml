@@ -68,3 +68,9 @@ min = 0.5
 [[goal]]
 figure = "bench_deq_latency_max"     # clk_core cycles from an accepted request at the pins to its descriptor at the pins
 max = 6
+
+# outline fixed at RTL freeze: four partitions and a spine at 52% starting utilization, about
+# 2:1, channels of at most 40 um (specification, section Floorplan and clocking)
+[[goal]]
+figure = "die_area_um2"
+max = 10396710                 # 4,504.64 x 2,308.00 um

@@ -21,3 +21,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 40.0               # scan shift at 25 MHz
 uncertainty_ns = [0.05, 1.2]
+
+# outline fixed at RTL freeze: 52% starting utilization of the partition's cells, with its
+# macros and their keep-outs (specification, section Floorplan and clocking)
+[[goal]]
+figure = "die_area_um2"
+max = 2048830                  # 2,212.32 x 926.10 um
