@@ -114,7 +114,7 @@ SIGNOFF_INPUTS = $(wildcard rtl/*.v tb/*.sv design.json designs/*.json signoff/*
 STAMPS := build/flow/stamps
 
 signoff:
-	$(FLOW) eco-mirabelle_sch
+	$(FLOW) trim-mirabelle_sch
 	@failed=; \
 	for level in sch_port mirabelle_sch; do \
 	    $(MAKE) --no-print-directory signoff-$$level; \
@@ -137,12 +137,12 @@ SIGNOFF_LEVEL = SIGNOFF_JOBS=$(JOBS) flow/run_stage.sh $(STAMPS)/signoff-$(1) \
     $(2) $(SIGNOFF_INPUTS)
 
 signoff-sch_port:
-	$(FLOW) eco-sch_port
-	$(call SIGNOFF_LEVEL,sch_port,$(STAMPS)/sch_port-frames$(FRAMES)/eco)
+	$(FLOW) trim-sch_port
+	$(call SIGNOFF_LEVEL,sch_port,$(STAMPS)/sch_port-frames$(FRAMES)/trim)
 
 signoff-mirabelle_sch:
-	$(FLOW) eco-mirabelle_sch
-	$(call SIGNOFF_LEVEL,mirabelle_sch,$(STAMPS)/mirabelle_sch-frames$(FRAMES)/eco $(STAMPS)/sch_port-frames$(FRAMES)/eco)
+	$(FLOW) trim-mirabelle_sch
+	$(call SIGNOFF_LEVEL,mirabelle_sch,$(STAMPS)/mirabelle_sch-frames$(FRAMES)/trim $(STAMPS)/sch_port-frames$(FRAMES)/trim)
 
 # timing of the whole hierarchy, with both levels' netlists and parasitics, at both corners, in
 # each mode even when the first misses

@@ -33,7 +33,7 @@ ORFS_COMMON = KIT_DIR=$(KIT) FRAMES=$(FRAMES) NUM_CORES=$(NUM_CORES) RTL_FILES='
 PORT_ARGS = DESIGN_CONFIG=$(FLOW)/sch_port/config.mk WORK_HOME=$(PORT_WORK) $(ORFS_COMMON) \
     SCH_SDC=$(PROJECT)/constraints/sch_port.sdc
 TOP_ARGS = DESIGN_CONFIG=$(FLOW)/mirabelle_sch/config.mk WORK_HOME=$(TOP_WORK) $(ORFS_COMMON) PORT_VIEWS=$(PORT_VIEWS) \
-    PORT_GDS=$(if $(filter place,$(VIEW_STAGE)),,$(PORT_ECO_RESULTS)/6_final.gds) \
+    PORT_GDS=$(if $(filter place,$(VIEW_STAGE)),,$(PORT_TRIM_RESULTS)/6_final.gds) \
     SCH_SDC=$(PROJECT)/constraints/mirabelle_sch.sdc
 
 hooks = $(foreach name,$(1),$(FLOW)/tcl/$(name).tcl)
@@ -49,7 +49,7 @@ TOP_SLOW_LIBS = $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(KIT)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
     $(PORT_VIEWS)/sch_port_slow.lib
 
-.PHONY: kit test-kit-check eco-sch_port eco-mirabelle_sch orfs-sch_port orfs-mirabelle_sch \
+.PHONY: kit test-kit-check eco-sch_port eco-mirabelle_sch trim-sch_port trim-mirabelle_sch orfs-sch_port orfs-mirabelle_sch \
         synth-sch_port floorplan-sch_port place-sch_port cts-sch_port grt-sch_port route-sch_port final-sch_port \
         views-sch_port cts-mirabelle_sch grt-mirabelle_sch route-mirabelle_sch final-mirabelle_sch check-sch_port floorplan-check-sch_port \
         synth-mirabelle_sch floorplan-mirabelle_sch place-mirabelle_sch check-mirabelle_sch floorplan-check-mirabelle_sch \
@@ -112,14 +112,20 @@ PORT_ECO_RESULTS = $(PORT_WORK)/results/ihp-sg13g2/sch_port/$(VARIANT)_eco
 PORT_FAST_LIBS = $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $(KIT)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
     $(KIT)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
-ECO = $(RUN) $(STAMPS)/$(1)-$(VARIANT)/eco \
+TRIM_SETUP_MARGIN ?= 0.05
+ECO_SCRIPTS = $(call hooks,eco_session eco_procs eco_commit fastroute global_route_layers scan_port_buffers)
+ECO = $(RUN) $(STAMPS)/$(1)-$(VARIANT)/$(8) \
     "env KIT_DIR=$(KIT) NUM_CORES=$(NUM_CORES) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(7) \
-     SLOW_LIB_FILES='$(2)' FAST_LIB_FILES='$(3)' \
-     $(FLOW)/eco.sh $(1) $(4) $(5) $(BUILD)/eco/$(1) $(6)" \
-    $(STAMPS)/$(1)-$(VARIANT)/final $(FLOW)/eco.sh $(FLOW)/tcl/eco.tcl $(PROJECT)/constraints/$(1).sdc
+     TRIM_SETUP_MARGIN=$(TRIM_SETUP_MARGIN) SLOW_LIB_FILES='$(2)' FAST_LIB_FILES='$(3)' \
+     $(FLOW)/eco.sh $(1) $(4) $(5) $(BUILD)/$(8)/$(1) $(6) $(8)" \
+    $(STAMPS)/$(1)-$(VARIANT)/$(9) $(FLOW)/eco.sh $(FLOW)/tcl/$(8).tcl $(ECO_SCRIPTS) $(PROJECT)/constraints/$(1).sdc
 
 eco-sch_port: final-sch_port
-	$(call ECO,sch_port,$(PORT_SLOW_LIBS),$(PORT_FAST_LIBS),$(PORT_RESULTS),$(PORT_ECO_RESULTS),Metal5,$(ECO_HOLD_MARGIN))
+	$(call ECO,sch_port,$(PORT_SLOW_LIBS),$(PORT_FAST_LIBS),$(PORT_RESULTS),$(PORT_ECO_RESULTS),Metal5,$(ECO_HOLD_MARGIN),eco,final)
+
+PORT_TRIM_RESULTS = $(PORT_WORK)/results/ihp-sg13g2/sch_port/$(VARIANT)_trim
+trim-sch_port: eco-sch_port
+	$(call ECO,sch_port,$(PORT_SLOW_LIBS),$(PORT_FAST_LIBS),$(PORT_ECO_RESULTS),$(PORT_TRIM_RESULTS),Metal5,$(ECO_HOLD_MARGIN),trim,eco)
 
 # ORFS with a level's settings, for scripts of the flow
 orfs-sch_port:
@@ -131,9 +137,9 @@ orfs-mirabelle_sch:
 # timing views for the top, one corner per session, from the routed partition once it exists
 # (VIEW_STAGE=place writes them from the placement, for a top that starts early)
 VIEW_STAGE ?= final
-VIEW_DEPENDS = $(if $(filter place,$(VIEW_STAGE)),place-sch_port,eco-sch_port)
-VIEW_RESULTS = $(if $(filter place,$(VIEW_STAGE)),$(PORT_RESULTS),$(PORT_ECO_RESULTS))
-VIEW_SOURCE = $(if $(filter place,$(VIEW_STAGE)),$(PORT_STAMPS)/place,$(PORT_STAMPS)/eco)
+VIEW_DEPENDS = $(if $(filter place,$(VIEW_STAGE)),place-sch_port,trim-sch_port)
+VIEW_RESULTS = $(if $(filter place,$(VIEW_STAGE)),$(PORT_RESULTS),$(PORT_TRIM_RESULTS))
+VIEW_SOURCE = $(if $(filter place,$(VIEW_STAGE)),$(PORT_STAMPS)/place,$(PORT_STAMPS)/trim)
 views-sch_port: $(VIEW_DEPENDS)
 	for corner in slow typ fast; do \
 	    $(RUN) $(PORT_STAMPS)/views-$$corner \
@@ -181,7 +187,11 @@ TOP_FAST_LIBS = $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $(PORT_VIEWS)/sch_port_fast.lib
 
 eco-mirabelle_sch: final-mirabelle_sch
-	$(call ECO,mirabelle_sch,$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS),$(TOP_RESULTS),$(TOP_ECO_RESULTS),TopMetal1,$(TOP_ECO_HOLD_MARGIN))
+	$(call ECO,mirabelle_sch,$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS),$(TOP_RESULTS),$(TOP_ECO_RESULTS),TopMetal1,$(TOP_ECO_HOLD_MARGIN),eco,final)
+
+TOP_TRIM_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/mirabelle_sch/$(VARIANT)_trim
+trim-mirabelle_sch: eco-mirabelle_sch
+	$(call ECO,mirabelle_sch,$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS),$(TOP_ECO_RESULTS),$(TOP_TRIM_RESULTS),TopMetal1,$(TOP_ECO_HOLD_MARGIN),trim,eco)
 
 # constraints, legality and supplies in every mode
 check-sch_port: place-sch_port

@@ -14,8 +14,8 @@ extra_rules = false
 [vars]
 frames = "16"
 build = "build/flow"          # build/flow/ci for the CI runs
-eco = "_eco"                  # empty for the routed database before the timing ECO
-port_eco = "_eco"             # the same for the partition
+eco = "_trim"                 # _eco after the timing ECO alone, empty for the routed database
+port_eco = "_trim"            # the same for the partition
 
 [files]
 synth = "$build/mirabelle_sch/results/ihp-sg13g2/mirabelle_sch/frames$frames$eco/1_2_yosys.v"

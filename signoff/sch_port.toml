@@ -4,7 +4,7 @@ design = "designs/sch_port.json"
 [vars]
 frames = "16"
 build = "build/flow"          # build/flow/ci for the CI runs
-eco = "_eco"                  # empty for the routed database before the timing ECO
+eco = "_trim"                 # _eco after the timing ECO alone, empty for the routed database
 
 [files]
 synth = "$build/sch_port/results/ihp-sg13g2/sch_port/frames$frames$eco/1_2_yosys.v"

@@ -1,0 +1,105 @@
+# the resizer buffers only on its own estimates, and placement estimates missed these routed
+# nets by 0.5 ns (run 9), so buffers go in by hand on the sign-off extraction: beside the driver
+# of each net over a slew or capacitance limit, after each gate that takes more than 0.3 ns
+# on a path within 0.1 ns of failing, and in front of every group of 7 loads of a net over the fanout limit
+set_max_fanout 8 [current_design]
+set dbu [$block getDbUnitsPerMicron]
+set eco_buffers 0
+if {![info exists eco_buffer_prefix]} {
+    set eco_buffer_prefix eco_buffer
+}
+
+proc driver_pin {pin} {
+    if {[get_property $pin direction] eq "output"} {
+        return $pin
+    }
+    foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+        if {[get_property $other direction] eq "output"} {
+            return $other
+        }
+    }
+    return ""
+}
+
+proc eco_buffer {net_name x y loads} {
+    global eco_buffers eco_buffer_prefix
+    set name ${eco_buffer_prefix}_$eco_buffers
+    if {[llength $loads]} {
+        insert_buffer -net $net_name -buffer_cell sg13g2_buf_8 -buffer_name $name -net_name ${name}_net \
+            -location [list $x $y] -load_pins $loads
+    } else {
+        insert_buffer -net $net_name -buffer_cell sg13g2_buf_8 -buffer_name $name -net_name ${name}_net \
+            -location [list $x $y]
+    }
+    incr eco_buffers
+}
+
+proc pin_location {pin} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} {
+        set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+
+# the nets over a limit, each buffered once a pass; the second pass, after the timing repair,
+# takes the nets that the repair's own buffers left over a limit (run 16 at the top: 2 slew,
+# 3 capacitance and 2 fanout pins at sign-off after the first pass alone)
+proc ::eco_electrical {label} {
+    global target_dir
+    set violators [file join $target_dir eco_violators_$label.rpt]
+    report_check_types -max_capacitance -max_slew -max_fanout -violators > $violators
+    set section ""
+    set nets {}
+    set channel [open $violators]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} {
+            set section $kind
+            continue
+        }
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s*\(VIOLATED\)|^(\S+)\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> first second]} {
+            continue
+        }
+        set name [expr {$first ne "" ? $first : $second}]
+        set pins [get_pins -quiet $name]
+        if {![llength $pins]} {
+            continue
+        }
+        set driver [driver_pin $pins]
+        if {$driver eq ""} {
+            continue
+        }
+        set net [get_full_name [get_nets -of_objects $driver]]
+        if {[lsearch -exact $nets $net] >= 0} {
+            continue
+        }
+        lappend nets $net
+        lassign [pin_location $driver] x y
+        if {$section eq "fanout"} {
+            set loads {}
+            foreach load [get_pins -of_objects [get_nets $net]] {
+                if {[get_property $load direction] eq "input"} {
+                    lappend loads $load
+                }
+            }
+            while {[llength $loads] > 8} {
+                eco_buffer $net $x $y [lrange $loads 0 6]
+                set loads [lrange $loads 7 end]
+            }
+        } elseif {$section eq "slew" && [get_property $pins direction] eq "input"} {
+            # a slow edge at a load of a long net: the buffer goes halfway along, where it
+            # shortens the wire that each driver sees (a buffer at the driver left a clock gate's
+            # enable at 2.85 ns in run 16)
+            lassign [pin_location $pins] load_x load_y
+            eco_buffer $net [expr {($x + $load_x) / 2.0}] [expr {($y + $load_y) / 2.0}] {}
+        } else {
+            eco_buffer $net $x $y {}
+        }
+    }
+    close $channel
+    utl::info FLW 912 "ECO $label: [llength $nets] nets over an electrical limit buffered"
+    return $nets
+}
