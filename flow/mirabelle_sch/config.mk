@@ -83,6 +83,7 @@ export CTS_BUF_DISTANCE = 100
 export CTS_BUF_LIST = sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/tcl/mirabelle_sch_cts.tcl
+export SCH_PORT_INSERTION = $(PORT_VIEWS)/sch_port_insertion.txt
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/tcl/mirabelle_sch_global_route.tcl

@@ -28,3 +28,24 @@ write_timing_model -library_name sch_port_$corner $::env(VIEWS_DIR)/sch_port_$co
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/sch_port.lef
 }
+
+# register insertion from the clock pin, for the top's tree; the model's arcs carry it, but
+# the tree builder reads no latency from them
+if {$corner eq "slow" && $::env(VIEW_STAGE) ne "place"} {
+    set arrivals {}
+    foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival]} {
+            lappend arrivals $arrival
+        }
+    }
+    if {[llength $arrivals] == 0} {
+        utl::error FLW 950 "no register clock arrival in the partition"
+    }
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    set channel [open $::env(VIEWS_DIR)/sch_port_insertion.txt w]
+    puts $channel [format "clk_core slow registers %d min %.3f max %.3f middle %.3f" \
+        [llength $arrivals] $low $high [expr {($low + $high) / 2.0}]]
+    close $channel
+}

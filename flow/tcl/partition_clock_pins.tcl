@@ -1,0 +1,128 @@
+# partition clock pins driven early by the partition's own insertion, so that the registers of
+# both levels share one mean arrival; the stock builder balances each partition pin against the
+# top's registers like any sink, and the partition's 1.7 to 2.8 ns inside came on top (run 17:
+# clk_core insertion 3.48 to 5.52 ns over both levels in flat timing)
+set ::clock_tree_built 1
+read_sdc $::env(SCH_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set channel [open $::env(SCH_PORT_INSERTION)]
+set line [gets $channel]
+close $channel
+if {![regexp {^clk_core slow registers \d+ min ([0-9.]+) max ([0-9.]+) middle ([0-9.]+)$} $line -> \
+    port_low port_high port_middle]} {
+    utl::error FLW 951 "unreadable partition insertion: $line"
+}
+
+proc ::top_register_middle {} {
+    set arrivals {}
+    foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival]} {
+            lappend arrivals $arrival
+        }
+    }
+    if {[llength $arrivals] == 0} {
+        utl::error FLW 952 "no top register on clk_core with a clock arrival"
+    }
+    return [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
+}
+
+proc ::pin_arrival {inst_name pin_name} {
+    set arrival [get_property [sta::find_pin $inst_name/$pin_name] arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+        utl::error FLW 953 "no clock arrival at $inst_name/$pin_name"
+    }
+    return $arrival
+}
+
+# the tree net feeding a sink, and the nets above it up to the clock port, with their arrivals
+proc ::tree_path {iterm} {
+    set path {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq ""} {
+            lappend path [list $net 0.0 ""]
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+            break
+        }
+        set input [$inst findITerm A]
+        lappend path [list $net [::pin_arrival [$inst getName] A] $inst]
+        set net [$input getNet]
+    }
+    return $path
+}
+
+set block [ord::get_db_block]
+set top_middle [::top_register_middle]
+set target [expr {$top_middle - $port_middle}]
+utl::info FLW 954 [format "top registers middle %.3f ns, partition middle %.3f ns from its pin: pins wanted at %.3f ns" \
+    $top_middle $port_middle $target]
+
+# each pin hangs on a buffer beside the highest tree driver that still leaves the pin at or after
+# the target; the buffer and its wire to the partition take about 0.3 ns
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set moved 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sch_port"} {
+        continue
+    }
+    set pin [$inst findITerm clk_core]
+    set before [::pin_arrival [$inst getName] clk_core]
+    if {$before - $target < 0.15} {
+        continue
+    }
+    set chosen ""
+    foreach step [::tree_path $pin] {
+        lassign $step net arrival driver
+        if {$driver eq "" || $arrival + 0.3 < $target} {
+            break
+        }
+        set chosen $step
+    }
+    if {$chosen eq ""} {
+        continue
+    }
+    lassign $chosen net arrival driver
+    set upstream [[$driver findITerm A] getNet]
+    set name [string map {/ _ [ _ ] _} [$inst getName]]_clock
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm X] connect $output
+    $pin disconnect
+    $pin connect $output
+    lassign [$driver getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr moved
+    utl::info FLW 955 [format "%s clk_core from %.3f ns to the input net of %s (%.3f ns)" \
+        [$inst getName] $before [$driver getName] $arrival]
+}
+
+detailed_placement
+estimate_parasitics -placement
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sch_port"} {
+        set arrival [::pin_arrival [$inst getName] clk_core]
+        utl::info FLW 956 [format "%s clk_core at %.3f ns, partition middle at %.3f ns against the top's %.3f ns" \
+            [$inst getName] $arrival [expr {$arrival + $port_middle}] [::top_register_middle]]
+    }
+}
+utl::info FLW 957 "$moved partition clock pins moved up the tree"
