@@ -22,14 +22,18 @@ test: model-test test-targets four-state test-four-state stamp-ranges test-stamp
 model-test:
 	python3 -m pytest -q tests/model
 
-# the targets check passes hand-made figures within bounds and refuses a late descriptor
+# the targets check passes hand-made figures within bounds, and refuses a late descriptor and a
+# top whose partition clock pins were not measured
 test-targets:
 	python3 scripts/targets/check.py tests/cases/targets_port_measure.txt tests/cases/targets_top_measure.txt \
 	    tests/cases/targets_good_bench.json
 	@if python3 scripts/targets/check.py tests/cases/targets_port_measure.txt tests/cases/targets_top_measure.txt \
 	    tests/cases/targets_late_bench.json; then \
 	    echo "test-targets: FAIL, a dequeue latency of 7 passed"; exit 1; fi
-	@echo "test-targets: PASS, a dequeue latency of 7 was refused"
+	@if python3 scripts/targets/check.py tests/cases/targets_port_measure.txt tests/cases/targets_top_no_pins.txt \
+	    tests/cases/targets_good_bench.json; then \
+	    echo "test-targets: FAIL, a top without its partitions' clock pin arrivals passed"; exit 1; fi
+	@echo "test-targets: PASS, a dequeue latency of 7 and a top without partition pin arrivals were refused"
 
 # scan shift through every chain of each level, on its latest database, and once on a broken chain
 scan-shift:

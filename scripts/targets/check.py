@@ -25,14 +25,16 @@ def read_level(path, level, figures, notes):
     if re.search(r"^figure clock_tree none$", text, re.M):
         notes.append(f"{level}: the database has no clock tree")
         return None
-    match = re.search(r"^rise -> rise\n.*?\n\s+([0-9.]+)\s+([0-9.]+) latency\n\s+([0-9.]+) skew", text, re.S | re.M)
+    match = re.search(r"^figure register_insertion (\d+) ([0-9.]+) ([0-9.]+)$", text, re.M)
     if not match:
-        raise ValueError(f"{path}: no clock latency report")
-    low, high, skew = (float(value) for value in match.groups())
+        raise ValueError(f"{path}: no register insertion line")
+    low, high = float(match.group(2)), float(match.group(3))
     figures[f"{level} insertion min (ns)"] = low
     figures[f"{level} insertion max (ns)"] = high
-    figures[f"{level} skew (ns)"] = skew
-    return (low, high)
+    pins = [float(value) for value in re.findall(r"^figure partition_pin \S+ ([0-9.]+)$", text, re.M)]
+    if re.search(r"^figure partition_pin \S+ none$", text, re.M):
+        raise ValueError(f"{path}: a partition clock pin without an arrival")
+    return (low, high, pins)
 
 
 def main():
@@ -47,9 +49,14 @@ def main():
     for name in ("deq_latency_max", "heap_ops_per_cycle", "drain_per_cycle", "ingress_per_cycle"):
         figures[name] = float(bench[f"bench_{name}"])
     if port and top:
-        # mean insertion of the top's registers against the partition's, each from its own clock pin;
-        # the top tree's delay to the partition pins is not added yet, so this is a lower bound
-        figures["cross-level insertion difference (ns)"] = abs(sum(top) / 2 - sum(port) / 2)
+        # middle of the top's register arrivals against the partition's, which is its own middle
+        # from its clock pin plus the top tree's mean delay to the four pins
+        if len(top[2]) != 4:
+            raise ValueError(f"{sys.argv[2]}: {len(top[2])} partition clock pins, not 4")
+        pin_delay = sum(top[2]) / len(top[2])
+        figures["mirabelle_sch partition pin delay (ns)"] = pin_delay
+        port_middle = pin_delay + (port[0] + port[1]) / 2
+        figures["cross-level insertion difference (ns)"] = abs((top[0] + top[1]) / 2 - port_middle)
 
     failed = False
     print(f"{'target':42} {'bound':>14} {'measured':>10}  verdict")

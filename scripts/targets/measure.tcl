@@ -31,3 +31,33 @@ read_sdc $::env(TARGET_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -clock clk_core -digits 3
+
+# standard-cell registers only, since the SRAMs' clock pins are taken early on purpose
+set arrivals {}
+foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    if {[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock} {
+        continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+        lappend arrivals $arrival
+    }
+}
+if {[llength $arrivals] == 0} {
+    puts "figure register_insertion none"
+    exit 1
+}
+puts [format "figure register_insertion %d %.3f %.3f" [llength $arrivals] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+
+# the top tree's own delay to each partition's clock pin
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sch_port"} {
+        set arrival [get_property [sta::find_pin [$inst getName]/clk_core] arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+            puts "figure partition_pin [$inst getName] none"
+            exit 1
+        }
+        puts [format "figure partition_pin %s %.3f" [$inst getName] $arrival]
+    }
+}
