@@ -50,13 +50,17 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PLACE_DENSITY ?= 0.60
 export MAX_PLACE_STEP_COEF = 1.01
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/tcl/mirabelle_sch_global_place.tcl
+# fences by unit for global placement (tcl/mirabelle_sch_regions.tcl) are off: at 0.60 inside
+# each fence the west units took the spine up to 2,656 um and placement diverged at its first
+# step (GPL-0304, trial on the partition's placed views, runs/09_run18.rst)
+export TOP_FENCES ?= 0
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/tcl/mirabelle_sch_pins.tcl
 # port buffers drive nets of 140 to 170 fF across the spine, where the stock buf_1 took 0.74 ns
 export BUFFER_PORTS_ARGS = -buffer_cell sg13g2_buf_4
 export IO_PLACER_H = Metal3 Metal5
 export IO_PLACER_V = Metal2 Metal4
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/tcl/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/tcl/mirabelle_sch_unfence.tcl
 export SCAN_CHAINS = clk_core:8 clk_core:9 clk_pp:10
 export POST_RESIZE_TCL = $(FLOW_DIR)/tcl/place_repair.tcl
 export PLACE_REPAIR_TIMING ?= 1
@@ -70,7 +74,7 @@ export SETUP_SLACK_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.05
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/tcl/place_report.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/tcl/mirabelle_sch_place_report.tcl
 export SKIP_REPORT_METRICS ?= 1
 
 # clock tree

@@ -3,3 +3,5 @@
 # global routing did not converge, while at 5% overflow the strip placed at 62%; the placement
 # without pins keeps the default
 set ::env(GLOBAL_PLACEMENT_ARGS) "-overflow 0.05"
+
+source [file join [file dirname [info script]] mirabelle_sch_regions.tcl]
