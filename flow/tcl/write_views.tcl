@@ -30,10 +30,13 @@ if {$corner eq "slow"} {
 }
 
 # register insertion from the clock pin, for the top's tree; the model's arcs carry it, but
-# the tree builder reads no latency from them
+# the tree builder reads no latency from them; the SRAMs' clock pins are early on purpose
 if {$corner eq "slow" && $::env(VIEW_STAGE) ne "place"} {
     set arrivals {}
     foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+        if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+            continue
+        }
         set arrival [get_property $pin arrival_max_rise]
         if {[string is double -strict $arrival]} {
             lappend arrivals $arrival

@@ -35,7 +35,7 @@ report_clock_latency -clock clk_core -digits 3
 # standard-cell registers only, since the SRAMs' clock pins are taken early on purpose
 set arrivals {}
 foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
-    if {[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock} {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
         continue
     }
     set arrival [get_property $pin arrival_max_rise]
