@@ -828,6 +828,13 @@ in the top's grid, because the drops of the two levels add.
 
 The top's ``clk_core`` tree drives the partitions' clock pins, the flow-table macros and
 the top's registers, balanced against the insertion delay in the partition's timing view.
+The partition's views carry the middle of its register insertion from its clock pin at the
+slow corner (``sch_port_insertion.txt``, written with the slow model). Once the stock tree
+is built, each partition's clock pin is taken from the highest tree net that still reaches
+the pin no earlier than the top registers' middle arrival less that insertion, through a
+``sg13g2_buf_8`` beside that net's driver (``flow/tcl/partition_clock_pins.tcl``). The
+middles of the two levels' register arrivals may differ by at most the setup uncertainty,
+0.261 ns, which ``make targets`` measures with the top tree's delay to the pins included.
 ``clk_pp`` drives only the west-edge FIFO halves, ``in_ready``, the response register and
 the reset handshake. In the partition, the clock pins of the heap's two 64x64 macros are
 taken from the tree ahead of the delay buffers that would balance them against the
