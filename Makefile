@@ -57,20 +57,28 @@ test-four-state:
 	@echo "test-four-state: PASS, a counter without reset was refused"
 
 # the stamp's range tests, which read sign bits only, against the specification's ranges, by a
-# sat proof; and once on a copy whose clamp misses the negative differences
+# sat proof on the RTL's own wires, and once on a copy of the RTL whose clamp misses the negative
+# differences. The proof is taken in the second cycle from a free state, so that the loop's
+# registers hold what the stage before computed from any operands.
+STAMP_WIRES = last_finish a cost_wide use_last clamp stale
+STAMP_PROOF = yosys -q -p "read_verilog $(1); proc; expose $(addprefix sch_stamp/w:,$(STAMP_WIRES)); \
+    read_verilog tests/cases/stamp_ranges.v; prep -flatten -top stamp_ranges; async2sync; \
+    sat -seq 2 -prove-skip 1 -prove agree 1 -verify"
+
 stamp-ranges:
-	yosys -q -p "read_verilog tests/cases/stamp_ranges.v; prep -top stamp_ranges; sat -prove agree 1 -verify"
-	@echo "stamp-ranges: PASS, the range tests equal the specification's for every input"
+	$(call STAMP_PROOF,rtl/sch_stamp.v)
+	@echo "stamp-ranges: PASS, the range tests of rtl/sch_stamp.v equal the specification's for every input"
 
 test-stamp-ranges:
 	@mkdir -p build/scripts/stamp_ranges
-	sed 's/wire clamp = finish_less\[31\] | ~over_limit\[31\];/wire clamp = ~over_limit[31];/' tests/cases/stamp_ranges.v \
-	    > build/scripts/stamp_ranges/broken.v
-	@if cmp -s tests/cases/stamp_ranges.v build/scripts/stamp_ranges/broken.v; then \
+	sed 's/assign clamp = delta_last\[31\] | ~over_limit\[31\];/assign clamp = ~over_limit[31];/' rtl/sch_stamp.v \
+	    > build/scripts/stamp_ranges/sch_stamp.v
+	@if cmp -s rtl/sch_stamp.v build/scripts/stamp_ranges/sch_stamp.v; then \
 	    echo "test-stamp-ranges: FAIL, the broken copy is unchanged"; exit 1; fi
-	@if yosys -q -p "read_verilog build/scripts/stamp_ranges/broken.v; prep -top stamp_ranges; sat -prove agree 1 -verify" \
-	    > build/scripts/stamp_ranges/broken.log 2>&1; then \
+	@if $(call STAMP_PROOF,build/scripts/stamp_ranges/sch_stamp.v) > build/scripts/stamp_ranges/broken.log 2>&1; then \
 	    echo "test-stamp-ranges: FAIL, a clamp without the sign bit was proved"; exit 1; fi
+	@grep -q 'proof did fail' build/scripts/stamp_ranges/broken.log || \
+	    { cat build/scripts/stamp_ranges/broken.log; echo "test-stamp-ranges: FAIL, the proof did not run on the copy"; exit 1; }
 	@echo "test-stamp-ranges: PASS, a clamp without the sign bit was refused"
 
 # targets that signoff does not measure, on the latest database of each level
