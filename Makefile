@@ -18,6 +18,7 @@ test: model-test test-targets four-state test-four-state stamp-ranges test-stamp
 	$(MAKE) --no-print-directory quality-sch_port quality-mirabelle_sch
 	$(MAKE) --no-print-directory flow-ci
 	$(MAKE) --no-print-directory early-sch_port early-mirabelle_sch
+	$(FLOW) withdrawn-ci
 
 model-test:
 	python3 -m pytest -q tests/model
@@ -182,3 +183,10 @@ image:
 
 clean:
 	rm -rf build/flow build/signoff
+
+# the withdrawn shape in every netlist, LEF and Liberty file of both levels and of the hand-off
+# folder (HANDOFF_DIR, build/handoff by default)
+.PHONY: withdrawn
+
+withdrawn:
+	$(FLOW) withdrawn

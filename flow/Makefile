@@ -64,11 +64,18 @@ $(KIT)/.ready: $(FLOW)/kit/make_kit.sh $(FLOW)/kit/check_withdrawn.sh
 	find -L $(KIT) -maxdepth 2 -type f | sort | xargs sha256sum > $@
 
 test-kit-check:
-	@if $(FLOW)/kit/check_withdrawn.sh $(PROJECT)/tests/cases/withdrawn_shape.lef; then \
-	    echo "test-kit-check: FAIL, the check passed a LEF that names the withdrawn shape"; exit 1; \
-	else \
-	    echo "test-kit-check: PASS, the check refused the withdrawn shape"; \
-	fi
+	@mkdir -p $(BUILD)/withdrawn_test/compressed
+	@gzip -c $(PROJECT)/tests/cases/withdrawn_shape.lef > $(BUILD)/withdrawn_test/compressed/withdrawn_shape.lef.gz
+	@for view in withdrawn_shape.v withdrawn_shape.lef withdrawn_shape.lib withdrawn_split.lib withdrawn_lower.cdl; do \
+	    $(FLOW)/kit/check_withdrawn.sh $(PROJECT)/tests/cases/$$view; status=$$?; \
+	    [ $$status -eq 1 ] || { echo "test-kit-check: FAIL, $$view ended in status $$status, not in a refusal"; exit 1; }; \
+	done
+	@$(FLOW)/kit/check_withdrawn.sh $(BUILD)/withdrawn_test/compressed; status=$$?; \
+	[ $$status -eq 1 ] || { echo "test-kit-check: FAIL, a compressed LEF ended in status $$status, not in a refusal"; exit 1; }
+	@$(FLOW)/kit/check_withdrawn.sh --need liberty $(BUILD)/withdrawn_test/compressed; status=$$?; \
+	[ $$status -eq 2 ] || { echo "test-kit-check: FAIL, a folder without Liberty ended in status $$status"; exit 1; }
+	@echo "test-kit-check: PASS, the withdrawn shape was refused in a netlist, a LEF, a Liberty file, a name split"\
+	    "across lines, a CDL in lower case and a compressed LEF, and a folder without Liberty could not be checked"
 
 # partition
 synth-sch_port: kit
@@ -251,3 +258,22 @@ print-ci-place-sch_port:
 
 print-ci-synth-mirabelle_sch:
 	@echo $(BUILD)/ci/mirabelle_sch/results/ihp-sg13g2/mirabelle_sch/$(VARIANT)/1_2_yosys.v
+
+# the withdrawn shape in every netlist, LEF and Liberty file that the build writes or hands off, and
+# in what CI builds, where a file or folder that is missing fails the check
+HANDOFF_DIR ?= $(PROJECT)/build/handoff
+WITHDRAWN_BUILT = --need netlist,lef,liberty $(KIT) \
+    $(PORT_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.v --need netlist $(PORT_RESULTS) $(TOP_RESULTS) \
+    $(PORT_VIEWS)/sch_port.lef $(foreach corner,slow typ fast,$(PORT_VIEWS)/sch_port_$(corner).lib) --need lef,liberty $(PORT_VIEWS)
+
+.PHONY: withdrawn withdrawn-ci withdrawn-built
+
+withdrawn:
+	$(FLOW)/kit/check_withdrawn.sh $(WITHDRAWN_BUILT) $(PORT_ECO_RESULTS)/6_final.v $(TOP_ECO_RESULTS)/6_final.v \
+	    --need netlist $(PORT_ECO_RESULTS) $(TOP_ECO_RESULTS) --need netlist,lef,liberty $(HANDOFF_DIR)
+
+withdrawn-ci:
+	$(MAKE) --no-print-directory -f $(FLOW)/Makefile BUILD=$(BUILD)/ci withdrawn-built
+
+withdrawn-built:
+	$(FLOW)/kit/check_withdrawn.sh $(WITHDRAWN_BUILT)
