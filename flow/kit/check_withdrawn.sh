@@ -38,6 +38,7 @@ add_file() {
     [ -n "$kind" ] || fail "$1 is not a netlist, LEF or Liberty file"
     [ -n "${seen[$1]:-}" ] && return
     seen[$1]=1
+    [ -s "$1" ] || { missing+=("$1 is empty"); return; }
     kinds[$1]=$kind
     files+=("$1")
 }
