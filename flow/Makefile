@@ -66,14 +66,15 @@ $(KIT)/.ready: $(FLOW)/kit/make_kit.sh $(FLOW)/kit/check_withdrawn.sh
 test-kit-check:
 	@mkdir -p $(BUILD)/withdrawn_test/compressed
 	@gzip -c $(PROJECT)/tests/cases/withdrawn_shape.lef > $(BUILD)/withdrawn_test/compressed/withdrawn_shape.lef.gz
-	@for view in withdrawn_shape.v withdrawn_shape.lef withdrawn_shape.lib withdrawn_split.lib withdrawn_lower.cdl; do \
-	    $(FLOW)/kit/check_withdrawn.sh $(PROJECT)/tests/cases/$$view; status=$$?; \
-	    [ $$status -eq 1 ] || { echo "test-kit-check: FAIL, $$view ended in status $$status, not in a refusal"; exit 1; }; \
+	@for view in withdrawn_shape.v withdrawn_shape.lef withdrawn_shape.lib withdrawn_split.lib withdrawn_lower.cdl compressed; do \
+	    case $$view in compressed) path=$(BUILD)/withdrawn_test/$$view ;; *) path=$(PROJECT)/tests/cases/$$view ;; esac; \
+	    $(FLOW)/kit/check_withdrawn.sh $$path > $(BUILD)/withdrawn_test/$$view.log 2>&1; status=$$?; \
+	    [ $$status -eq 1 ] || { cat $(BUILD)/withdrawn_test/$$view.log; \
+	        echo "test-kit-check: FAIL, $$view ended in status $$status, not in a refusal"; exit 1; }; \
 	done
-	@$(FLOW)/kit/check_withdrawn.sh $(BUILD)/withdrawn_test/compressed; status=$$?; \
-	[ $$status -eq 1 ] || { echo "test-kit-check: FAIL, a compressed LEF ended in status $$status, not in a refusal"; exit 1; }
-	@$(FLOW)/kit/check_withdrawn.sh --need liberty $(BUILD)/withdrawn_test/compressed; status=$$?; \
-	[ $$status -eq 2 ] || { echo "test-kit-check: FAIL, a folder without Liberty ended in status $$status"; exit 1; }
+	@$(FLOW)/kit/check_withdrawn.sh --need liberty $(BUILD)/withdrawn_test/compressed > $(BUILD)/withdrawn_test/need.log 2>&1; \
+	status=$$?; [ $$status -eq 2 ] || { cat $(BUILD)/withdrawn_test/need.log; \
+	    echo "test-kit-check: FAIL, a folder without Liberty ended in status $$status"; exit 1; }
 	@echo "test-kit-check: PASS, the withdrawn shape was refused in a netlist, a LEF, a Liberty file, a name split"\
 	    "across lines, a CDL in lower case and a compressed LEF, and a folder without Liberty could not be checked"
 
