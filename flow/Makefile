@@ -282,7 +282,9 @@ WITHDRAWN_BUILT = --need netlist,lef,liberty $(KIT) \
 
 withdrawn:
 	$(FLOW)/kit/check_withdrawn.sh $(WITHDRAWN_BUILT) $(PORT_ECO_RESULTS)/6_final.v $(TOP_ECO_RESULTS)/6_final.v \
-	    --need netlist $(PORT_ECO_RESULTS) $(TOP_ECO_RESULTS) --need netlist,lef,liberty $(HANDOFF_DIR)
+	    $(PORT_TRIM_RESULTS)/6_final.v $(TOP_TRIM_RESULTS)/6_final.v \
+	    --need netlist $(PORT_ECO_RESULTS) $(TOP_ECO_RESULTS) $(PORT_TRIM_RESULTS) $(TOP_TRIM_RESULTS) \
+	    --need netlist,lef,liberty $(HANDOFF_DIR)
 
 withdrawn-ci:
 	$(MAKE) --no-print-directory -f $(FLOW)/Makefile BUILD=$(BUILD)/ci withdrawn-built
