@@ -2,7 +2,7 @@
 
 module mirabelle_sch_tb;
 
-  localparam int MAX_DESCRIPTORS = 131072;
+  localparam int MAX_DESCRIPTORS = 262144;
   localparam int MAX_READS = 16384;
   localparam int NEVER = 32'h3fff_ffff;
 
@@ -1005,26 +1005,8 @@ module mirabelle_sch_tb;
     if (read_queue.size() != 0) fail($sformatf("%0d reads without a response", read_queue.size()));
   endtask
 
-  // workload
-  task automatic test_workload();
-    longint frame;
-    longint base;
-    int first;
-    int value;
-    int heap_ops_before [4];
-    int heap_ops_after [4];
-    int drain_count_before;
-    int drain_cycles_before;
-    int drain_count_after;
-    int drain_cycles_after;
-    int seq;
-    int start;
-    real ingress;
-    real rate;
-    real lowest;
-    real drain;
-
-    setup_random_flows();
+  // workload phases
+  task automatic measure_ingress(output real ingress);
     in_rate = 100;
     for (int p = 0; p < 4; p++) begin
       request_mode[p] = 1;
@@ -1041,9 +1023,15 @@ module mirabelle_sch_tb;
     end
     ingress = real'(window_words) / 20000.0;
     drain_all();
-    $display("FIGURE ingress_per_cycle %0.3f", ingress);
+  endtask
 
-    // every heap full, then requests on every allowed cycle
+  task automatic measure_heap_ops(output real lowest);
+    longint frame;
+    longint base;
+    int heap_ops_before [4];
+    int heap_ops_after [4];
+    real rate;
+
     for (int p = 0; p < 4; p++) request_mode[p] = 0;
     highest_frame(frame);
     frame = frame + 2;
@@ -1074,9 +1062,19 @@ module mirabelle_sch_tb;
       $display("port %0d: %0d heap operations in %0d cycles", p, heap_ops_after[p] - heap_ops_before[p], phase_last[p] - phase_first[p] + 2);
       if (rate < lowest) lowest = rate;
     end
-    $display("FIGURE heap_ops_per_cycle %0.3f", lowest);
+  endtask
 
-    // a frame of 160 descriptors drains into port 0 while pushes run
+  task automatic measure_drain(output real drain);
+    longint frame;
+    int first;
+    int value;
+    int drain_count_before;
+    int drain_cycles_before;
+    int drain_count_after;
+    int drain_cycles_after;
+    int seq;
+    int start;
+
     for (int p = 0; p < 4; p++) request_mode[p] = 0;
     read_frame(0, value);
     seq = send_at(0, (longint'(value) << shift_s) + 100);
@@ -1117,9 +1115,93 @@ module mirabelle_sch_tb;
     drain = (drain_cycles_after == drain_cycles_before) ? 0.0 :
             real'(drain_count_after - drain_count_before) / real'(drain_cycles_after - drain_cycles_before);
     $display("port 0: %0d descriptors walked in %0d cycles", drain_count_after - drain_count_before, drain_cycles_after - drain_cycles_before);
-    $display("FIGURE drain_per_cycle %0.3f", drain);
     request_mode[0] = 1;
     drain_all();
+  endtask
+
+  // workload
+  task automatic test_workload();
+    real ingress;
+    real heap_ops;
+    real drain;
+
+    setup_random_flows();
+    measure_ingress(ingress);
+    $display("FIGURE ingress_per_cycle %0.3f", ingress);
+
+    // every heap full, then requests on every allowed cycle
+    measure_heap_ops(heap_ops);
+    $display("FIGURE heap_ops_per_cycle %0.3f", heap_ops);
+
+    // a frame of 160 descriptors drains into port 0 while pushes run
+    measure_drain(drain);
+    $display("FIGURE drain_per_cycle %0.3f", drain);
+    $display("FIGURE deq_latency_max %0d", latency_max);
+  endtask
+
+  // the workload's phases in rounds, until every port's current frame has gone round the ring twice
+  task automatic test_sustained();
+    int first_frame [4];
+    int frame [4];
+    int first_walked [4];
+    int walked_before [4];
+    int walked [4];
+    int advance;
+    int round;
+    real ingress;
+    real heap_ops;
+    real drain;
+    real ingress_lowest;
+    real heap_ops_lowest;
+    real drain_lowest;
+
+    setup_random_flows();
+    for (int p = 0; p < 4; p++) begin
+      read_frame(p, first_frame[p]);
+      read_register(port_register(p, PORT_DRAIN_COUNT), first_walked[p]);
+      walked_before[p] = first_walked[p];
+    end
+    $display("start, cycle %0d: frames %0d %0d %0d %0d of a ring of %0d, frame shift %0d",
+             core_cycle, first_frame[0], first_frame[1], first_frame[2], first_frame[3], frames_n, shift_s);
+    ingress_lowest = 2.0;
+    heap_ops_lowest = 1.0;
+    drain_lowest = 1.0;
+    advance = 0;
+    round = 0;
+
+    while (advance < 2 * frames_n && round < 8) begin
+      round = round + 1;
+      measure_ingress(ingress);
+      measure_heap_ops(heap_ops);
+      measure_drain(drain);
+      if (ingress < ingress_lowest) ingress_lowest = ingress;
+      if (heap_ops < heap_ops_lowest) heap_ops_lowest = heap_ops;
+      if (drain < drain_lowest) drain_lowest = drain;
+
+      // frames and walks of the round, read over the configuration stream
+      advance = NEVER;
+      for (int p = 0; p < 4; p++) begin
+        read_frame(p, frame[p]);
+        read_register(port_register(p, PORT_DRAIN_COUNT), walked[p]);
+        if (frame[p] - first_frame[p] < advance) advance = frame[p] - first_frame[p];
+        if (walked[p] == walked_before[p]) fail($sformatf("round %0d: port %0d walked no descriptor", round, p));
+      end
+      $display("round %0d, cycle %0d: ingress %0.3f, heap operations %0.3f, drain %0.3f, latency so far %0d",
+               round, core_cycle, ingress, heap_ops, drain, latency_max);
+      $display("round %0d, cycle %0d: frames %0d %0d %0d %0d, descriptors walked %0d %0d %0d %0d",
+               round, core_cycle, frame[0], frame[1], frame[2], frame[3], walked[0] - walked_before[0],
+               walked[1] - walked_before[1], walked[2] - walked_before[2], walked[3] - walked_before[3]);
+      for (int p = 0; p < 4; p++) walked_before[p] = walked[p];
+    end
+
+    for (int p = 0; p < 4; p++)
+      $display("port %0d: frame %0d to %0d, %0d rollovers, %0d descriptors walked", p, first_frame[p], frame[p],
+               frame[p] - first_frame[p], walked[p] - first_walked[p]);
+    if (advance < 2 * frames_n) fail($sformatf("a frame ring turned %0d frames in %0d rounds, fewer than twice %0d", advance, round, frames_n));
+    $display("FIGURE ring_turns_min %0.2f", real'(advance) / real'(frames_n));
+    $display("FIGURE ingress_per_cycle %0.3f", ingress_lowest);
+    $display("FIGURE heap_ops_per_cycle %0.3f", heap_ops_lowest);
+    $display("FIGURE drain_per_cycle %0.3f", drain_lowest);
     $display("FIGURE deq_latency_max %0d", latency_max);
   endtask
 
@@ -2362,6 +2444,7 @@ module mirabelle_sch_tb;
     end
     case (test_name)
       "workload": watchdog_cycles = 200000;
+      "sustained": watchdog_cycles = 300000;
       "paused": watchdog_cycles = 120000;
       default: watchdog_cycles = 100000;
     endcase
@@ -2372,6 +2455,7 @@ module mirabelle_sch_tb;
     setup_after_reset();
     case (test_name)
       "workload": test_workload();
+      "sustained": test_sustained();
       "traffic": test_traffic();
       "stamp": test_stamp();
       "config": test_config();
