@@ -174,3 +174,22 @@ image:
 
 clean:
 	rm -rf build/flow build/signoff
+
+# the sustained run on the RTL and on both levels' final netlists; the second view runs when the
+# first fails
+.PHONY: sustained test-sustained
+sustained:
+	@failed=; for view in rtl final; do FRAMES=$(FRAMES) scripts/sustained/run $$view || failed="$$failed $$view"; done; \
+	if [ -n "$$failed" ]; then echo "sustained: failed on:$$failed"; exit 1; fi
+
+# the sustained check passes figures within bounds and refuses a dequeue latency of 7, a run
+# without its drain figure and a missing netlist
+test-sustained:
+	python3 scripts/sustained/check.py tests/cases/sustained_figures_good.txt
+	@if python3 scripts/sustained/check.py tests/cases/sustained_figures_late.txt; then \
+	    echo "test-sustained: FAIL, a dequeue latency of 7 passed"; exit 1; fi
+	@if python3 scripts/sustained/check.py tests/cases/sustained_figures_no_drain.txt; then \
+	    echo "test-sustained: FAIL, a run without its drain figure passed"; exit 1; fi
+	@if SUSTAINED_FLOW=tests/cases/no_flow scripts/sustained/run final; then \
+	    echo "test-sustained: FAIL, a run without netlists passed"; exit 1; fi
+	@echo "test-sustained: PASS, a dequeue latency of 7, a missing figure and a missing netlist were refused"
