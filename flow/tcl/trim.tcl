@@ -17,6 +17,53 @@ source [file join [file dirname [info script]] eco_procs.tcl]
 # a narrow setup margin keeps the repair to the paths that sign-off reads as failing or nearly so
 repair_timing -setup -setup_margin $::env(TRIM_SETUP_MARGIN) -skip_pin_swap
 eco_report repaired
+
+# the repair left the partition's level-6 macro read into heap/stage_left[131] at -0.056 ns
+# (run 18, sign-off), with every gate on it already buffered; a register that still misses gets
+# its own clock later, one buf_2 at a time, while the paths that it launches and its own hold
+# keep the margin
+proc ::worst_slack_through {pins kind} {
+    set paths [find_timing_paths {*}$pins -path_delay $kind -group_path_count 1]
+    if {![llength $paths]} {
+        return 1e9
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+# path objects go stale once the netlist changes, so the endpoints are kept by name
+set failing {}
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    lappend failing [get_full_name [get_property $path endpoint]]
+}
+set skewed 0
+foreach name $failing {
+    set end [get_pins $name]
+    set cell [get_cells -of_objects $end]
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {![llength $clock_pin] || [get_property $end direction] ne "input"} {
+        continue
+    }
+    for {set count 0} {$count < 4} {incr count} {
+        set setup [::worst_slack_through [list -to $end] max]
+        set launched [::worst_slack_through [list -from $cell] max]
+        set hold [::worst_slack_through [list -to $end] min]
+        if {$setup >= $::env(TRIM_SETUP_MARGIN) || $launched < $::env(TRIM_SETUP_MARGIN) + 0.15
+            || $hold < $::env(ECO_HOLD_MARGIN) + 0.15} {
+            break
+        }
+        lassign [pin_location $clock_pin] x y
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $clock_pin -location [list $x $y] \
+            -buffer_name skew_delay -net_name skew_delay_net
+        incr skewed
+    }
+    if {$count > 0} {
+        utl::info FLW 916 [format "%s: %d clock buffers, setup %.3f ns, launched paths %.3f ns, hold %.3f ns" \
+            [get_full_name $cell] $count [::worst_slack_through [list -to $end] max] \
+            [::worst_slack_through [list -from $cell] max] [::worst_slack_through [list -to $end] min]]
+    }
+}
+utl::info FLW 917 "$skewed clock buffers for useful skew"
+eco_report skewed
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 ::eco_electrical second
 eco_report electrical
