@@ -52,7 +52,7 @@ export MAX_PLACE_STEP_COEF = 1.01
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/tcl/mirabelle_sch_global_place.tcl
 # fences by unit for global placement (tcl/mirabelle_sch_regions.tcl) are off: at 0.60 inside
 # each fence the west units took the spine up to 2,656 um and placement diverged at its first
-# step (GPL-0304, trial on the partition's placed views, runs/10_run18.rst)
+# step (GPL-0304, trial on the partition's placed views, runs/09_run18.rst)
 export TOP_FENCES ?= 0
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/tcl/mirabelle_sch_pins.tcl
 # port buffers drive nets of 140 to 170 fF across the spine, where the stock buf_1 took 0.74 ns
