@@ -1,7 +1,7 @@
-# partition clock pins driven early by the partition's own insertion, so that the registers of
-# both levels share one mean arrival; the stock builder balances each partition pin against the
-# top's registers like any sink, and the partition's 1.7 to 2.8 ns inside came on top (run 17:
-# clk_core insertion 3.48 to 5.52 ns over both levels in flat timing)
+# each partition's clock pin is set by the partition's own insertion, so that the registers of
+# both levels share one middle arrival; the stock builder balances the pins on its macro tree
+# without that insertion (run 17: clk_core insertion 3.48 to 5.52 ns over both levels in flat
+# timing; run 18: pins at 3.03 to 3.30 ns, partition middles 0.11 to 0.37 ns before the top's)
 set ::clock_tree_built 1
 read_sdc $::env(SCH_SDC)
 set_propagated_clock [all_clocks]
@@ -74,8 +74,8 @@ set target [expr {$top_middle - $port_middle}]
 utl::info FLW 954 [format "top registers middle %.3f ns, partition middle %.3f ns from its pin: pins wanted at %.3f ns" \
     $top_middle $port_middle $target]
 
-# each pin hangs on a buffer beside the highest tree driver that still leaves the pin at or after
-# the target; the buffer and its wire to the partition take about 0.3 ns
+# a late pin hangs on a buffer beside the highest tree driver that still leaves the pin at or
+# after the target; the buffer and its wire to the partition take about 0.3 ns
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set moved 0
 foreach inst [$block getInsts] {
@@ -84,6 +84,22 @@ foreach inst [$block getInsts] {
     }
     set pin [$inst findITerm clk_core]
     set before [::pin_arrival [$inst getName] clk_core]
+
+    # a pin that the builder left early is delayed by buffers beside it
+    if {$target - $before > 0.1} {
+        lassign [$pin getAvgXY] found x y
+        set count 0
+        while {[::pin_arrival [$inst getName] clk_core] < $target - 0.06 && $count < 8} {
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [sta::find_pin [$inst getName]/clk_core] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name [string map {/ _ [ _ ] _} [$inst getName]]_clock_delay -net_name clock_delay_net
+            incr count
+        }
+        incr moved
+        utl::info FLW 958 [format "%s clk_core from %.3f ns to %.3f ns by %d buffers" \
+            [$inst getName] $before [::pin_arrival [$inst getName] clk_core] $count]
+        continue
+    }
     if {$before - $target < 0.15} {
         continue
     }
@@ -125,4 +141,4 @@ foreach inst [$block getInsts] {
             [$inst getName] $arrival [expr {$arrival + $port_middle}] [::top_register_middle]]
     }
 }
-utl::info FLW 957 "$moved partition clock pins moved up the tree"
+utl::info FLW 957 "$moved partition clock pins moved"
