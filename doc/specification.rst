@@ -946,6 +946,13 @@ whole hierarchy with both levels' netlists and parasitics (``scripts/flat_timing
 the targets that the command does not measure (``scripts/targets``). ``make signoff`` runs
 them all after building both levels to GDS. Results are recorded in ``runs/``.
 
+*Closure.* Each level's timing ECO and the trim round after it are timed on sign-off's own
+extraction of the layout that they start from, read back per corner. The trim's estimate
+must agree with sign-off's slack within its setup margin, 0.05 ns, and a run whose
+difference is larger is recorded as a miss. The flow's global-route estimate has no such
+margin: on the routed partition of run 18 it read the worst path 0.55 ns better than
+sign-off, while the placement estimate agreed within 8 ps (``scripts/correlation``).
+
 RTL freeze
 ----------
 

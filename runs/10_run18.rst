@@ -1,0 +1,150 @@
+Run 18: a trim round on sign-off's extraction, and the partitions' clock pins set by their insertion
+====================================================================================================
+
+Run 18 builds both levels from synthesis on a new machine, every stage at 8 threads, with the
+RTL and bench of run 17 (the bench's workload phases became tasks in 7e08c7d, with the same
+output). The partition's flow up to its ECO repeats run 17 exactly, figure for figure. Two
+changes follow it at both levels:
+
+* a trim stage after the ECO (``flow/tcl/trim.tcl``), which times the ECO's routed result on
+  sign-off's own extraction, repairs setup, hold and electrical pins there, and gives a
+  register that still misses its own later clock (useful skew) while the paths that it
+  launches and its hold keep their margin;
+* the top's ``clk_core`` pins of the four partitions are set by the partition's own register
+  insertion, which the partition's views now carry (``sch_port_insertion.txt``), so that the
+  middles of both levels' register arrivals agree (``flow/tcl/partition_clock_pins.tcl``).
+
+Correlation of the flow's timing with sign-off's
+------------------------------------------------
+
+``scripts/correlation/compare.tcl`` times sign-off's worst setup endpoints of the routed
+partition (``frames16/6_final.odb``, before the ECO) on sign-off's slow extraction, then on
+the flow's placement estimate and on a fresh global route of the same layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Worst path ``store.push_waited`` (ns)
+     - sign-off extraction
+     - placement estimate
+     - global-route estimate
+   * - slack
+     - -1.661
+     - -1.669
+     - -1.116
+   * - launch clock at the start register
+     - 2.684
+     -
+     - 2.928
+   * - data arrival
+     - 11.923
+     -
+     - 11.568
+   * - required time
+     - 10.263
+     -
+     - 10.452
+
+The placement estimate, which uses one signal RC for every layer, agrees with the extraction
+within 8 ps. The global-route estimate is 0.55 ns optimistic: it reads the data path 0.60 ns
+short (8.64 against 9.24 ns from clock to data) and both clocks 0.19 to 0.24 ns late. It
+takes each layer's RC from the platform's ``setRC.tcl``, whose values came from a fit on
+other designs: Metal5 has half the capacitance per micron of Metal2 to Metal4, Metal4 and
+Metal5 a quarter of Metal2's resistance, and TopMetal1 no entry. Long nets, which global
+routing puts on those layers, are therefore timed light. The flow's repair after global
+routing works on these estimates, which is why the routed partition reached the ECO at
+-1.661 ns while global routing read -1.116 ns. A per-layer RC fitted to sign-off's extraction
+is not made in this run; the finding stays open.
+
+The ECO's own estimates were checked in the same way:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Partition
+     - flow's estimate
+     - sign-off
+     - difference
+   * - ECO session before its repair (sign-off's extraction read back)
+     - -1.661
+     - -1.661
+     - 0
+   * - after the ECO (its rerouted nets not extracted)
+     - -0.602
+     - -0.133
+     - +0.47
+   * - trim session before its repair (extraction of the ECO result)
+     - -0.133
+     - -0.133
+     - 0
+   * - trim without useful skew (first trial)
+     - -0.049
+     - -0.056
+     - -0.007
+
+An ECO session that reads sign-off's extraction agrees with sign-off exactly. Once it edits
+the netlist, the rerouted nets carry no extraction and its estimate is off by up to half a
+nanosecond, while a round on the ECO's extracted result is off by 7 ps. The trim stage is
+that round. The specification's margin for the trim's estimate against sign-off is its
+setup margin, 0.05 ns.
+
+Placement by region (trial)
+---------------------------
+
+Fences by unit for global placement (``flow/tcl/mirabelle_sch_regions.tcl``), removed again
+before repair and legalisation, were tried on the partition's placed views without timing
+repair. At a density of 0.60 inside each fence, stamping and the flow table's logic needed
+the strip under the flow table from 120 to 2,056 um, the ingress FIFO's entries and
+admission the full spine from 2,056 to 2,656 um, and the west dispatch FIFOs were pushed to
+2,656 to 3,136 um, 430 um east of their partitions' ports. Placement diverged at its first
+step::
+
+   [WARNING GPL-0302] Target density 0.6000 is too low for the available free area.
+   [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being nan.
+
+The west units hold 11,810 of the top's cells and most of its area, and the strip under the
+flow table is 142 um high, so a compact ingress FIFO and a stamping block by the table's
+pins cannot both sit west of the partitions' ports. The fences stay off (``TOP_FENCES = 0``),
+and the placement report now gives the spine's density by section and each unit's span:
+
+::
+
+   section  x_from_um  x_to_um  row_area_um2  cell_area_um2  density
+         0         20      578         61708          39530    0.641
+         1        578     1136         54846          37776    0.689
+         2       1136     1694        112164          72095    0.643
+         3       1694     2252        184342         112629    0.611
+         4       2252     2810        184342         119128    0.646
+         5       2810     3369        183524          94461    0.515
+         6       3369     3927        183524         103283    0.563
+         7       3927     4485        183524          76898    0.419
+
+The ingress FIFO spans 22 to 2,200 um and stamping 708 to 3,045 um.
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - Setup (ns)
+     - Hold (ns)
+   * - placement, slow / fast (flow)
+     - -1.417 / 2.658
+     - -0.360 / -0.146
+   * - global route (flow)
+     - -1.116
+     - 0.046
+   * - sign-off extraction before the ECO
+     - -1.661
+     - -0.111
+   * - sign-off of the ECO result
+     - -0.133 (4 endpoints)
+     - 0.003
+   * - trim estimate (3 clock buffers on ``heap/stage_left[131]`` and ``[132]``)
+     - +0.034
+     - 0.051
