@@ -198,9 +198,13 @@ TOP_FAST_LIBS = $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 eco-mirabelle_sch: final-mirabelle_sch
 	$(call ECO,mirabelle_sch,$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS),$(TOP_RESULTS),$(TOP_ECO_RESULTS),TopMetal1,$(TOP_ECO_HOLD_MARGIN),eco,final)
 
+# the top's trim repairs only real hold misses: with the ECO's 0.08 ns it put 1.4 ns of delay
+# cells on the deq_ready inputs, whose hold sign-off had met at 0.026 ns, and they then missed
+# setup by 0.194 ns at sign-off (run 18)
+TOP_TRIM_HOLD_MARGIN ?= 0.0
 TOP_TRIM_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/mirabelle_sch/$(VARIANT)_trim
 trim-mirabelle_sch: eco-mirabelle_sch
-	$(call ECO,mirabelle_sch,$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS),$(TOP_ECO_RESULTS),$(TOP_TRIM_RESULTS),TopMetal1,$(TOP_ECO_HOLD_MARGIN),trim,eco)
+	$(call ECO,mirabelle_sch,$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS),$(TOP_ECO_RESULTS),$(TOP_TRIM_RESULTS),TopMetal1,$(TOP_TRIM_HOLD_MARGIN),trim,eco)
 
 # constraints, legality and supplies in every mode
 check-sch_port: place-sch_port

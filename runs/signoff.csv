@@ -22,15 +22,15 @@ sch_port,bench_deq_latency_max,6
 sch_port,bench_drain_per_cycle,0.5
 sch_port,bench_heap_ops_per_cycle,0.5
 sch_port,bench_ingress_per_cycle,1
-sch_port,cell_area_um2,1.05618e+06
+sch_port,cell_area_um2,1.05635e+06
 sch_port,core_area_um2,2.0277e+06
 sch_port,die_area_um2,2.04883e+06
 sch_port,excepted_endpoints,0
 sch_port,exceptions,4
-sch_port,hold_slack_ns,0.003047
+sch_port,hold_slack_ns,0.049274
 sch_port,period_ns,8.695
-sch_port,power_mw,49.9863
-sch_port,setup_slack_ns,-0.133094
+sch_port,power_mw,49.999
+sch_port,setup_slack_ns,0.008965
 sch_port,synth_cells,40176
 sch_port,timed_endpoints,39992
-sch_port,wire_length_um,3.20676e+06
+sch_port,wire_length_um,3.20779e+06
