@@ -155,7 +155,7 @@ signoff-sch_port:
 
 signoff-mirabelle_sch:
 	$(FLOW) trim-mirabelle_sch
-	$(call SIGNOFF_LEVEL,mirabelle_sch,$(STAMPS)/mirabelle_sch-frames$(FRAMES)/trim $(STAMPS)/sch_port-frames$(FRAMES)/trim)
+	$(call SIGNOFF_LEVEL,mirabelle_sch,$(STAMPS)/mirabelle_sch-frames$(FRAMES)/trim_top $(STAMPS)/sch_port-frames$(FRAMES)/trim)
 
 # timing of the whole hierarchy, with both levels' netlists and parasitics, at both corners, in
 # each mode even when the first misses

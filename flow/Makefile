@@ -204,7 +204,8 @@ eco-mirabelle_sch: final-mirabelle_sch
 TOP_TRIM_HOLD_MARGIN ?= 0.0
 TOP_TRIM_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/mirabelle_sch/$(VARIANT)_trim
 trim-mirabelle_sch: eco-mirabelle_sch
-	$(call ECO,mirabelle_sch,$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS),$(TOP_ECO_RESULTS),$(TOP_TRIM_RESULTS),TopMetal1,$(TOP_TRIM_HOLD_MARGIN),trim,eco)
+	$(call ECO,mirabelle_sch,$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS),$(TOP_ECO_RESULTS),$(TOP_TRIM_RESULTS),TopMetal1,$(TOP_TRIM_HOLD_MARGIN),trim_top,eco) \
+	    $(FLOW)/tcl/trim.tcl
 
 # constraints, legality and supplies in every mode
 check-sch_port: place-sch_port
