@@ -174,3 +174,39 @@ image:
 
 clean:
 	rm -rf build/flow build/signoff
+
+# hand-off views of both levels from the layouts of HANDOFF_VARIANT, with the parasitics of their
+# sign-off runs; HANDOFF_BUILD, HANDOFF_SIGNOFF, HANDOFF_OUT and HANDOFF_RUN may be given as well
+HANDOFF_VARIANT ?= _eco
+HANDOFF_THREADS ?= 2
+
+.PHONY: handoff test-handoff
+
+handoff:
+	HANDOFF_THREADS=$(HANDOFF_THREADS) FRAMES=$(FRAMES) scripts/handoff/run $(HANDOFF_VARIANT)
+
+# the hand-off must refuse a variant without layouts, parasitics of another layout, a stand-alone
+# SDC that times differently and an empty view, each for its own reason
+HANDOFF_TEST := build/handoff_test
+REFUSED = grep -q $(2) $(HANDOFF_TEST)/$(1).log || { cat $(HANDOFF_TEST)/$(1).log; echo "test-handoff: FAIL, $(1) refused for another reason"; exit 1; }
+
+test-handoff:
+	@rm -rf $(HANDOFF_TEST) && mkdir -p $(HANDOFF_TEST)/frames16_eco
+	@if HANDOFF_OUT=$(HANDOFF_TEST)/out HANDOFF_WORK=$(HANDOFF_TEST)/work scripts/handoff/run _none > $(HANDOFF_TEST)/variant.log; then \
+	    echo "test-handoff: FAIL, a variant without layouts passed"; exit 1; fi
+	@$(call REFUSED,variant,'has no layout frames16_none')
+	@echo "a layout that the sign-off run did not read" > $(HANDOFF_TEST)/frames16_eco/6_final.odb
+	@if python3 scripts/handoff/check.py parasitics tests/cases/handoff_other_layout.json sch_port \
+	    $(HANDOFF_TEST)/frames16_eco/6_final.odb > $(HANDOFF_TEST)/parasitics.log; then \
+	    echo "test-handoff: FAIL, parasitics of another layout passed"; exit 1; fi
+	@$(call REFUSED,parasitics,'not this frames16_eco/6_final.odb')
+	python3 scripts/handoff/check.py compare tests/cases/handoff_project_figures.txt tests/cases/handoff_project_figures.txt
+	@if python3 scripts/handoff/check.py compare tests/cases/handoff_project_figures.txt tests/cases/handoff_moved_figures.txt \
+	    > $(HANDOFF_TEST)/compare.log; then \
+	    echo "test-handoff: FAIL, a port slack moved by 51 ps passed"; exit 1; fi
+	@$(call REFUSED,compare,'port deq_data\[3\] max is 2.158911')
+	python3 tests/cases/handoff_one_view_empty.py $(HANDOFF_TEST)/delivery
+	@if python3 scripts/handoff/check.py manifest $(HANDOFF_TEST)/delivery test test > $(HANDOFF_TEST)/manifest.log; then \
+	    echo "test-handoff: FAIL, an empty SPEF passed"; exit 1; fi
+	@$(call REFUSED,manifest,'sch_port/sch_port_fast.spef is missing or empty')
+	@echo "test-handoff: PASS, a missing variant, another layout's parasitics, a moved port slack and an empty view were refused"

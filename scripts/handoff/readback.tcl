@@ -1,0 +1,17 @@
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach lib $::env(HANDOFF_[string toupper $corner]_LIBS) {
+        read_liberty -corner $corner $lib
+    }
+}
+read_verilog $::env(HANDOFF_NETLIST)
+link_design $::env(HANDOFF_LEVEL)
+source [file join [file dirname [info script]] read_spef.tcl]
+source [file join [file dirname [info script]] figures.tcl]
+
+read_sdc $::env(HANDOFF_SDC_OUT)
+foreach corner {slow fast} {
+    read_parasitics $::env(HANDOFF_[string toupper $corner]_SPEF) -corner $corner
+}
+
+write_figures $::env(HANDOFF_FIGURES)
