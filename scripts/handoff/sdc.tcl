@@ -6,7 +6,7 @@ foreach corner {slow fast} {
         read_liberty -corner $corner $lib
     }
 }
-read_db $::env(HANDOFF_RESULTS)/6_final.odb
+read_db $::env(HANDOFF_DB)
 source [file join [file dirname [info script]] read_spef.tcl]
 source [file join [file dirname [info script]] figures.tcl]
 foreach corner {slow fast} {

@@ -6,7 +6,7 @@ set out $::env(HANDOFF_OUT)
 foreach lib $::env(HANDOFF_LIBS) {
     read_liberty $lib
 }
-read_db $::env(HANDOFF_RESULTS)/6_final.odb
+read_db $::env(HANDOFF_DB)
 source $::env(KIT_DIR)/setRC.tcl
 
 # flow mode leaves scan_en and scan_mode free, so the model keeps the functional and the shift arcs
@@ -24,23 +24,4 @@ write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib
 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/$level.lef
-
-    # the cells that the flow leaves out of its own netlist: fill, diodes and any cell with
-    # neither a timing model nor a signal pin
-    set physical {}
-    foreach lib [[ord::get_db] getLibs] {
-        foreach master [$lib getMasters] {
-            set signal 0
-            foreach mterm [$master getMTerms] {
-                if {[$mterm getSigType] ni {POWER GROUND}} {
-                    set signal 1
-                }
-            }
-            if {[regexp {^(COVER|RING|PAD_SPACER|CORE_FEEDTHROUGH|CORE_SPACER|CORE_ANTENNACELL|CORE_WELLTAP|ENDCAP)} [$master getType]]
-                || (!$signal && [get_lib_cells -quiet */[$master getName]] eq "")} {
-                lappend physical [$master getName]
-            }
-        }
-    }
-    write_verilog -include_pwr_gnd -remove_cells $physical $out/${level}_power.v
 }
