@@ -4,10 +4,59 @@ Mirabelle-SCH integration notes
 Mirabelle-SCH is a hard block of 4,504.64 x 2,308.00 um with the packet-processor
 interface on its west edge and the dequeue interface on its east edge. The die follows the
 partition outline and the top's own area, both derived from the synthesized cells (the
-partition's at the RTL freeze, the top's at the stamp change of 6280ea4). These notes list
-what the chip must provide and respect.
-Ports, registers and timing at the pins are specified in the Mirabelle-SCH interface
-document.
+partition's at the RTL freeze, the top's at the stamp change of 6280ea4). Inside, a spine
+of top-level logic 415.80 um high runs east to west through the middle, and the four port
+partitions ``u_port0`` to ``u_port3`` fill the corners. These notes list what the chip
+must provide and respect. Ports, registers and timing at the pins are specified in the
+Mirabelle-SCH interface document.
+
+Pins
+----
+
+Every signal pin lies on the west or the east edge, within the span of the spine. The
+spans below follow from the floorplan of the specification (section Floorplan and
+clocking) and the pin script of the flow. The spine runs from 946.10 to 1,361.90 um above
+the die's lower edge, and the lower edge of the flow table's keep-out is at 1,092.13 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 20 14 26
+
+   * - Edge
+     - Ports
+     - Span (um above the lower edge)
+     - Layers
+     - Budget outside the block
+   * - west
+     - ``in_valid``, ``in_ready``, ``in_data[79:0]``, ``cfg_rsp_valid``,
+       ``cfg_rsp_ready``, ``cfg_rsp_data[31:0]``
+     - 956.10 to 1,092.13
+     - Metal3, Metal5
+     - 3.6 ns in and out, on ``clk_pp``
+   * - west
+     - ``clk_core``, ``clk_pp``, ``rst_core_n``, ``rst_pp_n``
+     - 956.10 to 1,092.13
+     - Metal3, Metal5
+     - resets bounded to 8.0 ns, see Resets
+   * - west
+     - ``scan_en``, ``scan_mode``, ``scan_in[10:0]``, ``scan_out[10:0]``
+     - 956.10 to 1,092.13
+     - Metal3, Metal5
+     - 40% of the chain's clock period, see Scan
+   * - east
+     - ``deq_req_valid[3:0]``, ``deq_req_ready[3:0]``, ``deq_valid[3:0]``,
+       ``deq_ready[3:0]``, ``deq_data[159:0]``
+     - 956.10 to 1,351.90
+     - Metal3, Metal5
+     - 5.65 ns in and out, on ``clk_core``
+
+The west edge holds 144 pins and the east edge 176. The west pins stop 40 um below the
+flow-table macros, because with pins up to 10 um below the table global routing
+overflowed at the table's corner (run 14). Budgets count from the mean clock arrival at
+the block's port registers. Inputs are timed with an ``sg13g2_buf_4`` driver and outputs
+with 20 fF of load. Every input and output of the ingress, response and dequeue interfaces
+goes straight to or from a register placed at its pin, except ``cfg_rsp_ready`` and
+``deq_ready``, which drive the load enables of the output registers.
 
 Clocks
 ------
@@ -21,7 +70,7 @@ Clocks
      - Source
    * - ``clk_core``
      - 115 MHz
-     - the scheduler's core clock; also clocks the egress traffic manager's dequeue
+     - the scheduler's core clock, which also clocks the egress traffic manager's dequeue
        interface
    * - ``clk_pp``
      - 125 MHz
@@ -30,8 +79,10 @@ Clocks
 Both clocks enter on the west edge. Because the budgets of the interface document count
 from the mean clock arrival at the block's port registers, the chip's clock tree must
 balance the clock at the block's clock pins with the clock of the packet processor and of
-the traffic manager within the skew that the chip allows for those interfaces. In scan
-shift both clocks are driven at 25 MHz.
+the traffic manager within the skew that the chip allows for those interfaces. The
+block's own ``clk_core`` tree reaches its registers 3.48 to 5.52 ns after the clock pin at
+the slow corner (flat timing of run 17), and the timing views carry that insertion delay.
+In scan shift both clocks are driven at 25 MHz.
 
 Resets
 ------
@@ -43,9 +94,9 @@ Resets
   only when ``clk_pp`` runs again.
 * Hold ``rst_core_n`` low for at least 32 ``clk_core`` cycles and ``rst_pp_n`` low for at
   least 4 ``clk_pp`` cycles, so that the handshake completes.
-* The resets may be asserted and released in any order and independently. A reset of
-  ``clk_pp`` alone leaves the flow table, the queued descriptors and the dequeue side
-  running.
+* The resets may be asserted and released in any order and independently. Their pins reach
+  the registers only through reset synchronizers, so their wires inside the block are
+  bounded to 8.0 ns and have no hold check.
 * After a core reset, ``in_ready`` stays low until the flow table has been cleared (at
   least 512 ``clk_core`` cycles). Every flow then has inverse rate 0 and budget 0, which
   stamps each packet with its arrival as deadline. The packet processor writes the flow
@@ -53,6 +104,27 @@ Resets
 * Words, descriptors and read responses in flight are lost in a reset as the interface
   document states. The packet processor and the traffic manager must treat a reset of
   either domain as the loss of everything that had not completed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 48 36
+
+   * - Reset alone
+     - At the ports
+     - State lost
+   * - ``rst_core_n``
+     - ``in_ready`` falls within 8 ``clk_pp`` cycles and stays low until the core has left
+       reset and cleared the flow table. ``deq_req_ready`` and ``deq_valid`` are low in reset
+       and in the first cycle after it. ``cfg_rsp_valid`` falls when the response queue is
+       cleared.
+     - the flow table, the frame shift, the counters, every port's descriptors and the
+       words in both stream queues
+   * - ``rst_pp_n``
+     - ``in_ready`` and ``cfg_rsp_valid`` fall at once. ``in_ready`` is low in the first
+       ``clk_pp`` cycle after the release and rises within 16 ``clk_pp`` cycles of it. The
+       dequeue side is not affected.
+     - the words in both stream queues and the response of a read in flight, while the
+       flow table and the partitions keep running
 
 Outstanding descriptors
 -----------------------
@@ -87,15 +159,18 @@ comes from a register at the east pins, and ``deq_req_valid`` is registered at t
 inside. The traffic manager must drive it from a register with no logic after it.
 
 A descriptor reaches the pins at most 6 cycles after its request is accepted, which is the
-limit. The route from the traffic manager has no spare cycle for a pipeline stage of its own. A port accepts at most one request every two cycles, and only
-while it has a descriptor to return. The traffic manager can keep ``deq_req_valid`` high
-while it wants descriptors and count the accepted requests. It must not take a low
-``deq_req_ready`` as an empty port. While a frame's list is walked into the heap, a port
-that holds nothing earlier accepts no request for about two cycles per walked descriptor,
-up to about 510 cycles.
+limit. The route from the traffic manager has no spare cycle for a pipeline stage of its
+own. A port accepts at most one request every two cycles, and only while it has a
+descriptor to return. The traffic manager can keep ``deq_req_valid`` high while it wants
+descriptors and count the accepted requests. It must not take a low ``deq_req_ready`` as an
+empty port. While a frame's list is walked into the heap, a port that holds nothing
+earlier accepts no request for about two cycles per walked descriptor, up to about 510
+cycles.
 
 Scan
 ----
+
+Every register is scanned, and no chain mixes clocks.
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +181,7 @@ Scan
      - Chain
    * - ``scan_in[2p+1:2p]``, ``scan_out[2p+1:2p]``
      - ``clk_core``
-     - the two chains of partition p (p = 0 to 3)
+     - the two chains of partition p (p = 0 to 3), 4,340 flops each in run 17
    * - ``scan_in[9:8]``, ``scan_out[9:8]``
      - ``clk_core``
      - the top's two ``clk_core`` chains
@@ -114,42 +189,175 @@ Scan
      - ``clk_pp``
      - the top's ``clk_pp`` chain
 
-In scan shift ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 40 ns. For
-capture ``scan_en`` is 0 and ``scan_mode`` stays 1, which keeps the reset synchronizers
-and the reset handshake bypassed so that the resets are controlled from the pins. In
-functional mode both are 0. The scan ports have 16 ns outside the block in scan shift, in
-and out.
+The top's own chains are shorter than the partitions' (2,557, 2,557 and 1,438 flops in run
+4, before the stamp change of 6280ea4 added 64 flops). In scan shift ``scan_en`` and
+``scan_mode`` are 1 and both clocks run at 40 ns. For capture ``scan_en`` is 0 and
+``scan_mode`` stays 1, which keeps the reset synchronizers and the reset handshake
+bypassed so that the resets are controlled from the pins. In functional mode both are 0.
+The constraints of ``func`` and ``shift`` hold both at a constant. The scan ports have 40% of
+their clock's period outside the block (16 ns in scan shift, in and out).
 
-Partition budgets
------------------
-
-These budgets hold inside the block and matter only for flat timing across the levels. A
-partition gives 60% of the ``clk_core`` period (5.217 ns) outside on every spine port,
-40% (3.478 ns) on ``rst_core_n``, and 40% of the period on its scan ports in every mode
-(16 ns in scan shift). The implementation flow also times a mode ``flow`` with
-``scan_en`` and ``scan_mode`` free. It is not a sign-off mode and needs no constraints
-from the chip.
+Sign-off times the modes ``func`` and ``shift``. Capture, with ``scan_mode`` at 1 and
+``scan_en`` at 0, is covered only by the implementation flow's mode ``flow``, which leaves
+both test controls free, and is not signed off.
 
 Power
 -----
 
-The block carries its power on TopMetal2, which the chip's grid joins. The block's static
-IR drop is limited to 3% per rail from its TopMetal2 grid inward, 1.5% in the top's grid
-and 1.5% in each partition's. The drop of the chip's own grid comes on top of that and is
-the chip's budget.
+The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are the TopMetal2
+straps of the top's grid (4.0 um wide at a pitch of 60.0 um) and its TopMetal1 and
+TopMetal2 ring, 5.0 um wide, inside the 20 um margin of the die. The chip's grid joins the
+TopMetal2 straps. Below them the top's grid has TopMetal1 straps (2.2 um at 75.6 um) down
+to the Metal1 rails, and Metal5 straps over the flow-table macros. Each partition has its
+own TopMetal1 straps (2.2 um at 75.6 um), which the top's TopMetal2 straps join, Metal1
+rails and Metal5 straps over its SRAMs.
+
+Static IR drop is limited to 3% per rail from the block's TopMetal2 pins inward, 1.5% in
+the top's grid and 1.5% in each partition's, because the drops of the two levels add.
+Sign-off's ``ir`` check passed at both levels in run 17. The drop of the chip's own grid
+comes on top of that and is the chip's budget. The block draws 250.61 mW on the
+testbench's sustained workload at the sign-off period, of which each partition draws
+49.99 mW (run 17, sign-off's power of each level).
+
+Partition
+---------
+
+The partition ``sch_port`` is hardened once and placed four times inside the block. The
+chip needs the top level's views only. The partition's views are handed off for flat
+timing across the hierarchy and for a chip that places the partitions itself.
+
+Its abstract is 2,212.32 x 926.10 um. All 236 signal pins lie on its lower edge, from
+1,593 to 2,202 um, on Metal2 and Metal4. Its supply pins are the TopMetal1 straps, and the
+abstract blocks every layer that the partition uses, so nothing routes over it. The
+partition routes signals on Metal1 to Metal5 only.
+
+The top places the partitions as follows, and a chip that places them must do the same:
+
+* ``u_port0`` and ``u_port1`` above the spine in orientation R0, ``u_port2`` and
+  ``u_port3`` below it mirrored (MX), so that every partition's pins face the spine.
+* The two partitions of a row 40 um apart, and each against the core's corner. The channel
+  between them stays free of cells.
+* No cell rows within 40 um of a partition's long edges or 10 um of its ends, so that its
+  pins escape on Metal2 to Metal5.
+* TopMetal2 straps across every partition, joined to its TopMetal1 straps.
+* A diode (``sg13g2_antennanp``) at each partition input pin and at every gate that a
+  partition output drives, because the abstract has no antenna figures.
+* The ``clk_core`` tree balanced against the insertion delay in the partition's timing
+  view, 1.665 to 2.804 ns from its own clock pin to its registers (run 17).
+
+A partition gives 60% of the ``clk_core`` period (5.217 ns) outside on every spine port,
+40% (3.478 ns) on ``rst_core_n``, and 40% of the period on its scan ports in every mode
+(16 ns in scan shift). Every partition port is registered at its pin. The implementation
+flow also times a mode ``flow`` with ``scan_en`` and ``scan_mode`` free. It is not a
+sign-off mode and needs no constraints from the chip.
+
+Withdrawn memory shape
+----------------------
+
+The kit's new memory release withdraws the single-port 512x64 SRAM
+(``RM_IHPSG13_1P_512x64_c2_bm_bist``). The block does not use it. Each descriptor store is
+a pair of ``RM_IHPSG13_1P_256x64_c2_bm_bist``, so the block holds 18 macros: two
+``RM_IHPSG13_2P_512x32_c2_bm_bist`` in the spine, and two 256x64 and two
+``RM_IHPSG13_1P_64x64_c2_bm_bist`` in each partition. The flow's kit set-up is generated
+from the installed kit without the withdrawn shape, and the build fails if any netlist, LEF
+or Liberty file that it reads names it. The hand-off runs the same check on every
+netlist, LEF and Liberty file that it delivers. The chip's own kit set-up must leave the
+shape out as well.
 
 Hand-off
 --------
 
-For the top level and the partition, the hand-off contains the GDS, the LEF abstract,
-Liberty timing views at the slow (1.08 V, 125 C) and fast corners, the final netlist, the
-SPEF of each corner and the SDC of each mode (``func`` and ``shift``). The chip needs the
-top level's views only. The partition's views are included for flat timing across the
-hierarchy. The block is delivered with its sign-off verdict and its run table; where it is
-not signed off, the README of the release says so.
+``make handoff`` writes the views of both levels into ``build/handoff``, one folder for each
+level, with a manifest (``manifest.tsv``) that gives each file's level, kind, corner or
+mode, SHA-256 checksum, the commit and run that made it, and its source. The layouts are
+those of the variant that ``HANDOFF_VARIANT`` names (the timing ECO's ``_eco``), and the
+target fails if that variant is missing for either level or if any view is missing or
+empty. ``HANDOFF_BUILD`` and ``HANDOFF_SIGNOFF`` name the flow's build and the sign-off
+runs, and ``HANDOFF_RUN`` names the run for the manifest.
 
-So far only placed views exist: the partition's abstract LEF and Liberty at the slow,
-typical and fast corners, written from the placed partition by ``make -f flow/Makefile
-views-sch_port`` into ``build/flow/sch_port/views/frames16``. They serve the top's
-placement and are estimates. No GDS, SPEF or routed view has been handed off, and the
-paths of the final views will be given with the hand-off target of the build.
+The parasitics, the netlists and the database from which the other views are written come
+from each level's sign-off run (``build/signoff``), whose report must show that it read the
+variant's ``6_final.odb``. ``make handoff`` therefore follows the sign-off of both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - View
+     - Source
+   * - ``LEVEL.gds``
+     - the variant's ``6_final.gds``, the top's with the partition's GDS merged in
+   * - ``LEVEL.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``
+     - ``write_timing_model`` in a session with only that corner loaded, with that corner's
+       SPEF, from the level's SDC in mode ``flow`` without input drivers (the top's model is
+       written on the partition's)
+   * - ``LEVEL.v``, ``LEVEL_power.v``
+     - sign-off's netlist of the layout, without and with supply pins, with antenna diodes
+       and without fill
+   * - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``
+     - sign-off's extraction with maximum and minimum RC
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - ``write_sdc`` after the level's SDC in that mode, with both corners loaded
+
+Sign-off's SPEF files state their corner in the capacitance unit (``*C_UNIT 1.12 PF`` at
+the slow corner and ``0.88 PF`` at the fast one), and name the hierarchy divider ``|``,
+because instance names hold a ``/``. A reader must take both from the header.
+
+The project's SDCs take their port budgets from the mean clock arrival of the layout. In
+the delivered SDCs that arrival is written out as a reference pin, the register clock pin
+nearest the mean over both corners, so each file stands alone. Each is read back alone in
+``sta`` on the delivered netlist, Liberty and SPEF, and must give the worst slack of each
+corner and the slack at every port and timing endpoint within 1 ps of the project's SDC, or
+the target fails. The comments that give each exception its reason are not carried over,
+and the project's SDC is the reference for them.
+
+The timing views that the flow writes for itself (``make views``) are those that the top was
+built and signed off with. They are written from the flow's own extraction at nominal RC and
+are not handed off.
+
+Known misses
+------------
+
+The block is not signed off. These misses stand in the project's pending list with the
+figures of run 17 (content of commit 166b7ed). Run 17 is the last run whose sign-off is
+recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Miss
+   * - partition setup
+     - -0.133 ns at 4 of 17,971 endpoints, the heap's level-6 macro read into its stage
+       registers, with hold met (0.003 ns)
+   * - top setup
+     - -0.192 ns at 5 of 14,028 endpoints, the ingress FIFO's head word through the refusal
+       decode into the configuration block's refuse counter, with hold met (0.011 ns)
+   * - top electrical
+     - 2 slew and 4 capacitance pins over their limits at the slow corner, worst the gate
+       input of ingress FIFO word clock 3 at 2.663 ns against 2.507 ns, and a dispatch send
+       register driving 353 fF against 300 fF
+   * - top levels
+     - the partition's own sign-off ends in SIGNOFF OPEN, not PASS, so the top's cannot pass
+   * - flat timing
+     - ``func`` and ``shift`` missed at the slow corner, setup -0.192 ns (the top's own
+       miss) and hold -0.048 ns into ``g_lane[1].u_deq_edge.taken``, which the top's own
+       sign-off meets. The fast corner is met (setup 1.851 ns, hold 0.003 ns).
+   * - insertion difference across the levels
+     - 2.186 ns against 0.261 ns (top registers 2.988 to 5.852 ns, partition registers
+       1.665 to 2.804 ns from its own clock pin), where the script leaves out the top
+       tree's delay to the partition pins
+   * - partition placed slack
+     - -1.417 ns against the placement target of -0.43 ns, and the routed layout closes to
+       -0.133 ns only through the ECO
+
+These checks were not run on the block:
+
+* The kit's extra DRC rules, the latch-up deck among them, are not run on the top's GDS,
+  as at a release of over 10,000 cells. The partition's GDS is checked with them.
+* The kit's stricter antenna deck has not been run on the top's GDS. Sign-off does not see
+  antennas across a partition's edge, which the top covers with its diodes.
+* Capture (``scan_mode`` 1, ``scan_en`` 0) is not timed at sign-off.
