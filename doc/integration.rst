@@ -5,8 +5,8 @@ Mirabelle-SCH is a hard block of 4,504.64 x 2,308.00 um with the packet-processo
 interface on its west edge and the dequeue interface on its east edge. The die follows the
 partition outline and the top's own area, both derived from the synthesized cells (the
 partition's at the RTL freeze, the top's at the stamp change of 6280ea4). Inside, a spine
-of top-level logic 415.80 um high runs east to west through the middle, and the four port
-partitions ``u_port0`` to ``u_port3`` fill the corners. These notes list what the chip
+of top-level logic runs east to west through the middle, and the four port partitions
+``u_port0`` to ``u_port3`` fill the corners. These notes list what the chip
 must provide and respect. Ports, registers and timing at the pins are specified in the
 Mirabelle-SCH interface document.
 
@@ -15,8 +15,11 @@ Pins
 
 Every signal pin lies on the west or the east edge, within the span of the spine. The
 spans below follow from the floorplan of the specification (section Floorplan and
-clocking) and the pin script of the flow. The spine runs from 946.10 to 1,361.90 um above
-the die's lower edge, and the lower edge of the flow table's keep-out is at 1,092.13 um.
+clocking) and the pin script of the flow. The core's rows lie on a pitch of 3.78 um from
+22.68 to 2,286.90 um above the die's lower edge, so the spine between the partitions runs
+from 948.78 to 1,360.80 um. The pins keep 10 um from the partitions, and the west pins
+end at the lower edge of the flow table's keep-out, 40 um below its macros (1,131.03 um).
+The flow reports the same spans when it places the pins (message FLW-0925).
 
 .. list-table::
    :header-rows: 1
@@ -30,23 +33,23 @@ the die's lower edge, and the lower edge of the flow table's keep-out is at 1,09
    * - west
      - ``in_valid``, ``in_ready``, ``in_data[79:0]``, ``cfg_rsp_valid``,
        ``cfg_rsp_ready``, ``cfg_rsp_data[31:0]``
-     - 956.10 to 1,092.13
+     - 958.78 to 1,091.03
      - Metal3, Metal5
      - 3.6 ns in and out, on ``clk_pp``
    * - west
      - ``clk_core``, ``clk_pp``, ``rst_core_n``, ``rst_pp_n``
-     - 956.10 to 1,092.13
+     - 958.78 to 1,091.03
      - Metal3, Metal5
      - resets bounded to 8.0 ns, see Resets
    * - west
      - ``scan_en``, ``scan_mode``, ``scan_in[10:0]``, ``scan_out[10:0]``
-     - 956.10 to 1,092.13
+     - 958.78 to 1,091.03
      - Metal3, Metal5
      - 40% of the chain's clock period, see Scan
    * - east
      - ``deq_req_valid[3:0]``, ``deq_req_ready[3:0]``, ``deq_valid[3:0]``,
        ``deq_ready[3:0]``, ``deq_data[159:0]``
-     - 956.10 to 1,351.90
+     - 958.78 to 1,350.80
      - Metal3, Metal5
      - 5.65 ns in and out, on ``clk_core``
 
@@ -226,17 +229,39 @@ The partition ``sch_port`` is hardened once and placed four times inside the blo
 chip needs the top level's views only. The partition's views are handed off for flat
 timing across the hierarchy and for a chip that places the partitions itself.
 
-Its abstract is 2,212.32 x 926.10 um. All 236 signal pins lie on its lower edge, from
-1,593 to 2,202 um, on Metal2 and Metal4. Its supply pins are the TopMetal1 straps, and the
+Its abstract is 2,212.32 x 926.10 um. All 236 signal pins lie on its lower edge, within
+1,593 to 2,202 um of its west end, on Metal2 and Metal4. Its supply pins are the TopMetal1 straps, and the
 abstract blocks every layer that the partition uses, so nothing routes over it. The
 partition routes signals on Metal1 to Metal5 only.
 
-The top places the partitions as follows, and a chip that places them must do the same:
+The top places the partitions in the corners of its core, the upper pair as drawn and the
+lower pair mirrored, so that every partition's pins face the spine. The flow reports these
+places (message FLW-0923):
 
-* ``u_port0`` and ``u_port1`` above the spine in orientation R0, ``u_port2`` and
-  ``u_port3`` below it mirrored (MX), so that every partition's pins face the spine.
-* The two partitions of a row 40 um apart, and each against the core's corner. The channel
-  between them stays free of cells.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Instance
+     - Outline (um)
+     - Orientation
+   * - ``u_port0``
+     - 20.16, 1,360.80 to 2,232.48, 2,286.90
+     - R0
+   * - ``u_port1``
+     - 2,272.32, 1,360.80 to 4,484.64, 2,286.90
+     - R0
+   * - ``u_port2``
+     - 20.16, 22.68 to 2,232.48, 948.78
+     - MX
+   * - ``u_port3``
+     - 2,272.32, 22.68 to 4,484.64, 948.78
+     - MX
+
+The channel between the two partitions of a row is 39.84 um, since the core's edges lie on
+the 0.48 um site grid, and stays free of cells. A chip that places the partitions itself
+must also keep these rules:
+
 * No cell rows within 40 um of a partition's long edges or 10 um of its ends, so that its
   pins escape on Metal2 to Metal5.
 * TopMetal2 straps across every partition, joined to its TopMetal1 straps.
