@@ -34,32 +34,35 @@ The flow reports the same spans when it places the pins (message FLW-0925).
      - ``in_valid``, ``in_ready``, ``in_data[79:0]``, ``cfg_rsp_valid``,
        ``cfg_rsp_ready``, ``cfg_rsp_data[31:0]``
      - 958.78 to 1,091.03
-     - Metal3, Metal5
+     - Metal3
      - 3.6 ns in and out, on ``clk_pp``
    * - west
      - ``clk_core``, ``clk_pp``, ``rst_core_n``, ``rst_pp_n``
      - 958.78 to 1,091.03
-     - Metal3, Metal5
+     - Metal3
      - resets bounded to 8.0 ns, see Resets
    * - west
      - ``scan_en``, ``scan_mode``, ``scan_in[10:0]``, ``scan_out[10:0]``
      - 958.78 to 1,091.03
-     - Metal3, Metal5
+     - Metal3
      - 40% of the chain's clock period, see Scan
    * - east
      - ``deq_req_valid[3:0]``, ``deq_req_ready[3:0]``, ``deq_valid[3:0]``,
        ``deq_ready[3:0]``, ``deq_data[159:0]``
      - 958.78 to 1,350.80
-     - Metal3, Metal5
+     - Metal3
      - 5.65 ns in and out, on ``clk_core``
 
-The west edge holds 144 pins and the east edge 176. The west pins stop 40 um below the
-flow-table macros, because with pins up to 10 um below the table global routing
-overflowed at the table's corner (run 14). Budgets count from the mean clock arrival at
-the block's port registers. Inputs are timed with an ``sg13g2_buf_4`` driver and outputs
-with 20 fF of load. Every input and output of the ingress, response and dequeue interfaces
-goes straight to or from a register placed at its pin, except ``cfg_rsp_ready`` and
-``deq_ready``, which drive the load enables of the output registers.
+The west edge holds 144 pins and the east edge 176, every one on Metal3 in the block's
+abstract. The abstract carries no antenna figures, so the chip's antenna check does not see
+the gates that the input pins drive inside the block (port buffers, clock buffers and hold
+delay cells). It must count them from the netlist or put a diode at each input pin. The
+west pins stop 40 um below the flow-table macros, because with pins up to 10 um below the
+table global routing overflowed at the table's corner (run 14). Budgets count from the mean
+clock arrival at the block's port registers. Inputs are timed with an ``sg13g2_buf_4``
+driver and outputs with 20 fF of load. Every input and output of the ingress, response and
+dequeue interfaces goes to or from a register placed at its pin, except ``cfg_rsp_ready``
+and ``deq_ready``, which drive the load enables of the output registers.
 
 Clocks
 ------
@@ -208,9 +211,10 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are the TopMetal2
-straps of the top's grid (4.0 um wide at a pitch of 60.0 um) and its TopMetal1 and
-TopMetal2 ring, 5.0 um wide, inside the 20 um margin of the die. The chip's grid joins the
-TopMetal2 straps. Below them the top's grid has TopMetal1 straps (2.2 um at 75.6 um) down
+straps of the top's grid, which run east to west, 4.0 um wide at a pitch of 60.0 um (37 for
+each supply), and the TopMetal2 sides of its ring, 5.0 um wide, inside the 20 um margin of
+the die. The chip's grid joins them from above. The abstract blocks Metal1 to TopMetal2 over
+the whole block, so the chip routes nothing across it. Below them the top's grid has TopMetal1 straps (2.2 um at 75.6 um) down
 to the Metal1 rails, and Metal5 straps over the flow-table macros. Each partition has its
 own TopMetal1 straps (2.2 um at 75.6 um), which the top's TopMetal2 straps join, Metal1
 rails and Metal5 straps over its SRAMs.
@@ -316,8 +320,8 @@ variant's ``6_final.odb``. ``make handoff`` therefore follows the sign-off of bo
      - ``write_abstract_lef -bloat_occupied_layers``
    * - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``
      - ``write_timing_model`` in a session with only that corner loaded, with that corner's
-       SPEF, from the level's SDC in mode ``flow`` without input drivers (the top's model is
-       written on the partition's)
+       SPEF, from the level's SDC in mode ``flow`` without input drivers (the top's model
+       takes the partitions from the delivered partition model)
    * - ``LEVEL.v``, ``LEVEL_power.v``
      - sign-off's netlist of the layout, without and with supply pins, with antenna diodes
        and without fill
@@ -337,6 +341,13 @@ nearest the mean over both corners, so each file stands alone. Each is read back
 corner and the slack at every port and timing endpoint within 1 ps of the project's SDC, or
 the target fails. The comments that give each exception its reason are not carried over,
 and the project's SDC is the reference for them.
+
+The hand-off has been run once, with ``HANDOFF_VARIANT=_eco``, on the ECO layouts of both
+levels built after run 17 from the same sources. Its parasitics came from
+``signoff run --only parasitics`` of each level on those layouts, since whole sign-off runs
+of them did not exist yet, so the manifest names a PARTIAL run. Every view was written, no
+file named the withdrawn shape, and the stand-alone SDCs agreed with the project's within
+0.000 ps on 41,172 figures of the partition and 33,368 of the top in each mode.
 
 The timing views that the flow writes for itself (``make views``) are those that the top was
 built and signed off with. They are written from the flow's own extraction at nominal RC and
