@@ -374,6 +374,19 @@ DRC from detailed routing on, so placement-only runs have neither.
      - 0 (sign-off)
      - 781,470 (sign-off)
      - 19,060 logic
+   * - ``09_sustained``
+     - 2026-12-24
+     - bench of e662d46, run on c85e5a9 (RTL) and 38ea7d3 (netlists)
+     - both levels
+     - sustained simulation on the RTL and on both final netlists (``_trim``): 1.000
+       descriptors and 0.500 heap operations and walks per cycle, latency 6, 2 ring turns
+     - not measured (zero delay)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 55,003 / 35,924 kit cells in the netlists
 
 Synthesis areas include the four macros (287,339 um2). Placed areas are standard cells
 after scan replacement and repair, without macros. Cell counts include buffers. The top's
