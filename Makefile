@@ -12,7 +12,7 @@ SIGNOFF_OUT := build/signoff
         early-mirabelle_sch kit place views image clean signoff signoff-sch_port signoff-mirabelle_sch flat-timing test-flat-timing
 
 # the project's test command (CI)
-test: model-test test-targets four-state test-four-state stamp-ranges test-stamp-ranges
+test: model-test test-targets four-state test-four-state stamp-ranges test-stamp-ranges test-sustained test-handoff
 	$(FLOW) test-kit-check
 	$(MAKE) --no-print-directory function-sch_port function-mirabelle_sch
 	$(MAKE) --no-print-directory quality-sch_port quality-mirabelle_sch
@@ -134,7 +134,7 @@ signoff:
 	    tail -n 1 $(SIGNOFF_OUT)/$$level.log; \
 	    tail -n 1 $(SIGNOFF_OUT)/$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff-$$level"; \
 	done; \
-	for check in scan-shift four-state flat-timing targets; do \
+	for check in scan-shift four-state flat-timing targets sustained handoff withdrawn; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
