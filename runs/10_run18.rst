@@ -148,3 +148,69 @@ Partition
    * - trim estimate (3 clock buffers on ``heap/stage_left[131]`` and ``[132]``)
      - +0.034
      - 0.051
+
+Whole sign-off of the partition on its trim result (``make signoff-sch_port JOBS=8``)::
+
+   PASS  slack        42 of 42 items passed, 146 s
+   PASS  drc (with the kit's extra rules), lvs 11 of 11, gatesim 24 of 24, electrical 19 of 19
+   figures: setup_slack_ns=0.008965 hold_slack_ns=0.049274 cell_area_um2=1.05635e+06
+   SIGNOFF PASS sch_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The trim's estimate (+0.034 ns) was 25 ps above sign-off's (+0.009 ns), inside its margin.
+``signoff run signoff/sch_port.toml --release`` on commit 80c634d ended in
+``SIGNOFF PASS sch_port: 30 passed; not applicable: frozen, rebuilt, levels, faults``.
+
+Top level
+---------
+
+The partitions' clock pins: the stock tree put them on its macro tree at 3.03 to 3.30 ns,
+so the partitions' register middles (pin plus 2.103 ns) came 0.11 to 0.37 ns before the top
+registers' middle of 5.511 ns. The tree script delays each pin by one or two ``buf_4``::
+
+   [INFO FLW-0954] top registers middle 5.511 ns, partition middle 2.103 ns from its pin: pins wanted at 3.408 ns
+   [INFO FLW-0958] u_port1 clk_core from 3.039 ns to 3.390 ns by 2 buffers
+   [INFO FLW-0956] u_port1 clk_core at 3.392 ns, partition middle at 5.495 ns against the top's 5.456 ns
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Stage
+     - Setup (ns)
+     - Hold (ns)
+   * - placement, slow / fast (flow)
+     - -0.050 / 1.722
+     - -0.155 / -0.076
+   * - after the tree and repair (508 hold buffers, flow)
+     - -0.269
+     - 0.037
+   * - global route (0 overflow, flow)
+     - -0.024
+     - 0.036
+   * - sign-off extraction before the ECO (24 slew, 33 capacitance, 2 fanout pins over)
+     - -1.275
+     - -0.130
+   * - ECO estimate (144 + 40 nets over a limit and 83 slow nets buffered)
+     - -0.057
+     - 0.080
+   * - sign-off of the ECO result (2 capacitance pins over)
+     - -0.003 (1 endpoint)
+     - 0.026
+   * - trim, hold margin 0.08 ns (trial): estimate / sign-off
+     - +0.004 / -0.194 (6 endpoints)
+     - 0.080
+   * - trim, no hold margin, library limits (trial): sign-off
+     - +0.036
+     - 0.025 (2 slew pins at 2.509 and 2.508 ns against 2.507)
+   * - ``trim_top``, slew limit 3% inside the library's: estimate / sign-off
+     - +0.045 / +0.036
+     - 0.025, no electrical pin over
+
+Global routing read the top 1.25 ns better than sign-off's extraction, as it read the
+partition 0.55 ns better (section above). The trim with the ECO's hold margin of 0.08 ns put
+two ``dlygate4sd3_1`` (0.66 and 0.71 ns) on ``deq_ready[0]``, whose hold sign-off had met at
+0.026 ns, and its estimate did not see the setup they cost; the top's trim now repairs only
+real hold misses. The slew pins of the second trial belong to a ``nor4_1`` driving a dispatch
+clock gate's enable, which the ECO had left just under the limit; a trial with a capacitance
+limit 3% inside as well buffered 281 nets, since a design-wide limit also binds the large
+buffers, and was stopped.
