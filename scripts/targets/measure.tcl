@@ -29,7 +29,15 @@ set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $::env(TARGET_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# sign-off's extraction where the database is the one it read, as for the partition's views;
+# the placement estimate read the partition's registers 0.48 ns later than the extraction
+if {[info exists ::env(TARGET_SPEF)] && $::env(TARGET_SPEF) ne ""} {
+    read_spef $::env(TARGET_SPEF)
+    puts "figure parasitics extracted"
+} else {
+    estimate_parasitics -placement
+    puts "figure parasitics estimated"
+}
 report_clock_latency -clock clk_core -digits 3
 
 # standard-cell registers only, since the SRAMs' clock pins are taken early on purpose
