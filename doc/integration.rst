@@ -86,8 +86,9 @@ Both clocks enter on the west edge. Because the budgets of the interface documen
 from the mean clock arrival at the block's port registers, the chip's clock tree must
 balance the clock at the block's clock pins with the clock of the packet processor and of
 the traffic manager within the skew that the chip allows for those interfaces. The
-block's own ``clk_core`` tree reaches its registers 3.48 to 5.52 ns after the clock pin at
-the slow corner (flat timing of run 17), and the timing views carry that insertion delay.
+block's own ``clk_core`` tree reaches its registers 3.86 to 5.54 ns after the clock pin at
+the slow corner and 1.70 to 2.36 ns at the fast corner (flat timing of run 18), and the
+timing views carry that insertion delay.
 In scan shift both clocks are driven at 25 MHz.
 
 Resets
@@ -187,7 +188,7 @@ Every register is scanned, and no chain mixes clocks.
      - Chain
    * - ``scan_in[2p+1:2p]``, ``scan_out[2p+1:2p]``
      - ``clk_core``
-     - the two chains of partition p (p = 0 to 3), 4,340 flops each in run 17
+     - the two chains of partition p (p = 0 to 3), 4,340 flops each in run 18
    * - ``scan_in[9:8]``, ``scan_out[9:8]``
      - ``clk_core``
      - the top's two ``clk_core`` chains
@@ -221,10 +222,10 @@ rails and Metal5 straps over its SRAMs.
 
 Static IR drop is limited to 3% per rail from the block's TopMetal2 pins inward, 1.5% in
 the top's grid and 1.5% in each partition's, because the drops of the two levels add.
-Sign-off's ``ir`` check passed at both levels in run 17. The drop of the chip's own grid
-comes on top of that and is the chip's budget. The block draws 250.61 mW on the
+Sign-off's ``ir`` check passed at both levels in run 18. The drop of the chip's own grid
+comes on top of that and is the chip's budget. The block draws 250.69 mW on the
 testbench's sustained workload at the sign-off period, of which each partition draws
-49.99 mW (run 17, sign-off's power of each level).
+50.00 mW (run 18, sign-off's power of each level).
 
 Partition
 ---------
@@ -271,8 +272,11 @@ must also keep these rules:
 * TopMetal2 straps across every partition, joined to its TopMetal1 straps.
 * A diode (``sg13g2_antennanp``) at each partition input pin and at every gate that a
   partition output drives, because the abstract has no antenna figures.
-* The ``clk_core`` tree balanced against the insertion delay in the partition's timing
-  view, 1.665 to 2.804 ns from its own clock pin to its registers (run 17).
+* The ``clk_core`` tree balanced against the partition's own register insertion, 2.18 to
+  2.63 ns from its clock pin on sign-off's extraction (run 18). The views carry its middle
+  in ``sch_port_insertion.txt``, and the top delays or advances each partition's clock pin
+  so that the middles of both levels' register arrivals agree within 0.261 ns (0.044 ns in
+  run 18).
 
 A partition gives 60% of the ``clk_core`` period (5.217 ns) outside on every spine port,
 40% (3.478 ns) on ``rst_core_n``, and 40% of the period on its scan ports in every mode
@@ -356,9 +360,9 @@ are not handed off.
 Known misses
 ------------
 
-The block is not signed off. These misses stand in the project's pending list with the
-figures of run 17 (content of commit 166b7ed). Run 17 is the last run whose sign-off is
-recorded.
+Both levels' whole sign-off ends in SIGNOFF PASS in run 18 (runs/10_run18.rst), and flat
+timing of the two levels together meets setup and hold in ``func`` and ``shift`` at the slow
+and fast corners. One target of the project's own stands open:
 
 .. list-table::
    :header-rows: 1
@@ -366,29 +370,14 @@ recorded.
 
    * - Item
      - Miss
-   * - partition setup
-     - -0.133 ns at 4 of 17,971 endpoints, the heap's level-6 macro read into its stage
-       registers, with hold met (0.003 ns)
-   * - top setup
-     - -0.192 ns at 5 of 14,028 endpoints, the ingress FIFO's head word through the refusal
-       decode into the configuration block's refuse counter, with hold met (0.011 ns)
-   * - top electrical
-     - 2 slew and 4 capacitance pins over their limits at the slow corner, worst the gate
-       input of ingress FIFO word clock 3 at 2.663 ns against 2.507 ns, and a dispatch send
-       register driving 353 fF against 300 fF
-   * - top levels
-     - the partition's own sign-off ends in SIGNOFF OPEN, not PASS, so the top's cannot pass
-   * - flat timing
-     - ``func`` and ``shift`` missed at the slow corner, setup -0.192 ns (the top's own
-       miss) and hold -0.048 ns into ``g_lane[1].u_deq_edge.taken``, which the top's own
-       sign-off meets. The fast corner is met (setup 1.851 ns, hold 0.003 ns).
-   * - insertion difference across the levels
-     - 2.186 ns against 0.261 ns (top registers 2.988 to 5.852 ns, partition registers
-       1.665 to 2.804 ns from its own clock pin), where the script leaves out the top
-       tree's delay to the partition pins
    * - partition placed slack
-     - -1.417 ns against the placement target of -0.43 ns, and the routed layout closes to
-       -0.133 ns only through the ECO
+     - -1.417 ns against the placement target of -0.43 ns (run 18). The routed layout
+       closes to +0.009 ns through the ECO and the trim round, with three delay buffers on
+       the clocks of two heap stage registers.
+
+The closing margins are small: setup +0.009 ns in the partition and +0.036 ns at the top,
+hold 0.049 ns and 0.025 ns, and flat hold 0.025 ns at the fast corner. A chip that times the
+block flat with other parasitics or derates must expect those figures to move.
 
 These checks were not run on the block:
 
