@@ -214,3 +214,50 @@ real hold misses. The slew pins of the second trial belong to a ``nor4_1`` drivi
 clock gate's enable, which the ECO had left just under the limit; a trial with a capacitance
 limit 3% inside as well buffered 281 nets, since a design-wide limit also binds the large
 buffers, and was stopped.
+
+Whole sign-off of the top on its ``trim_top`` result (``make signoff-mirabelle_sch JOBS=9``,
+after the partition's run had passed)::
+
+   figures: setup_slack_ns=0.035757 hold_slack_ns=0.025449 cell_area_um2=7.8147e+05 power_mw=250.69
+   SIGNOFF PASS mirabelle_sch: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+``levels`` passes on the partition's PASS, and the top's ``drc`` ran without the kit's extra
+rules (``[decks] extra_rules = false``), as in run 17.
+
+Project scripts
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Script
+     - Result (run 18)
+   * - ``make scan-shift``
+     - pass: ``sch_port`` 2 chains of 4,340 flops, ``mirabelle_sch`` 11 chains
+   * - ``make four-state``
+     - pass
+   * - ``make flat-timing``
+     - pass. ``func`` slow: setup +0.023 ns, hold 0.066 ns, ``clk_core`` insertion 3.861 to
+       5.542 ns; fast: setup 1.768 ns, hold 0.025 ns, insertion 1.697 to 2.360 ns. ``shift``
+       met at both corners. Both levels' netlists are now sign-off's own, with the antenna
+       diodes that its SPEF connects.
+   * - ``make targets``
+     - pass: utilization 0.607 (partition) and 0.485 (top's own area), cross-level
+       insertion difference 0.044 ns against 0.261 ns on sign-off's extraction. The same
+       script on the placement estimate, as it measured before, read 0.356 ns: the
+       estimate put the partition's registers 2.37 to 2.80 ns from its pin, the extraction
+       2.18 to 2.63 ns, and the pins 3.41 ns against 2.90 ns. The script now reads
+       sign-off's extraction whenever sign-off read the same database.
+   * - placed setup target
+     - missed in the partition, -1.417 ns against -0.43 ns (the flow's placement report);
+       the top's -0.050 ns is met
+   * - sustained run (``runs/09_sustained.rst``)
+     - pass on the RTL and on both levels' final netlists
+
+No single ``make signoff`` ran end to end in this run. The stages ran by their flow targets,
+the sign-offs by ``make signoff-LEVEL``, and the scripts by their own targets, while the trim
+was developed. Two top runs were stopped and started again: once on placed partition views
+that a trim change was about to replace, and once because a comment in the top's
+``config.mk`` had changed under a running stage, which would have left a stamp that no
+longer matched its inputs.

@@ -387,6 +387,30 @@ DRC from detailed routing on, so placement-only runs have neither.
      - not measured
      - not measured
      - 55,003 / 35,924 kit cells in the netlists
+   * - ``10_run18`` (run 18)
+     - 2026-12-24
+     - 80c634d (flow), RTL of 6280ea4, bench of 7e08c7d
+     - ``sch_port``
+     - routed, ECO, trim, GDS, whole sign-off and ``--release`` (SIGNOFF PASS)
+     - +0.009 (sign-off)
+     - 0
+     - 0.049
+     - 0
+     - 0 (sign-off)
+     - 1,056,349 (sign-off)
+     - 37,053 logic
+   * - ``10_run18`` (run 18)
+     - 2026-12-24
+     - 5966bb5 (flow), RTL of 6280ea4, bench of 7e08c7d
+     - ``mirabelle_sch``
+     - routed, ECO, trim, GDS, whole sign-off (SIGNOFF PASS) and ``--release``
+     - +0.036 (sign-off)
+     - 0
+     - 0.025
+     - 0
+     - 0 (sign-off)
+     - 781,471 (sign-off)
+     - 19,060 logic
 
 Synthesis areas include the four macros (287,339 um2). Placed areas are standard cells
 after scan replacement and repair, without macros. Cell counts include buffers. The top's
