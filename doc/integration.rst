@@ -346,12 +346,12 @@ corner and the slack at every port and timing endpoint within 1 ps of the projec
 the target fails. The comments that give each exception its reason are not carried over,
 and the project's SDC is the reference for them.
 
-The hand-off has been run once, with ``HANDOFF_VARIANT=_eco``, on the ECO layouts of both
-levels built after run 17 from the same sources. Its parasitics came from
-``signoff run --only parasitics`` of each level on those layouts, since whole sign-off runs
-of them did not exist yet, so the manifest names a PARTIAL run. Every view was written, no
-file named the withdrawn shape, and the stand-alone SDCs agreed with the project's within
-0.000 ps on 41,172 figures of the partition and 33,368 of the top in each mode.
+The hand-off of run 18 (``make handoff``, ``HANDOFF_VARIANT=_trim``, commit 175d055) was
+written from the trim layouts of both levels and the parasitics of their whole sign-off runs,
+both SIGNOFF PASS. It holds 20 views, listed in ``build/handoff/manifest.tsv``, no file names
+the withdrawn shape (``make withdrawn`` read 87 netlists, 34 LEF and 101 Liberty files), and
+the stand-alone SDCs agree with the project's within 0.000 ps on 41,172 figures of the
+partition and 33,368 of the top in each mode.
 
 The timing views that the flow writes for itself (``make views``) are those that the top was
 built and signed off with. They are written from the flow's own extraction at nominal RC and
