@@ -47,6 +47,29 @@ Open items that `signoff` judges stand in signoff/pending, and the misses of the
 scripts stand there too, under keys that begin with `project:`. The run records, with the
 report lines behind each figure, are in runs/.
 
+## Release 1.0
+
+Release 1.0 is the content of commit 175d055: the frozen RTL with its listed changes, the
+flow through each level's ECO and trim round, and the sign-off configurations and limits.
+
+| level | command | verdict |
+|---|---|---|
+| `sch_port` | `signoff run signoff/sch_port.toml --release` | SIGNOFF PASS, 30 passed (run on commit 80c634d, whose partition sources, configuration and layout equal 175d055's) |
+| `mirabelle_sch` | `signoff run signoff/mirabelle_sch.toml --release` | SIGNOFF PASS, 31 passed (commit 175d055) |
+
+It is rebuilt from a clean checkout with `make signoff`, which builds both levels to GDS and
+runs both sign-offs and the project's scripts, and `make handoff` writes the views for chip
+integration (doc/integration.rst). The release holds these exceptions:
+
+- The top's DRC leaves out the kit's extra rules, the latch-up deck among them
+  (`[decks] extra_rules = false`), because that deck reads the whole die flat in one thread
+  and had not ended after 180 minutes in run 16. The partition's GDS is checked with them.
+- The partition's placed setup slack (-1.417 ns) misses the placement target of -0.43 ns, a
+  target of the project's own (signoff/pending).
+- `frozen`, `rebuilt` and `faults` are not applicable: no ECO configuration freezes the
+  design, no view is committed, and the configurations list no project fault.
+- The kit's stricter antenna deck was not run on the top's GDS.
+
 ## Known weaknesses
 
 - The flow's global-route estimate reads timing well above sign-off's extraction: 0.55 ns on
