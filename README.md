@@ -54,7 +54,7 @@ flow through each level's ECO and trim round, and the sign-off configurations an
 
 | level | command | verdict |
 |---|---|---|
-| `sch_port` | `signoff run signoff/sch_port.toml --release` | SIGNOFF PASS, 30 passed (run on commit 80c634d, whose partition sources, configuration and layout equal 175d055's) |
+| `sch_port` | `signoff run signoff/sch_port.toml --release` | SIGNOFF PASS, 30 passed (run on commit 80c634d, whose partition sources, sign-off configuration and layout equal 175d055's; signoff/pending differs only in the top's rows and the project's own) |
 | `mirabelle_sch` | `signoff run signoff/mirabelle_sch.toml --release` | SIGNOFF PASS, 31 passed (commit 175d055) |
 
 It is rebuilt from a clean checkout with `make signoff`, which builds both levels to GDS and
