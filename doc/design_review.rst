@@ -4,7 +4,8 @@ Mirabelle-SCH design review
 The architecture was reviewed twice by reading, against the requirements, by reviewers who
 had no part in it. Each finding came with a concrete failing case. The table keeps the
 result: rows 1 to 18 are the first review, rows S1 to S6 the second, which changed the
-architecture. Rows M1 and M2 were found with the reference model after the second review.
+architecture. Rows M1 and M2 were found with the reference model after the second review, and rows C1 to
+C6 in the closure of run 18.
 Testbench runs are named by their plusargs, model tests by their name in ``tests/model``.
 
 .. list-table::
@@ -219,6 +220,59 @@ Testbench runs are named by their plusargs, model tests by their name in ``tests
        ``test_walk_frame_falls_back_to_the_current_frame``,
        ``test_rollover_holds_at_root_frame_plus_frames_minus_one``,
        ``test_key_window_check_fails_on_a_key_outside_the_window``
+   * - C1
+     - The flow's estimates disagree with sign-off's. On run 17's routed top, global routing
+       read +0.074 ns and sign-off -1.425 ns, and the ECO estimated the partition at
+       -0.602 ns against -0.133 ns at sign-off, so repair worked on the wrong paths.
+     - serious
+     - An ECO session that reads sign-off's extraction agrees with it exactly, and only its
+       rerouted nets are estimated. A trim round after the ECO times the ECO's routed result
+       on sign-off's extraction, and its estimate must agree within 0.05 ns. The
+       global-route estimate stays 0.55 ns (partition) and 1.25 ns (top) optimistic,
+       because of the platform's per-layer RC. That part is a listed miss.
+     - run 18 (``runs/10_run18.rst``): trim estimate against sign-off within 25 ps at both
+       levels; ``scripts/correlation``
+   * - C2
+     - The top's tree balanced each partition's clock pin like any sink, and the
+       partition's own 1.7 to 2.8 ns of insertion came on top. Flat timing read
+       ``clk_core`` insertion of 3.48 to 5.52 ns over both levels and missed hold by
+       0.048 ns.
+     - serious
+     - Each partition's clock pin is set after the tree by the partition's register
+       insertion, which its views now carry, so that the middles of both levels' register
+       arrivals agree. The trunk itself stays the stock builder's, which is a listed miss.
+     - run 18: cross-level difference 0.044 ns against 0.261 ns (``make targets``), flat
+       timing met in both modes at both corners
+   * - C3
+     - The ingress FIFO spreads over 2.2 mm of the spine, and its read path carried the
+       top's worst endpoints.
+     - minor
+     - Not fixed. Fences by unit made placement diverge (run 18 trial), because the west
+       units hold most of the top's area and the strip under the flow table is 142 um
+       high. The placement report gives density by section and unit spans. The top's
+       setup is met through its ECO and trim.
+     - run 18: spine report; top sign-off setup +0.036 ns
+   * - C4
+     - The heap's level-6 macro read missed setup by 0.133 ns at sign-off, and placement
+       read -1.417 ns because the macros' early clock exists only after the tree.
+     - serious
+     - The trim delays the clocks of the two stage registers that still miss by 3 buffers,
+       where the paths they launch keep 5.8 ns. Modelling the early clock at placement is
+       not done, so the placed target stays a listed miss.
+     - run 18: partition sign-off setup +0.009 ns; placed -1.417 ns (``signoff/pending``)
+   * - C5
+     - Electrical pins and hold were left over after the ECO's last timing change, on nets
+       that it had not extracted (run 17: 6 pins at the top).
+     - serious
+     - The trim's electrical and hold passes run on the extraction of the ECO's routed
+       result, the top's to a slew limit 3% inside the library's and with hold repaired
+       only where it misses.
+     - run 18: ``electrical`` passes at both levels; flat hold 0.025 ns at the fast corner
+   * - C6
+     - The ECO stage's inputs left out the scripts that ``eco.tcl`` sources.
+     - minor
+     - Every ECO and trim stage lists each script that it sources among its inputs.
+     - ``flow/Makefile`` (``ECO_SCRIPTS``)
 
 Decisions on rows S1 to S6, M1 and M2
 -------------------------------------
