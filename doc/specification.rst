@@ -800,7 +800,7 @@ with a 2.88 um gap, which keeps the p-well between the two macros' n-wells at th
   Because they block Metal1 to Metal4 and partition signals stop at Metal5, nothing inside
   the partition can route over them, and a stacked pair could not face the logic.
 * The two 256x64 macros lie side by side along the spine-side edge, at its west end, pins
-  inward. The partition's 238 ports lie on that edge from 20 um past the store pair to 10
+  inward. The partition's 236 signal ports lie on that edge from 20 um past the store pair to 10
   um short of the corner (1,593 to 2,202 um), on Metal2 and Metal4.
 * Between the two rows, 926.10 - 64.36 - 118.78 = 743 um of rows hold the heap flops by the
   64x64 pins, the store logic by the 256x64 pins, and the frame ring, drain and enqueue
