@@ -157,8 +157,10 @@ Whole sign-off of the partition on its trim result (``make signoff-sch_port JOBS
    SIGNOFF PASS sch_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 The trim's estimate (+0.034 ns) was 25 ps above sign-off's (+0.009 ns), inside its margin.
-``signoff run signoff/sch_port.toml --release`` on commit 80c634d ended in
-``SIGNOFF PASS sch_port: 30 passed; not applicable: frozen, rebuilt, levels, faults``.
+``signoff run signoff/sch_port.toml --release`` ended in ``SIGNOFF PASS sch_port: 30 passed;
+not applicable: frozen, rebuilt, levels, faults`` on commit 80c634d and again on 175d055,
+the release commit, where ``signoff run signoff/mirabelle_sch.toml --release`` ended in
+``SIGNOFF PASS mirabelle_sch: 31 passed; not applicable: frozen, rebuilt, faults``.
 
 Top level
 ---------

@@ -13,8 +13,8 @@ listed in the specification) and the bench of 7e08c7d, through each level's timi
 round, on a die of 4,504.64 x 2,308.00 um. The partition's layout is that of commit 80c634d's
 flow and the top's that of 5966bb5 (its trim at a tightened slew limit). Both levels' whole
 `signoff run` end in SIGNOFF PASS, the partition with 29 checks and the top with 30, with
-`levels` and the outline goals passing, and both `--release` runs are recorded in the release
-section below. The project's own scripts pass (flat timing in both modes at both corners, scan
+`levels` and the outline goals passing, and both `--release` runs on commit 175d055 end in
+SIGNOFF PASS (release section below). The project's own scripts pass (flat timing in both modes at both corners, scan
 shift, four-state reset, the targets, the sustained run), except the partition's placed setup
 slack, a placement target that stays open in signoff/pending. Every figure below is from run
 18 (runs/10_run18.rst), measured with the scripts of commit 175d055, unless a row names another
@@ -54,7 +54,7 @@ flow through each level's ECO and trim round, and the sign-off configurations an
 
 | level | command | verdict |
 |---|---|---|
-| `sch_port` | `signoff run signoff/sch_port.toml --release` | SIGNOFF PASS, 30 passed (run on commit 80c634d, whose partition sources, sign-off configuration and layout equal 175d055's; signoff/pending differs only in the top's rows and the project's own) |
+| `sch_port` | `signoff run signoff/sch_port.toml --release` | SIGNOFF PASS, 30 passed (commit 175d055; also on 80c634d, with the same partition sources and layout) |
 | `mirabelle_sch` | `signoff run signoff/mirabelle_sch.toml --release` | SIGNOFF PASS, 31 passed (commit 175d055) |
 
 It is rebuilt from a clean checkout with `make signoff`, which builds both levels to GDS and
