@@ -22,6 +22,10 @@ def read_level(path, level, figures, notes):
     if not match:
         raise ValueError(f"{path}: no utilization line")
     figures[f"{level} utilization"] = float(match.group(1))
+    basis = re.search(r"^figure parasitics (extracted|estimated)$", text, re.M)
+    if basis:
+        notes.append(f"{level}: clock arrivals on {'sign-off' if basis.group(1) == 'extracted' else 'placement'}"
+                     f" parasitics")
     if re.search(r"^figure clock_tree none$", text, re.M):
         notes.append(f"{level}: the database has no clock tree")
         return None
