@@ -38,8 +38,8 @@ TOP_ARGS = DESIGN_CONFIG=$(FLOW)/mirabelle_sch/config.mk WORK_HOME=$(TOP_WORK) $
 
 hooks = $(foreach name,$(1),$(FLOW)/tcl/$(name).tcl)
 FLOORPLAN_HOOKS = make_tracks fastroute scan_replace cut_rows check_pdn
-PLACE_HOOKS = scan_stitch place_repair place_report level_area
-CTS_HOOKS = cts_repair early_macro_clock
+PLACE_HOOKS = scan_stitch place_repair rebuffer_chains place_report level_area
+CTS_HOOKS = cts_repair rebuffer_chains early_macro_clock
 ROUTE_HOOKS = global_route_layers route_report
 
 PORT_SLOW_LIBS = $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -121,7 +121,7 @@ PORT_FAST_LIBS = $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $(KIT)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
     $(KIT)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
 TRIM_SETUP_MARGIN ?= 0.05
-ECO_SCRIPTS = $(call hooks,eco_session eco_procs eco_commit fastroute global_route_layers scan_port_buffers)
+ECO_SCRIPTS = $(call hooks,eco_session eco_procs eco_commit rebuffer_chains fastroute global_route_layers scan_port_buffers)
 ECO = $(RUN) $(STAMPS)/$(1)-$(VARIANT)/$(8) \
     "env KIT_DIR=$(KIT) NUM_CORES=$(NUM_CORES) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(7) \
      TRIM_SETUP_MARGIN=$(TRIM_SETUP_MARGIN) SLOW_LIB_FILES='$(2)' FAST_LIB_FILES='$(3)' \

@@ -40,7 +40,9 @@ export PDN_TCL = $(FLOW_DIR)/tcl/mirabelle_sch_pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/tcl/check_pdn.tcl
 
 # placement
-export GPL_TIMING_DRIVEN = 0
+# timing-driven global placement: on run 18's netlist the placed slack went from -0.050 to
+# +0.683 ns at the slow corner, with the densest spine section at 0.642 against 0.689
+export GPL_TIMING_DRIVEN = 1
 # in the spine's thin strips between keep-outs, global placement diverged at the stock step
 # (GPL-0324) with or without its routability mode, at densities of 0.60 to 0.85; a largest
 # step of 1.02 converged in run 11 and diverged at iteration 990 in run 12 (overflow 0.26 to

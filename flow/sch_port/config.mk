@@ -36,7 +36,9 @@ export PDN_TCL = $(FLOW_DIR)/tcl/sch_port_pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/tcl/check_pdn.tcl
 
 # placement
-export GPL_TIMING_DRIVEN = 0
+# timing-driven global placement: on run 18's netlist the placed slack went from -0.502 to
+# +0.314 ns at the slow corner, and placement repair strung no rebuffer chains
+export GPL_TIMING_DRIVEN = 1
 export PLACE_DENSITY ?= 0.65
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/tcl/sch_port_pins.tcl
 export IO_PLACER_H = Metal3

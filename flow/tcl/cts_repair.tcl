@@ -8,7 +8,14 @@ set ::clock_tree_built 1
 read_sdc $::env(SCH_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing_helper
+# setup first, then the rebuffer chains that it strung go and a pass without buffering follows, as
+# at placement (tcl/place_repair.tcl); hold last, so that no setup move undoes a hold buffer
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
+repair_timing_helper -setup
+::sch_remove_rebuffer_chains [ord::get_db_block] 200.0 "clock tree"
+estimate_parasitics -placement
+repair_timing_helper -setup -skip_buffering
+repair_timing_helper -hold
 
 detailed_placement
 check_placement -verbose

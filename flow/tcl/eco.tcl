@@ -11,88 +11,14 @@ remove_fillers
 # partition of run 16 the ECO took out 177 rebuffers, among them the chain on a net of 740 um
 # in the worst path, and sign-off then read -1.034 ns where the ECO had estimated -0.441 ns;
 # the same ECO keeping chains over 200 um (3 of 28) gave -0.135 ns at sign-off
-proc ::eco_is_rebuffer {inst} {
-    return [expr {[string match *rebuffer* [$inst getName]]
-        && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
-}
-set next_rebuffer {}
-set has_previous {}
-foreach inst [$block getInsts] {
-    if {![::eco_is_rebuffer $inst]} {
-        continue
-    }
-    set net [[$inst findITerm X] getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
-        continue
-    }
-    foreach iterm [$net getITerms] {
-        set load [$iterm getInst]
-        if {$load ne $inst && [::eco_is_rebuffer $load]} {
-            dict set next_rebuffer [$inst getName] [$load getName]
-            dict set has_previous [$load getName] 1
-        }
-    }
-}
-set chain_names {}
-set kept_chains 0
-set removed_chains 0
-dict for {head unused} $next_rebuffer {
-    if {[dict exists $has_previous $head]} {
-        continue
-    }
-    set members [list $head]
-    set name $head
-    while {[dict exists $next_rebuffer $name]} {
-        set name [dict get $next_rebuffer $name]
-        lappend members $name
-    }
-    # the driver ahead of the chain and the loads behind it
-    set points {}
-    foreach iterm [[[[$block findInst $head] findITerm A] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lappend points [[$iterm getInst] getLocation]
-        }
-    }
-    set tail [$block findInst [lindex $members end]]
-    foreach iterm [[[$tail findITerm X] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend points [[$iterm getInst] getLocation]
-        }
-    }
-    set xs {}
-    set ys {}
-    foreach point $points {
-        lappend xs [lindex $point 0]
-        lappend ys [lindex $point 1]
-    }
-    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
-    if {$span <= 200.0} {
-        lappend chain_names {*}$members
-        incr removed_chains
-    } else {
-        incr kept_chains
-    }
-}
-utl::info FLW 915 "ECO: $removed_chains rebuffer chains within 200 um to remove, $kept_chains longer ones kept"
-set chain_nets {}
-foreach name $chain_names {
-    foreach iterm [[$block findInst $name] getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-            lappend chain_nets [[$iterm getNet] getName]
-        }
-    }
-}
-if {[llength $chain_names] > 0} {
-    remove_buffers {*}$chain_names
-}
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
+set chain_nets [::sch_remove_rebuffer_chains $block 200.0 ECO]
 foreach name $chain_nets {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-utl::info FLW 914 "ECO: [llength $chain_names] chained rebuffers removed"
 
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
