@@ -12,6 +12,70 @@ global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
 source [file join [file dirname [info script]] eco_procs.tcl]
+
+# the early macro clock pins join a tree net, which can then exceed the fanout limit (run 19:
+# clkbuf_leaf_13_clk_core with 9 loads); its registers move to a new buffer so that the
+# macros keep their early clock (splitting the loads in order delayed level 7's clock, and its
+# inputs missed hold by 0.017 ns at sign-off)
+set srams {}
+foreach inst [$block getInsts] {
+    if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+        lappend srams $inst
+    }
+}
+set clock_nets {}
+foreach inst $srams {
+    foreach iterm [$inst getITerms] {
+        if {[string match *_CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            dict set clock_nets [[$iterm getNet] getName] [$inst getName]/[[$iterm getMTerm] getName]
+        }
+    }
+}
+dict for {name macro_pin} $clock_nets {
+    set driver ""
+    set registers {}
+    set kept 0
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $macro_pin]]] {
+        if {[get_property $pin direction] eq "output"} {
+            set driver $pin
+        } elseif {[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock} {
+            incr kept
+        } else {
+            lappend registers $pin
+        }
+    }
+    if {$driver eq "" || [llength $registers] + $kept <= 8} {
+        continue
+    }
+    lassign [pin_location $driver] x y
+    while {[llength $registers] + $kept > 8} {
+        eco_buffer $name $x $y [lrange $registers 0 6]
+        set registers [lreplace $registers 0 6]
+        incr kept
+    }
+    utl::info FLW 918 "$name: registers moved behind a buffer, its macro clock pins kept"
+}
+
+# report_check_types -violators left out an SRAM output 0.19 fF over its 64 fF limit at the
+# slow corner (run 19), so every SRAM output net above 98% of that limit is buffered at its pin
+set slow [sta::find_scene slow]
+set loaded_outputs 0
+foreach inst $srams {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set net [get_nets -of_objects $pin]
+        if {[sta::Net_capacitance $net $slow max] > 0.98 * 0.064e-12} {
+            lassign [pin_location $pin] x y
+            eco_buffer [get_full_name $net] $x $y {}
+            incr loaded_outputs
+        }
+    }
+}
+utl::info FLW 919 "$loaded_outputs SRAM outputs near their capacitance limit buffered"
+
 ::eco_electrical first
 
 # a narrow setup margin keeps the repair to the paths that sign-off reads as failing or nearly so
