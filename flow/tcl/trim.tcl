@@ -38,7 +38,7 @@ dict for {name macro_pin} $clock_nets {
     foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $macro_pin]]] {
         if {[get_property $pin direction] eq "output"} {
             set driver $pin
-        } elseif {[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock} {
+        } elseif {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
             incr kept
         } else {
             lappend registers $pin
