@@ -14,9 +14,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [info script]] eco_procs.tcl]
 
 # the early macro clock pins join a tree net, which can then exceed the fanout limit (run 19:
-# clkbuf_leaf_13_clk_core with 9 loads); its registers move to a new buffer so that the
-# macros keep their early clock (splitting the loads in order delayed level 7's clock, and its
-# inputs missed hold by 0.017 ns at sign-off)
+# clknet_leaf_13_clk_core with the ECO's two delay buffers ahead of clock gates, four antenna
+# diodes and a dummy load); a buffer there delayed either level 7's clock or the registers
+# behind it, and hold missed by 0.017 and 0.077 ns at sign-off, so a clock sink moves instead
+# to the nearby leaf net whose sinks' clock arrives closest to its own
 set srams {}
 foreach inst [$block getInsts] {
     if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
@@ -27,33 +28,78 @@ set clock_nets {}
 foreach inst $srams {
     foreach iterm [$inst getITerms] {
         if {[string match *_CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-            dict set clock_nets [[$iterm getNet] getName] [$inst getName]/[[$iterm getMTerm] getName]
+            dict set clock_nets [[$iterm getNet] getName] 1
         }
     }
 }
-dict for {name macro_pin} $clock_nets {
-    set driver ""
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+        lappend leaves $inst
+    }
+}
+set dbu [$block getDbUnitsPerMicron]
+set moved_clock_nets {}
+dict for {name unused} $clock_nets {
+    set net [$block findNet $name]
     set registers {}
-    set kept 0
-    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $macro_pin]]] {
-        if {[get_property $pin direction] eq "output"} {
-            set driver $pin
-        } elseif {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
-            incr kept
-        } else {
-            lappend registers $pin
+    set loads 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        incr loads
+        if {![$master isBlock] && ![string match *antenna* [$master getName]]
+            && ![string match clkload* [[$iterm getInst] getName]]} {
+            lappend registers $iterm
         }
     }
-    if {$driver eq "" || [llength $registers] + $kept <= 8} {
-        continue
+    while {$loads > 8 && [llength $registers]} {
+        set iterm [lindex $registers 0]
+        set registers [lrange $registers 1 end]
+        set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set own [get_property [get_pins $pin_name] arrival_max_rise]
+        lassign [[$iterm getInst] getLocation] x y
+        set best ""
+        set best_difference 1e9
+        foreach leaf $leaves {
+            set leaf_net [[$leaf findITerm X] getNet]
+            if {$leaf_net eq "NULL" || $leaf_net eq $net || [llength [$leaf_net getITerms]] > 8
+                || [llength [$leaf_net getITerms]] < 3} {
+                continue
+            }
+            lassign [$leaf getLocation] leaf_x leaf_y
+            if {abs($leaf_x - $x) + abs($leaf_y - $y) > 200 * $dbu} {
+                continue
+            }
+            set sample ""
+            foreach other [$leaf_net getITerms] {
+                if {[$other isInputSignal] && ![string match *antenna* [[[$other getInst] getMaster] getName]]} {
+                    set sample [[$other getInst] getName]/[[$other getMTerm] getName]
+                    break
+                }
+            }
+            if {$sample eq ""} {
+                continue
+            }
+            set difference [expr {abs([get_property [get_pins $sample] arrival_max_rise] - $own)}]
+            if {$difference < $best_difference} {
+                set best $leaf_net
+                set best_difference $difference
+            }
+        }
+        if {$best eq ""} {
+            utl::warn FLW 920 "$pin_name: no leaf net within 200 um with room"
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $best
+        lappend moved_clock_nets $name [$best getName]
+        incr loads -1
+        utl::info FLW 918 [format "%s: moved from %s to %s, arrival %.3f ns, %.3f ns apart" $pin_name $name \
+            [$best getName] $own $best_difference]
     }
-    lassign [pin_location $driver] x y
-    while {[llength $registers] + $kept > 8} {
-        eco_buffer $name $x $y [lrange $registers 0 6]
-        set registers [lreplace $registers 0 6]
-        incr kept
-    }
-    utl::info FLW 918 "$name: registers moved behind a buffer, its macro clock pins kept"
 }
 
 # report_check_types -violators left out an SRAM output 0.19 fF over its 64 fF limit at the
@@ -132,5 +178,5 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 ::eco_electrical second
 eco_report electrical
 
-set chain_nets {}
+set chain_nets $moved_clock_nets
 source [file join [file dirname [info script]] eco_commit.tcl]
