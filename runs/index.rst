@@ -411,6 +411,42 @@ DRC from detailed routing on, so placement-only runs have neither.
      - 0 (sign-off)
      - 781,471 (sign-off)
      - 19,060 logic
+   * - ``11_run19`` (run 19)
+     - 2026-12-24
+     - 8bd2b6e (flow; started on c9cd3e6), RTL of 6280ea4, bench of 7e08c7d
+     - ``sch_port``
+     - routed, ECO, trim, GDS, whole sign-off (SIGNOFF PASS); placed +0.314
+     - +0.188 (sign-off)
+     - 0
+     - 0.038
+     - 0
+     - 0 (sign-off)
+     - 1,044,416 (sign-off)
+     - 37,053 logic
+   * - ``11_run19`` (run 19)
+     - 2026-12-24
+     - 8bd2b6e (flow; started on c9cd3e6), RTL of 6280ea4, bench of 7e08c7d
+     - ``mirabelle_sch``
+     - routed, ECO, trim, GDS, whole sign-off (SIGNOFF PASS); placed +0.532
+     - +0.118 (sign-off)
+     - 0
+     - 0.031
+     - 0
+     - 0 (sign-off)
+     - 753,667 (sign-off)
+     - 19,060 logic
+   * - ``12_rc_fit``
+     - 2026-12-24
+     - 48e95fe, on run 18's layouts
+     - both levels
+     - per-layer RC fit against sign-off's extraction, not used by the flow
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
 
 Synthesis areas include the four macros (287,339 um2). Placed areas are standard cells
 after scan replacement and repair, without macros. Cell counts include buffers. The top's
