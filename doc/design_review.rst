@@ -5,7 +5,7 @@ The architecture was reviewed twice by reading, against the requirements, by rev
 had no part in it. Each finding came with a concrete failing case. The table keeps the
 result: rows 1 to 18 are the first review, rows S1 to S6 the second, which changed the
 architecture. Rows M1 and M2 were found with the reference model after the second review, and rows C1 to
-C6 in the closure of run 18.
+C6 in the closure of run 18 and row C7 in run 19.
 Testbench runs are named by their plusargs, model tests by their name in ``tests/model``.
 
 .. list-table::
@@ -228,10 +228,11 @@ Testbench runs are named by their plusargs, model tests by their name in ``tests
      - An ECO session that reads sign-off's extraction agrees with it exactly, and only its
        rerouted nets are estimated. A trim round after the ECO times the ECO's routed result
        on sign-off's extraction, and its estimate must agree within 0.05 ns. The
-       global-route estimate stays 0.55 ns (partition) and 1.25 ns (top) optimistic,
-       because of the platform's per-layer RC. That part is a listed miss.
-     - run 18 (``runs/10_run18.rst``): trim estimate against sign-off within 25 ps at both
-       levels; ``scripts/correlation``
+       platform's per-layer RC for global routing is not replaced. A fit to sign-off's
+       extraction is recorded but not used, so that part is a listed miss.
+     - run 18 (``runs/10_run18.rst``): trim estimate within 25 ps at both levels; run 19:
+       partition global route +0.248 ns against +0.207 ns at sign-off; fit in
+       ``runs/12_rc_fit.rst``
    * - C2
      - The top's tree balanced each partition's clock pin like any sink, and the
        partition's own 1.7 to 2.8 ns of insertion came on top. Flat timing read
@@ -247,19 +248,20 @@ Testbench runs are named by their plusargs, model tests by their name in ``tests
      - The ingress FIFO spreads over 2.2 mm of the spine, and its read path carried the
        top's worst endpoints.
      - minor
-     - Not fixed. Fences by unit made placement diverge (run 18 trial), because the west
-       units hold most of the top's area and the strip under the flow table is 142 um
-       high. The placement report gives density by section and unit spans. The top's
-       setup is met through its ECO and trim.
-     - run 18: spine report; top sign-off setup +0.036 ns
+     - Global placement is timing-driven. Placement by region is not done: fences by unit
+       made placement diverge (run 18 trial), because the west units hold most of the top's
+       area and the strip under the flow table is 142 um high. The placement report gives
+       density by section and unit spans.
+     - run 19: top placed +0.532 ns (run 18: -0.050 ns); spine report
    * - C4
      - The heap's level-6 macro read missed setup by 0.133 ns at sign-off, and placement
-       read -1.417 ns because the macros' early clock exists only after the tree.
+       read -1.417 ns. The placed path was not the macro read but a chain of 52 rebuffers
+       (4.3 ns) that placement repair had strung ahead of ``store.push_waited``.
      - serious
-     - The trim delays the clocks of the two stage registers that still miss by 3 buffers,
-       where the paths they launch keep 5.8 ns. Modelling the early clock at placement is
-       not done, so the placed target stays a listed miss.
-     - run 18: partition sign-off setup +0.009 ns; placed -1.417 ns (``signoff/pending``)
+     - After each setup repair the rebuffer chains go and a second pass sizes and swaps
+       without buffering. Global placement is timing-driven at both levels.
+     - run 19 (``runs/11_run19.rst``): partition placed +0.314 ns, routed before the ECO
+       +0.207 ns at sign-off, no useful skew in the trim
    * - C5
      - Electrical pins and hold were left over after the ECO's last timing change, on nets
        that it had not extracted (run 17: 6 pins at the top).
@@ -273,6 +275,16 @@ Testbench runs are named by their plusargs, model tests by their name in ``tests
      - minor
      - Every ECO and trim stage lists each script that it sources among its inputs.
      - ``flow/Makefile`` (``ECO_SCRIPTS``)
+   * - C7
+     - The trim split an SRAM clock net over the fanout limit behind a buffer, which moved
+       the SRAM's or its registers' clock on nets that carried no extraction, and hold
+       missed by 0.017 and 0.077 ns at sign-off. ``report_check_types -violators`` left out
+       an SRAM output at 64.19 fF against its 64 fF limit.
+     - serious
+     - The trim gives one sink of such a net to the nearby leaf net whose sinks' clock
+       arrives closest, and buffers every SRAM output net above 98% of its limit.
+     - run 19: partition hold +0.038 ns and ``electrical`` passing at sign-off
+
 
 Decisions on rows S1 to S6, M1 and M2
 -------------------------------------

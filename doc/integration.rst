@@ -360,24 +360,17 @@ are not handed off.
 Known misses
 ------------
 
-Both levels' whole sign-off ends in SIGNOFF PASS in run 18 (runs/10_run18.rst), and flat
-timing of the two levels together meets setup and hold in ``func`` and ``shift`` at the slow
-and fast corners. One target of the project's own stands open:
+Both levels' whole sign-off ends in SIGNOFF PASS in run 18 (release 1.0, runs/10_run18.rst)
+and again in run 19 (runs/11_run19.rst), and flat timing of the two levels together meets
+setup and hold in ``func`` and ``shift`` at the slow and fast corners. The figures in this
+document are those of release 1.0 unless they name run 19. Release 1.0 misses one target of
+the project's own, the partition's placed slack (-1.417 ns against -0.43 ns), which run 19
+meets (+0.314 ns) with timing-driven placement.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 28 72
-
-   * - Item
-     - Miss
-   * - partition placed slack
-     - -1.417 ns against the placement target of -0.43 ns (run 18). The routed layout
-       closes to +0.009 ns through the ECO and the trim round, with three delay buffers on
-       the clocks of two heap stage registers.
-
-The closing margins are small: setup +0.009 ns in the partition and +0.036 ns at the top,
-hold 0.049 ns and 0.025 ns, and flat hold 0.025 ns at the fast corner. A chip that times the
-block flat with other parasitics or derates must expect those figures to move.
+The closing margins are small: in run 19, setup +0.188 ns in the partition and +0.118 ns at
+the top, hold 0.038 ns and 0.031 ns, and flat hold 0.031 ns at the fast corner (release 1.0:
++0.009 and +0.036 ns, 0.049 and 0.025 ns, flat 0.025 ns). A chip that times the block flat
+with other parasitics or derates must expect those figures to move.
 
 These checks were not run on the block:
 

@@ -951,7 +951,10 @@ extraction of the layout that they start from, read back per corner. The trim's 
 must agree with sign-off's slack within its setup margin, 0.05 ns, and a run whose
 difference is larger is recorded as a miss. The flow's global-route estimate has no such
 margin: on the routed partition of run 18 it read the worst path 0.55 ns better than
-sign-off, while the placement estimate agreed within 8 ps (``scripts/correlation``).
+sign-off, while the placement estimate agreed within 8 ps (``scripts/correlation``). In run 19,
+with no rebuffer chains left in the partition, its global route read +0.248 ns against
++0.207 ns at sign-off, while the top's read +0.208 ns against -0.959 ns. A per-layer RC
+fitted to sign-off's extraction is recorded (``runs/12_rc_fit.rst``) and not used by the flow.
 
 RTL freeze
 ----------

@@ -6,25 +6,26 @@ deadline from its flow's rate and latency budget and dispatches it to one of fou
 hardened port partition `sch_port`, which sorts it in a frame ring and a pipelined heap of 255
 nodes and hands it to the egress traffic manager on request. There are 18 SRAM macros.
 
-![routed top level, run 18](doc/layout_small.png)
+![routed top level, run 19](doc/layout_small.png)
 
-Run 18 built both levels from synthesis to GDS on the RTL frozen at 91551bd (with the changes
-listed in the specification) and the bench of 7e08c7d, through each level's timing ECO and trim
-round, on a die of 4,504.64 x 2,308.00 um. The partition's layout is that of commit 80c634d's
-flow and the top's that of 5966bb5 (its trim at a tightened slew limit). Both levels' whole
-`signoff run` end in SIGNOFF PASS, the partition with 29 checks and the top with 30, with
-`levels` and the outline goals passing, and both `--release` runs on commit 175d055 end in
-SIGNOFF PASS (release section below). The project's own scripts pass (flat timing in both modes at both corners, scan
-shift, four-state reset, the targets, the sustained run), except the partition's placed setup
-slack, a placement target that stays open in signoff/pending. Every figure below is from run
-18 (runs/10_run18.rst), measured with the scripts of commit 175d055, unless a row names another
+Run 19 built both levels from an empty build folder with `make signoff` at 8 threads, in a
+clean clone, started on commit c9cd3e6 and carried to the end on 8bd2b6e, whose flow and
+sources the figures below are from (the RTL frozen at 91551bd with the changes listed in the
+specification, and the bench of 7e08c7d), through each level's timing ECO and trim round, on
+a die of 4,504.64 x 2,308.00 um. Placement is timing-driven at both levels, and the chains of
+rebuffers that timing repair strings are removed after each repair (runs/11_run19.rst). Both
+levels' whole `signoff run` end in SIGNOFF PASS, the partition with 29 checks and the top
+with 30, with `levels` and the outline goals passing. The project's own scripts pass: flat
+timing in both modes at both corners, scan shift, four-state reset, the targets, the
+sustained run, the hand-off and the withdrawn-shape check. Release 1.0 (commit 175d055,
+run 18) is described below. Every figure below is from run 19 unless a row names another
 run.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| ingress | at least 1.0 descriptor per cycle | 1.000 | bench `+test=workload` in each level's sign-off, run 18; `+test=sustained` over two ring turns on RTL and final netlists (runs/09_sustained.rst) |
+| ingress | at least 1.0 descriptor per cycle | 1.000 | bench `+test=workload` in each level's sign-off; `+test=sustained` over two ring turns on RTL and final netlists (runs/09_sustained.rst) |
 | heap operations, lowest port | at least 0.5 per cycle | 0.500 | same |
 | drain | at least 0.5 per cycle | 0.500 | same |
 | dequeue latency | at most 6 cycles | 6 | same |
@@ -32,16 +33,16 @@ run.
 | mutants | 26 of 30 and 14 of 20 | pass at both levels | same |
 | size (logic cells, buffers and ties aside) | at most 1.5 x 34,000 (partition), 1.5 x 24,000 (top) | pass at both levels | same |
 | outline (`die_area_um2`) | 2,048,830 um2 (partition), 10,396,710 um2 (top) | 2,048,829 / 10,396,709 um2 | same |
-| routed setup / hold, `sch_port` | met | +0.009 ns / 0.049 ns | whole sign-off |
-| routed setup / hold, `mirabelle_sch` | met | +0.036 ns / 0.025 ns | whole sign-off |
+| routed setup / hold, `sch_port` | met | +0.188 ns / 0.038 ns | whole sign-off |
+| routed setup / hold, `mirabelle_sch` | met | +0.118 ns / 0.031 ns | whole sign-off |
 | DRC, LVS, IR, antennas, electrical | clean | clean at both levels (the top without the kit's extra DRC rules) | whole sign-off |
-| placed setup slack, slow corner | no worse than -0.43 ns | partition -1.417 ns (missed), top -0.050 ns | the flow's placement report |
+| placed setup slack, slow corner | no worse than -0.43 ns | partition +0.314 ns, top +0.532 ns | the flow's placement report |
 | scan shift | every chain | sch_port 2 x 4,340 and top 11 chains pass | `make scan-shift` |
 | four-state reset | no unknown control output | pass | `make four-state` |
-| flat timing, `func` and `shift` | met | `func` slow: setup +0.023 ns, hold 0.066 ns; fast: setup 1.768 ns, hold 0.025 ns; `shift` met at both corners | `make flat-timing` |
-| utilization, partition / top's own area | at most 0.70 | 0.607 / 0.485 | `make targets` |
-| insertion difference across the levels | at most 0.261 ns | 0.044 ns (top registers 4.973 to 5.542 ns; partition pins at 2.896 ns on average, its registers 2.181 to 2.631 ns beyond) | same |
-| sign-off, both levels | SIGNOFF PASS | partition PASS (and `--release` PASS); top PASS | whole `signoff run` |
+| flat timing, `func` and `shift` | met | `func` slow: setup +0.166 ns, hold 0.083 ns; fast: setup 1.702 ns, hold 0.031 ns; `shift` met at both corners | `make flat-timing` |
+| utilization, partition / top's own area | at most 0.70 | 0.600 / 0.468 | `make targets` |
+| insertion difference across the levels | at most 0.261 ns | 0.091 ns (top registers 4.834 to 5.417 ns; partition pins at 2.685 ns on average, its registers 2.191 to 2.507 ns beyond) | same |
+| sign-off, both levels | SIGNOFF PASS | partition PASS (29 checks), top PASS (30 checks); both `--release` PASS in run 18 on release 1.0 | whole `signoff run` |
 
 Open items that `signoff` judges stand in signoff/pending, and the misses of the project's own
 scripts stand there too, under keys that begin with `project:`. The run records, with the
@@ -65,50 +66,48 @@ integration (doc/integration.rst). The release holds these exceptions:
   (`[decks] extra_rules = false`), because that deck reads the whole die flat in one thread
   and had not ended after 180 minutes in run 16. The partition's GDS is checked with them.
 - The partition's placed setup slack (-1.417 ns) misses the placement target of -0.43 ns, a
-  target of the project's own (signoff/pending).
+  target of the project's own. Run 19 meets it (+0.314 ns) on a later commit.
 - `frozen`, `rebuilt` and `faults` are not applicable: no ECO configuration freezes the
   design, no view is committed, and the configurations list no project fault.
 - The kit's stricter antenna deck was not run on the top's GDS.
 
 ## Known weaknesses
 
-- The flow's global-route estimate reads timing well above sign-off's extraction: 0.55 ns on
-  the routed partition and 1.25 ns on the routed top in run 18, while the placement estimate
-  on the same partition layout agrees within 8 ps (`scripts/correlation`). It takes each
-  layer's RC from the platform's `setRC.tcl` (Metal5 with half the capacitance of Metal2 to
-  Metal4, no TopMetal1 entry). Per-layer RC fitted to the extraction is not made, so repair
-  after global routing works on optimistic figures and closure rests on the ECO and the trim.
-- The ECO times its rerouted nets without extraction (its estimate was 0.47 ns off on the
-  partition). The trim round after it times the ECO's routed result on sign-off's extraction
-  and agreed with sign-off within 25 ps at both levels in run 18; the trim's own rerouted nets
-  are again estimated, which is why the top's trim works to a slew limit 3% inside the
-  library's.
-- The partition closes setup through useful skew in its trim: three `buf_2` delay the clocks
-  of `heap/stage_left[131]` and `[132]` (heap level-6 macro read), and one the clock of the
-  flow table's `word0[1]` at the top. The level-6 read (5.44 ns from the macro's clock to its
-  data at the slow corner) leaves no margin in that loop.
-- The partition's placed slack (-1.417 ns) misses the placement target of -0.43 ns. The heap
-  macros' early clock exists only after the tree, so placement and its repair time the
-  level-6 and level-7 reads without it; modelling that latency from placement on is not done.
+- The top's global-route estimate reads timing well above sign-off's extraction: +0.208 ns
+  against -0.959 ns before the top's ECO in run 19. It takes each layer's RC from the
+  platform's `setRC.tcl`. A per-layer fit to sign-off's extraction (runs/12_rc_fit.rst,
+  `scripts/correlation/fitted_rc.tcl`) brings the top's worst path from 1.95 to 0.62 ns
+  optimistic on run 18's layout, but the flow does not use it yet, so the top's closure
+  rests on its ECO and trim. Without the rebuffer chains, the partition's global route
+  agreed with sign-off within 41 ps in run 19.
+- The ECO times its rerouted nets without extraction. The trim round after it times the
+  ECO's routed result on sign-off's extraction, but the trim's own edits are again estimated,
+  which is why the top's trim works to a slew limit 3% inside the library's and the trim
+  moves a clock sink rather than buffering a clock net.
+- `report_check_types -violators` in the trim's session left out an SRAM output 0.19 fF over
+  its limit, so the trim buffers SRAM outputs above 98% of the 64 fF limit. Other pins that
+  close on their limit could be missed the same way.
 - The top's placement follows no regions. Fences by unit (trial in run 18) made global
   placement diverge, because the west units hold most of the top's area and the strip under
-  the flow table is 142 um high. The ingress FIFO spans 22 to 2,200 um and stamping 708 to
-  3,045 um of the spine.
+  the flow table is 142 um high. Timing-driven placement took the top's placed slack from
+  -0.050 to +0.532 ns without them.
 - The top's clock tree is the stock builder's, with the partitions' pins set afterwards by
-  their register insertion. The top's own registers spread over several nanoseconds of
-  insertion, and the tree builder balances gated branches coarsely (508 hold buffers after the
-  tree in run 18).
-- The top's global placement is chaotic in the spine's thin strips, and its settings (largest
-  step 1.01, stop at 5% overflow) came from trials on one netlist. Placement repeats exactly
-  at a fixed thread count, so every run of the top is at 8 threads.
+  their register insertion. The tree builder balances gated branches coarsely, and the
+  partition's ECO put 70 delay buffers ahead of clock gates in run 19.
+- The top's global placement settings (largest step 1.01, stop at 5% overflow) came from
+  trials on one netlist. Placement repeats exactly at a fixed thread count, so every run is
+  at 8 threads.
 - The kit's extra DRC rules, the latch-up deck among them, are not run on the top (its own
   cells in the spine and the flow-table macros' surroundings), as at a release of over 10,000
   cells; in run 16 the latch-up deck had not ended after 180 minutes. The partition's run
   checks its GDS with them.
-- No single `make signoff` ran end to end in run 18. The flow stages and both sign-offs ran by
-  their own targets while the trim was developed (runs/10_run18.rst), and signoff/pending
-  changed after the partition's sign-off, so the next `make signoff` runs that sign-off again.
-  Run 16 is the last run of `make signoff` from synthesis to its scripts.
+- Run 19's `make signoff` was not one uninterrupted command. It was stopped once after the
+  partition's trim failed sign-off's timing checks and started again on the fixed commit in
+  the same build folder, where every earlier stage was up to date by content. The partition's
+  sign-off stage ran by its own target (`make signoff-sch_port`) while the top was built, and
+  `make signoff` then found it up to date (runs/11_run19.rst).
+- The flow's log message FLW-0916 is used both for the rebuffer chains removed and for the
+  trim's useful-skew registers.
 - The two outline scripts repeat the loop that counts flops at their scan twins' area.
 - Top-level mutants that still survive, within the bar (run 17): the heap's subtree counts
   (`sch_heap.v` lines 723 and 724), the key compare's carry terms (line 61), the reset
