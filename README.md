@@ -101,11 +101,19 @@ integration (doc/integration.rst). The release holds these exceptions:
   cells in the spine and the flow-table macros' surroundings), as at a release of over 10,000
   cells; in run 16 the latch-up deck had not ended after 180 minutes. The partition's run
   checks its GDS with them.
-- Run 19's `make signoff` was not one uninterrupted command. It was stopped once after the
-  partition's trim failed sign-off's timing checks and started again on the fixed commit in
-  the same build folder, where every earlier stage was up to date by content. The partition's
-  sign-off stage ran by its own target (`make signoff-sch_port`) while the top was built, and
-  `make signoff` then found it up to date (runs/11_run19.rst).
+- Run 19's `make signoff` was not one uninterrupted command. It ran five times in the same
+  build folder, redoing only the stages whose inputs had changed: it was stopped twice after
+  the partition's trim failed sign-off's timing checks, the trim once stopped on a Tcl error,
+  and once its own run of the partition's sign-off ended in SIGNOFF ERROR because that stage,
+  started by its own target to save time, still held the folder. The last invocation found
+  every stage up to date up to the top's sign-off and passed every step (runs/11_run19.rst).
+- The trim mends an SRAM clock net over the fanout limit and SRAM outputs near their
+  capacitance limit after the fact. The causes lie earlier: `early_macro_clock.tcl` puts the
+  SRAM clock pins on a tree net without counting its loads, the ECO adds its clock-gate delay
+  buffers to that net the same way, and `::eco_electrical` reads only what
+  `report_check_types -violators` lists, with the SRAM's 64 fF limit written into the trim
+  rather than read from its Liberty. Mending them changes the tree, ECO and trim stages and
+  needs a rebuild.
 - The flow's log message FLW-0916 is used both for the rebuffer chains removed and for the
   trim's useful-skew registers.
 - The two outline scripts repeat the loop that counts flops at their scan twins' area.
