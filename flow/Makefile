@@ -59,7 +59,7 @@ TOP_SLOW_LIBS = $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 # kit set-up
 kit: $(KIT)/.ready
 
-$(KIT)/.ready: $(FLOW)/kit/make_kit.sh $(FLOW)/kit/check_withdrawn.sh
+$(KIT)/.ready: $(FLOW)/kit/make_kit.sh $(FLOW)/kit/check_withdrawn.sh $(PROJECT)/scripts/correlation/fitted_rc.tcl
 	$(FLOW)/kit/make_kit.sh $(KIT)
 	find -L $(KIT) -maxdepth 2 -type f | sort | xargs sha256sum > $@
 

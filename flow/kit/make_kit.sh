@@ -36,6 +36,14 @@ for entry in "$platform"/*; do
     esac
 done
 
+# the platform's per-layer RC was fitted on other designs and read the top's long Metal5 nets at
+# half the capacitance that sign-off extracts, so every stage reads the values fitted to sign-off's
+# extraction of this design (runs/12_rc_fit.rst) in its place
+rc=$here/../../scripts/correlation/fitted_rc.tcl
+[ -f "$rc" ] || { echo "make_kit: $rc not found" >&2; exit 2; }
+rm "$out/setRC.tcl"
+cp "$rc" "$out/setRC.tcl"
+
 # SRAM views from the PDK, every shape but the withdrawn one
 for view in lef lib gds verilog cdl; do
     for file in "$sram/$view"/RM_IHPSG13_*; do

@@ -8,6 +8,12 @@ set ::clock_tree_built 1
 read_sdc $::env(SCH_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# the tree builder moves each clock gate to its registers, which can leave the gate's enable a
+# long net on a small driver: run 19's top had 16 ingress FIFO enables of 1 mm at 3.6 ns of slew
+# against the limit of 2.51 ns after the tree, which no repair saw until global routing, and the
+# worst of them read -0.959 ns on sign-off's extraction; so design rules are repaired first
+repair_design_helper
+estimate_parasitics -placement
 # setup first, then the rebuffer chains that it strung go and a pass without buffering follows, as
 # at placement (tcl/place_repair.tcl); hold last, so that no setup move undoes a hold buffer
 source [file join [file dirname [info script]] rebuffer_chains.tcl]

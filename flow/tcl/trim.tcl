@@ -167,7 +167,7 @@ foreach name $failing {
         incr skewed
     }
     if {$count > 0} {
-        utl::info FLW 916 [format "%s: %d clock buffers, setup %.3f ns, launched paths %.3f ns, hold %.3f ns" \
+        utl::info FLW 926 [format "%s: %d clock buffers, setup %.3f ns, launched paths %.3f ns, hold %.3f ns" \
             [get_full_name $cell] $count [::worst_slack_through [list -to $end] max] \
             [::worst_slack_through [list -from $cell] max] [::worst_slack_through [list -to $end] min]]
     }
