@@ -5,7 +5,7 @@ The architecture was reviewed twice by reading, against the requirements, by rev
 had no part in it. Each finding came with a concrete failing case. The table keeps the
 result: rows 1 to 18 are the first review, rows S1 to S6 the second, which changed the
 architecture. Rows M1 and M2 were found with the reference model after the second review, and rows C1 to
-C6 in the closure of run 18 and row C7 in run 19.
+C6 in the closure of run 18, row C7 in run 19 and row C8 in run 21.
 Testbench runs are named by their plusargs, model tests by their name in ``tests/model``.
 
 .. list-table::
@@ -227,12 +227,15 @@ Testbench runs are named by their plusargs, model tests by their name in ``tests
      - serious
      - An ECO session that reads sign-off's extraction agrees with it exactly, and only its
        rerouted nets are estimated. A trim round after the ECO times the ECO's routed result
-       on sign-off's extraction, and its estimate must agree within 0.05 ns. The
-       platform's per-layer RC for global routing is not replaced. A fit to sign-off's
-       extraction is recorded but not used, so that part is a listed miss.
-     - run 18 (``runs/10_run18.rst``): trim estimate within 25 ps at both levels; run 19:
-       partition global route +0.248 ns against +0.207 ns at sign-off; fit in
-       ``runs/12_rc_fit.rst``
+       on sign-off's extraction, and its estimate must agree within 0.05 ns. Every stage
+       reads the per-layer RC fitted to sign-off's extraction in place of the platform's,
+       and the tree step repairs design rules after the tree (row C8). The global-route
+       estimate must agree with sign-off's extraction before the ECO within 0.3 ns, the
+       repair's setup margin. The ECO's own estimate has no margin and missed by 0.494 ns
+       at the top in run 21, a listed miss.
+     - run 18 (``runs/10_run18.rst``): trim estimate within 25 ps at both levels; fit in
+       ``runs/12_rc_fit.rst``; run 21 (``runs/14_run21.rst``): global route +0.240 and
+       +0.216 ns against +0.080 and +0.235 ns at sign-off (partition, top)
    * - C2
      - The top's tree balanced each partition's clock pin like any sink, and the
        partition's own 1.7 to 2.8 ns of insertion came on top. Flat timing read
@@ -284,6 +287,18 @@ Testbench runs are named by their plusargs, model tests by their name in ``tests
      - The trim gives one sink of such a net to the nearby leaf net whose sinks' clock
        arrives closest, and buffers every SRAM output net above 98% of its limit.
      - run 19: partition hold +0.038 ns and ``electrical`` passing at sign-off
+   * - C8
+     - The tree builder moves each clock gate among its registers. Run 19's top moved 17
+       ingress FIFO gates 1,000 um from their enable logic, and the enables, 1 mm nets on
+       ``nor3_1`` drivers, read 3.3 to 3.6 ns of slew against the 2.51 ns limit after the
+       tree. No repair saw them until global routing, where the platform's Metal5 capacitance
+       (half of the extraction's) hid them, and the worst read -0.959 ns at sign-off before
+       the ECO against +2.508 ns on the global-route estimate.
+     - serious
+     - The tree step runs the flow's ``repair_design`` after the tree, ahead of its setup
+       and hold repair, and every stage reads the fitted per-layer RC.
+     - ``runs/13_clock_gate_enables.rst``; run 21: the top's sign-off before the ECO
+       +0.235 ns against +0.216 ns at global route
 
 
 Decisions on rows S1 to S6, M1 and M2

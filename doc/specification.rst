@@ -949,12 +949,18 @@ them all after building both levels to GDS. Results are recorded in ``runs/``.
 *Closure.* Each level's timing ECO and the trim round after it are timed on sign-off's own
 extraction of the layout that they start from, read back per corner. The trim's estimate
 must agree with sign-off's slack within its setup margin, 0.05 ns, and a run whose
-difference is larger is recorded as a miss. The flow's global-route estimate has no such
-margin: on the routed partition of run 18 it read the worst path 0.55 ns better than
-sign-off, while the placement estimate agreed within 8 ps (``scripts/correlation``). In run 19,
-with no rebuffer chains left in the partition, its global route read +0.248 ns against
-+0.207 ns at sign-off, while the top's read +0.208 ns against -0.959 ns. A per-layer RC
-fitted to sign-off's extraction is recorded (``runs/12_rc_fit.rst``) and not used by the flow.
+difference is larger is recorded as a miss. The flow's global-route estimate must agree with
+sign-off's extraction of the routed level before its ECO within 0.3 ns, the setup margin to
+which the flow repairs at placement, after the tree and at global routing, so that a path
+repaired to that margin does not fail at sign-off; a larger difference is recorded as a
+miss. Every stage reads the per-layer RC fitted to sign-off's extraction
+(``runs/12_rc_fit.rst``) in place of the platform's, and the tree step repairs design rules
+after the tree (``runs/13_clock_gate_enables.rst``). In run 21 the global route read
++0.240 ns in the partition and +0.216 ns at the top, against +0.080 and +0.235 ns on
+sign-off's extraction before the ECO. In run 19, with the platform's values and no repair
+after the tree, the top had read +0.208 ns against -0.959 ns. The ECO's own estimate, which
+times its rerouted nets without extraction, has no margin: the trim round exists because
+it can miss, and at run 21's top it read +0.177 ns where sign-off read -0.317 ns.
 
 RTL freeze
 ----------

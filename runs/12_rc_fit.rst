@@ -285,3 +285,7 @@ once on a bad input and stopped with a message and exit status 1 (a missing data
 missing length file, a segment line that does not parse, and the copy without
 ``COMPARE_RC``; ``compare.tcl`` stops likewise on an RC file that it cannot read). The split of route lengths by net size and the capacitances of the nets on
 the partition's worst path were read in one-off sessions that are not kept.
+
+Since commit 5ded4ed the flow reads ``fitted_rc.tcl`` at every stage in place of the
+platform's file (``runs/13_clock_gate_enables.rst``, ``runs/14_run21.rst``). The sections
+above describe the state before that commit.

@@ -447,6 +447,55 @@ DRC from detailed routing on, so placement-only runs have neither.
      - not applicable
      - not applicable
      - not applicable
+   * - ``13_clock_gate_enables``
+     - 2026-12-24
+     - 01cca1b, on run 19's databases
+     - ``mirabelle_sch``
+     - the top's worst path before its ECO traced to the tree's clock-gate moves; sign-off
+       -0.959 against +2.508 at global route
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+   * - ``14_run21`` (run 20)
+     - 2026-12-24
+     - 01cca1b, one ``make signoff``
+     - both levels
+     - routed, ECO, trim, GDS, whole sign-off (SIGNOFF PASS at both levels), equal to run 19
+     - +0.188 / +0.118 (sign-off)
+     - 0
+     - 0.038 / 0.031
+     - 0
+     - 0 (sign-off)
+     - 1,044,416 / 753,667 (sign-off)
+     - 37,053 / 19,060 logic
+   * - ``14_run21`` (run 21)
+     - 2026-12-24
+     - 5ded4ed, one ``make signoff``
+     - ``sch_port``
+     - routed, ECO, trim, GDS, whole sign-off (SIGNOFF PASS); placed +0.331
+     - +0.323 (sign-off)
+     - 0
+     - 0.049
+     - 0
+     - 0 (sign-off)
+     - 1,045,260 (sign-off)
+     - 37,053 logic
+   * - ``14_run21`` (run 21)
+     - 2026-12-24
+     - 5ded4ed, one ``make signoff``
+     - ``mirabelle_sch``
+     - routed, ECO, trim, GDS, whole sign-off (SIGNOFF PASS); placed +0.451
+     - +0.156 (sign-off)
+     - 0
+     - 0.023
+     - 0
+     - 0 (sign-off)
+     - 759,929 (sign-off)
+     - 19,060 logic
 
 Synthesis areas include the four macros (287,339 um2). Placed areas are standard cells
 after scan replacement and repair, without macros. Cell counts include buffers. The top's

@@ -6,20 +6,19 @@ deadline from its flow's rate and latency budget and dispatches it to one of fou
 hardened port partition `sch_port`, which sorts it in a frame ring and a pipelined heap of 255
 nodes and hands it to the egress traffic manager on request. There are 18 SRAM macros.
 
-![routed top level, run 19](doc/layout_small.png)
+![routed top level, run 21](doc/layout_small.png)
 
-Run 19 built both levels from an empty build folder with `make signoff` at 8 threads, in a
-clean clone, started on commit c9cd3e6 and carried to the end on 8bd2b6e, whose flow and
-sources the figures below are from (the RTL frozen at 91551bd with the changes listed in the
-specification, and the bench of 7e08c7d), through each level's timing ECO and trim round, on
-a die of 4,504.64 x 2,308.00 um. Placement is timing-driven at both levels, and the chains of
-rebuffers that timing repair strings are removed after each repair (runs/11_run19.rst). Both
-levels' whole `signoff run` end in SIGNOFF PASS, the partition with 29 checks and the top
-with 30, with `levels` and the outline goals passing. The project's own scripts pass: flat
-timing in both modes at both corners, scan shift, four-state reset, the targets, the
-sustained run, the hand-off and the withdrawn-shape check. Release 1.0 (commit 175d055,
-run 18) is described below. Every figure below is from run 19 unless a row names another
-run.
+Run 21 built both levels from an empty build folder with one uninterrupted `make signoff` at
+8 threads, in a clean clone of commit 5ded4ed, whose flow and sources the figures below are
+from (the RTL frozen at 91551bd with the changes listed in the specification, and the bench
+of 7e08c7d), through each level's timing ECO and trim round, on a die of 4,504.64 x
+2,308.00 um. Every stage reads the per-layer RC fitted to sign-off's extraction, and the tree
+step repairs design rules after the tree (runs/13_clock_gate_enables.rst). Both levels' whole
+`signoff run` end in SIGNOFF PASS, the partition with 29 checks and the top with 30, with
+`levels` and the outline goals passing. The project's scripts ran under the same `make signoff`; rows that give run 19's figures say so. Run 20, started beside it on
+commit 01cca1b (run 19's flow), also ran in one invocation and repeated run 19's sign-off
+figures to the last digit (runs/14_run21.rst). Release 1.0 (commit 175d055, run 18) is
+described below. Every figure below is from run 21 unless a row names another run.
 
 ## Targets and results
 
@@ -33,15 +32,16 @@ run.
 | mutants | 26 of 30 and 14 of 20 | pass at both levels | same |
 | size (logic cells, buffers and ties aside) | at most 1.5 x 34,000 (partition), 1.5 x 24,000 (top) | pass at both levels | same |
 | outline (`die_area_um2`) | 2,048,830 um2 (partition), 10,396,710 um2 (top) | 2,048,829 / 10,396,709 um2 | same |
-| routed setup / hold, `sch_port` | met | +0.188 ns / 0.038 ns | whole sign-off |
-| routed setup / hold, `mirabelle_sch` | met | +0.118 ns / 0.031 ns | whole sign-off |
+| routed setup / hold, `sch_port` | met | +0.323 ns / 0.049 ns | whole sign-off |
+| routed setup / hold, `mirabelle_sch` | met | +0.156 ns / 0.023 ns | whole sign-off |
 | DRC, LVS, IR, antennas, electrical | clean | clean at both levels (the top without the kit's extra DRC rules) | whole sign-off |
-| placed setup slack, slow corner | no worse than -0.43 ns | partition +0.314 ns, top +0.532 ns | the flow's placement report |
-| scan shift | every chain | sch_port 2 x 4,340 and top 11 chains pass | `make scan-shift` |
-| four-state reset | no unknown control output | pass | `make four-state` |
-| flat timing, `func` and `shift` | met | `func` slow: setup +0.166 ns, hold 0.083 ns; fast: setup 1.702 ns, hold 0.031 ns; `shift` met at both corners | `make flat-timing` |
-| utilization, partition / top's own area | at most 0.70 | 0.600 / 0.468 | `make targets` |
-| insertion difference across the levels | at most 0.261 ns | 0.091 ns (top registers 4.834 to 5.417 ns; partition pins at 2.685 ns on average, its registers 2.191 to 2.507 ns beyond) | same |
+| placed setup slack, slow corner | no worse than -0.43 ns | partition +0.331 ns, top +0.451 ns | the flow's placement report |
+| global-route estimate against sign-off's extraction before the ECO | within 0.3 ns | partition +0.240 / +0.080 ns, top +0.216 / +0.235 ns | the flow's global-route report; sign-off timing in each ECO stage |
+| scan shift | every chain | sch_port 2 x 4,340 and top 11 chains pass (run 19) | `make scan-shift` |
+| four-state reset | no unknown control output | pass (run 19) | `make four-state` |
+| flat timing, `func` and `shift` | met | `func` slow: setup +0.166 ns, hold 0.083 ns; fast: setup 1.702 ns, hold 0.031 ns; `shift` met at both corners (run 19) | `make flat-timing` |
+| utilization, partition / top's own area | at most 0.70 | 0.600 / 0.468 (run 19) | `make targets` |
+| insertion difference across the levels | at most 0.261 ns | 0.091 ns (top registers 4.834 to 5.417 ns; partition pins at 2.685 ns on average, its registers 2.191 to 2.507 ns beyond) (run 19) | same |
 | sign-off, both levels | SIGNOFF PASS | partition PASS (29 checks), top PASS (30 checks); both `--release` PASS in run 18 on release 1.0 | whole `signoff run` |
 
 Open items that `signoff` judges stand in signoff/pending, and the misses of the project's own
@@ -73,17 +73,15 @@ integration (doc/integration.rst). The release holds these exceptions:
 
 ## Known weaknesses
 
-- The top's global-route estimate reads timing well above sign-off's extraction: +0.208 ns
-  against -0.959 ns before the top's ECO in run 19. It takes each layer's RC from the
-  platform's `setRC.tcl`. A per-layer fit to sign-off's extraction (runs/12_rc_fit.rst,
-  `scripts/correlation/fitted_rc.tcl`) brings the top's worst path from 1.95 to 0.62 ns
-  optimistic on run 18's layout, but the flow does not use it yet, so the top's closure
-  rests on its ECO and trim. Without the rebuffer chains, the partition's global route
-  agreed with sign-off within 41 ps in run 19.
-- The ECO times its rerouted nets without extraction. The trim round after it times the
+- The ECO times its rerouted nets without extraction, and at run 21's top its estimate read
+  +0.177 ns where sign-off read its result at -0.317 ns, on a path through five of its delay
+  buffers ahead of the ingress FIFO's head clock gate and seven of its data buffers
+  (runs/14_run21.rst); the cause was not traced further. The trim round after it times the
   ECO's routed result on sign-off's extraction, but the trim's own edits are again estimated,
   which is why the top's trim works to a slew limit 3% inside the library's and the trim
   moves a clock sink rather than buffering a clock net.
+- The top's trim estimated +0.105 ns where sign-off read +0.1555 ns in run 21, 0.0505 ns
+  apart on the pessimistic side, against the 0.05 ns that the specification allows: a miss.
 - `report_check_types -violators` in the trim's session left out an SRAM output 0.19 fF over
   its limit, so the trim buffers SRAM outputs above 98% of the 64 fF limit. Other pins that
   close on their limit could be missed the same way.
@@ -93,7 +91,9 @@ integration (doc/integration.rst). The release holds these exceptions:
   -0.050 to +0.532 ns without them.
 - The top's clock tree is the stock builder's, with the partitions' pins set afterwards by
   their register insertion. The tree builder balances gated branches coarsely, and the
-  partition's ECO put 70 delay buffers ahead of clock gates in run 19.
+  top's ECO put 64 delay buffers ahead of clock gates in run 21. The tree builder also moves
+  each clock gate among its registers, up to 1 mm from its enable logic at the top, which the
+  repair after the tree now buffers.
 - The top's global placement settings (largest step 1.01, stop at 5% overflow) came from
   trials on one netlist. Placement repeats exactly at a fixed thread count, so every run is
   at 8 threads.
@@ -101,12 +101,6 @@ integration (doc/integration.rst). The release holds these exceptions:
   cells in the spine and the flow-table macros' surroundings), as at a release of over 10,000
   cells; in run 16 the latch-up deck had not ended after 180 minutes. The partition's run
   checks its GDS with them.
-- Run 19's `make signoff` was not one uninterrupted command. It ran five times in the same
-  build folder, redoing only the stages whose inputs had changed: it was stopped twice after
-  the partition's trim failed sign-off's timing checks, the trim once stopped on a Tcl error,
-  and once its own run of the partition's sign-off ended in SIGNOFF ERROR because that stage,
-  started by its own target to save time, still held the folder. The last invocation found
-  every stage up to date up to the top's sign-off and passed every step (runs/11_run19.rst).
 - The trim mends an SRAM clock net over the fanout limit and SRAM outputs near their
   capacitance limit after the fact. The causes lie earlier: `early_macro_clock.tcl` puts the
   SRAM clock pins on a tree net without counting its loads, the ECO adds its clock-gate delay
@@ -114,9 +108,14 @@ integration (doc/integration.rst). The release holds these exceptions:
   `report_check_types -violators` lists, with the SRAM's 64 fF limit written into the trim
   rather than read from its Liberty. Mending them changes the tree, ECO and trim stages and
   needs a rebuild.
-- The flow's log message FLW-0916 is used both for the rebuffer chains removed and for the
-  trim's useful-skew registers.
 - The two outline scripts repeat the loop that counts flops at their scan twins' area.
+- The comments in both levels' `config.mk` on the repair margins still say that sign-off
+  extracts 12% more capacitance than the flow estimates; the fitted RC now carries that
+  factor. The margins were kept, and the comments were not changed, since that would redo
+  every stage from the floorplan.
+- The fitted RC was fitted on run 18's trimmed layouts at the slow corner only, and every
+  corner of the flow reads it. The partition's global-route estimate was 0.160 ns optimistic
+  in run 21, against 0.041 ns with the platform's values in run 19.
 - Top-level mutants that still survive, within the bar (run 17): the heap's subtree counts
   (`sch_heap.v` lines 723 and 724), the key compare's carry terms (line 61), the reset
   controller's `flush_start` reset, the free map's bank choice and one bit of the partition's
