@@ -143,7 +143,39 @@ The partition's trim estimate (+0.323 ns) agreed with sign-off within 1 ps. The 
 estimate (+0.105 ns) lay 0.0505 ns below sign-off's +0.1555 ns, just outside the 0.05 ns
 that the specification allows, on the pessimistic side. It is recorded as a miss.
 
-PROJECT_SCRIPTS
+Project scripts
+---------------
+
+Both runs ended in ``make signoff: every step passed`` (exit status 0), run 20 after 251
+minutes and run 21 after 272, side by side on one machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Project script
+     - Result (run 21)
+   * - ``make scan-shift``
+     - pass: ``sch_port`` 2 chains of 4,340 flops, ``mirabelle_sch`` 11 chains
+   * - ``make four-state``
+     - pass
+   * - ``make flat-timing``
+     - pass: ``func`` slow setup +0.156 ns, hold 0.105 ns; fast setup +1.773 ns, hold
+       0.023 ns; ``shift`` met at both corners; no net unannotated; ``clk_core`` insertion
+       3.892 to 5.741 ns over both levels' registers at the slow corner
+   * - ``make targets``
+     - pass: utilization 0.601 (partition) and 0.471 (top's own area), cross-level
+       insertion difference 0.011 ns against 0.261 ns (top registers 4.994 to 5.741 ns,
+       partition pins 2.883 ns, partition registers 2.261 to 2.685 ns beyond), on
+       sign-off's extraction
+   * - placed setup target (-0.43 ns)
+     - met: partition +0.331 ns, top +0.451 ns (the flow's placement reports)
+   * - sustained run
+     - pass on the RTL and on both levels' final netlists
+   * - hand-off and withdrawn shape
+     - pass: 20 views, the stand-alone SDCs agree with the project's within 0.000 ps (41,098
+       figures of the partition and 33,240 of the top in each mode); 87 netlist, 34 LEF and
+       101 Liberty files read, none names the withdrawn shape
 
 Not done
 --------

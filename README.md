@@ -15,7 +15,7 @@ of 7e08c7d), through each level's timing ECO and trim round, on a die of 4,504.6
 2,308.00 um. Every stage reads the per-layer RC fitted to sign-off's extraction, and the tree
 step repairs design rules after the tree (runs/13_clock_gate_enables.rst). Both levels' whole
 `signoff run` end in SIGNOFF PASS, the partition with 29 checks and the top with 30, with
-`levels` and the outline goals passing. The project's scripts ran under the same `make signoff`; rows that give run 19's figures say so. Run 20, started beside it on
+`levels` and the outline goals passing. The project's scripts pass under the same `make signoff`: flat timing in both modes at both corners, scan shift, four-state reset, the targets, the sustained run, the hand-off and the withdrawn-shape check, and the command ended in `make signoff: every step passed` after 272 minutes. Run 20, started beside it on
 commit 01cca1b (run 19's flow), also ran in one invocation and repeated run 19's sign-off
 figures to the last digit (runs/14_run21.rst). Release 1.0 (commit 175d055, run 18) is
 described below. Every figure below is from run 21 unless a row names another run.
@@ -37,11 +37,11 @@ described below. Every figure below is from run 21 unless a row names another ru
 | DRC, LVS, IR, antennas, electrical | clean | clean at both levels (the top without the kit's extra DRC rules) | whole sign-off |
 | placed setup slack, slow corner | no worse than -0.43 ns | partition +0.331 ns, top +0.451 ns | the flow's placement report |
 | global-route estimate against sign-off's extraction before the ECO | within 0.3 ns | partition +0.240 / +0.080 ns, top +0.216 / +0.235 ns | the flow's global-route report; sign-off timing in each ECO stage |
-| scan shift | every chain | sch_port 2 x 4,340 and top 11 chains pass (run 19) | `make scan-shift` |
-| four-state reset | no unknown control output | pass (run 19) | `make four-state` |
-| flat timing, `func` and `shift` | met | `func` slow: setup +0.166 ns, hold 0.083 ns; fast: setup 1.702 ns, hold 0.031 ns; `shift` met at both corners (run 19) | `make flat-timing` |
-| utilization, partition / top's own area | at most 0.70 | 0.600 / 0.468 (run 19) | `make targets` |
-| insertion difference across the levels | at most 0.261 ns | 0.091 ns (top registers 4.834 to 5.417 ns; partition pins at 2.685 ns on average, its registers 2.191 to 2.507 ns beyond) (run 19) | same |
+| scan shift | every chain | sch_port 2 x 4,340 and top 11 chains pass | `make scan-shift` |
+| four-state reset | no unknown control output | pass | `make four-state` |
+| flat timing, `func` and `shift` | met | `func` slow: setup +0.156 ns, hold 0.105 ns; fast: setup 1.773 ns, hold 0.023 ns; `shift` met at both corners | `make flat-timing` |
+| utilization, partition / top's own area | at most 0.70 | 0.601 / 0.471 | `make targets` |
+| insertion difference across the levels | at most 0.261 ns | 0.011 ns (top registers 4.994 to 5.741 ns; partition pins at 2.883 ns on average, its registers 2.261 to 2.685 ns beyond) | same |
 | sign-off, both levels | SIGNOFF PASS | partition PASS (29 checks), top PASS (30 checks); both `--release` PASS in run 18 on release 1.0 | whole `signoff run` |
 
 Open items that `signoff` judges stand in signoff/pending, and the misses of the project's own
