@@ -15,7 +15,10 @@ of 7e08c7d), through each level's timing ECO and trim round, on a die of 4,504.6
 2,308.00 um. Every stage reads the per-layer RC fitted to sign-off's extraction, and the tree
 step repairs design rules after the tree (runs/13_clock_gate_enables.rst). Both levels' whole
 `signoff run` end in SIGNOFF PASS, the partition with 29 checks and the top with 30, with
-`levels` and the outline goals passing. The project's scripts pass under the same `make signoff`: flat timing in both modes at both corners, scan shift, four-state reset, the targets, the sustained run, the hand-off and the withdrawn-shape check, and the command ended in `make signoff: every step passed` after 272 minutes. Run 20, started beside it on
+`levels` and the outline goals passing. The project's scripts pass under the same
+`make signoff`: flat timing in both modes at both corners, scan shift, four-state reset, the
+targets, the sustained run, the hand-off and the withdrawn-shape check, and the command ended
+in `make signoff: every step passed` after 272 minutes. Run 20, started beside it on
 commit 01cca1b (run 19's flow), also ran in one invocation and repeated run 19's sign-off
 figures to the last digit (runs/14_run21.rst). Release 1.0 (commit 175d055, run 18) is
 described below. Every figure below is from run 21 unless a row names another run.
@@ -88,7 +91,7 @@ integration (doc/integration.rst). The release holds these exceptions:
 - The top's placement follows no regions. Fences by unit (trial in run 18) made global
   placement diverge, because the west units hold most of the top's area and the strip under
   the flow table is 142 um high. Timing-driven placement took the top's placed slack from
-  -0.050 to +0.532 ns without them.
+  -0.050 ns (run 18) to +0.532 ns (run 19) without them.
 - The top's clock tree is the stock builder's, with the partitions' pins set afterwards by
   their register insertion. The tree builder balances gated branches coarsely, and the
   top's ECO put 64 delay buffers ahead of clock gates in run 21. The tree builder also moves
