@@ -6,8 +6,22 @@ foreach name {MOVED_FROM MOVED_TO} {
         exit 1
     }
 }
-set min_um [expr {[info exists ::env(MOVED_MIN)] ? $::env(MOVED_MIN) : 20.0}]
-set count [expr {[info exists ::env(MOVED_COUNT)] ? $::env(MOVED_COUNT) : 40}]
+set min_um 20.0
+set count 40
+if {[info exists ::env(MOVED_MIN)]} {
+    set min_um $::env(MOVED_MIN)
+}
+if {[info exists ::env(MOVED_COUNT)]} {
+    set count $::env(MOVED_COUNT)
+}
+if {![string is double -strict $min_um] || $min_um < 0} {
+    puts stderr "moved_cells: MOVED_MIN is not a distance in um: $min_um"
+    exit 1
+}
+if {![string is integer -strict $count] || $count < 1} {
+    puts stderr "moved_cells: MOVED_COUNT is not a positive count: $count"
+    exit 1
+}
 
 set before [odb::dbDatabase_create]
 odb::read_db $before $::env(MOVED_FROM)
