@@ -126,8 +126,15 @@ early-mirabelle_sch:
 SIGNOFF_INPUTS = $(wildcard rtl/*.v tb/*.sv design.json designs/*.json signoff/* constraints/*.sdc)
 STAMPS := build/flow/stamps
 
+# the partition's sign-off (an hour, most of it DRC) runs beside the top's flow, which needs only
+# the partition's trimmed views
 signoff:
-	$(FLOW) trim-mirabelle_sch
+	$(FLOW) trim-sch_port views-sch_port
+	@mkdir -p $(SIGNOFF_OUT); \
+	$(MAKE) --no-print-directory signoff-sch_port > $(SIGNOFF_OUT)/sch_port.make.log 2>&1 & port=$$!; \
+	$(FLOW) trim-mirabelle_sch; top=$$?; \
+	wait $$port; \
+	[ $$top -eq 0 ] || { echo "make signoff: the top's flow failed"; exit 1; }
 	@failed=; \
 	for level in sch_port mirabelle_sch; do \
 	    $(MAKE) --no-print-directory signoff-$$level; \
