@@ -159,4 +159,17 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 ::eco_electrical second
 eco_report electrical
 
+# the edits above are timed with ideal wires on new nets, and legalisation moved the buffers that
+# went in beside slow drivers 50 to 87 um out of full rows (run 21: +0.177 ns here, -0.317 ns at
+# sign-off), so the result is legalised and estimated, and then repaired once more on that estimate
+::eco_legalise
+::eco_estimate
+eco_report legalised
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+::eco_electrical estimated
+::eco_legalise
+::eco_estimate
+eco_report estimated
+
 source [file join [file dirname [info script]] eco_commit.tcl]

@@ -1,37 +1,8 @@
-# only new and resized cells move in legalisation; the strip under the top's flow table is full,
-# and the stock limit of 100 rows and 500 sites left 44 new buffers unplaced there (run 11)
-set moved {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[info exists routed_master($name)] && $routed_master($name) eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend moved $inst
-        }
-    }
-}
-detailed_placement -max_displacement {2000 200}
-foreach inst $moved {
-    $inst setPlacementStatus PLACED
-}
+::eco_legalise
 check_placement -verbose
 
 # wires of every net on a new, resized or moved cell are routed again
-set changed_nets {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[info exists routed_master($name)]
-        && $routed_master($name) eq [[$inst getMaster] getName]
-        && $routed_origin($name) eq [$inst getOrigin]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            dict set changed_nets [$net getName] $net
-        }
-    }
-}
+set changed_nets [::eco_changed_nets]
 foreach name $chain_nets {
     set net [$block findNet $name]
     if {$net ne "NULL"} {

@@ -103,3 +103,58 @@ proc ::eco_electrical {label} {
     utl::info FLW 912 "ECO $label: [llength $nets] nets over an electrical limit buffered"
     return $nets
 }
+
+# only new and resized cells move in legalisation; the strip under the top's flow table is full,
+# and the stock limit of 100 rows and 500 sites left 44 new buffers unplaced there (run 11)
+proc ::eco_legalise {} {
+    global block routed_master
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[info exists routed_master($name)] && $routed_master($name) eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement -max_displacement {2000 200}
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+proc ::eco_changed_nets {} {
+    global block routed_master routed_origin
+    set nets {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[info exists routed_master($name)]
+            && $routed_master($name) eq [[$inst getMaster] getName]
+            && $routed_origin($name) eq [$inst getOrigin]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    return $nets
+}
+
+# a net that the ECO makes or splits has no extraction of its own: a new net times as an ideal
+# wire, and a split net keeps its routed RC on the old driver, so every net on a new, resized
+# or moved cell is estimated from the placement
+proc ::eco_estimate {} {
+    set nets [::eco_changed_nets]
+    dict for {name net} $nets {
+        set sta_net [get_nets -quiet $name]
+        if {[llength $sta_net] != 1} {
+            utl::error FLW 946 "ECO: no single timing net for $name"
+        }
+        est::estimate_parasitic_net $sta_net
+    }
+    sta::delays_invalid
+    utl::info FLW 947 "ECO: [dict size $nets] changed nets estimated from the placement"
+}
