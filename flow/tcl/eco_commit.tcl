@@ -2,7 +2,7 @@
 check_placement -verbose
 
 # wires of every net on a new, resized or moved cell are routed again
-set changed_nets [::eco_changed_nets]
+set changed_nets [::eco_changed_nets SIGNAL]
 foreach name $chain_nets {
     set net [$block findNet $name]
     if {$net ne "NULL"} {

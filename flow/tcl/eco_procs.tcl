@@ -123,7 +123,7 @@ proc ::eco_legalise {} {
     }
 }
 
-proc ::eco_changed_nets {} {
+proc ::eco_changed_nets {types} {
     global block routed_master routed_origin
     set nets {}
     foreach inst [$block getInsts] {
@@ -135,7 +135,7 @@ proc ::eco_changed_nets {} {
         }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            if {$net ne "NULL" && [$net getSigType] in $types} {
                 dict set nets [$net getName] $net
             }
         }
@@ -145,9 +145,9 @@ proc ::eco_changed_nets {} {
 
 # a net that the ECO makes or splits has no extraction of its own: a new net times as an ideal
 # wire, and a split net keeps its routed RC on the old driver, so every net on a new, resized
-# or moved cell is estimated from the placement
+# or moved cell is estimated from the placement, the delay buffers ahead of clock gates too
 proc ::eco_estimate {} {
-    set nets [::eco_changed_nets]
+    set nets [::eco_changed_nets {SIGNAL CLOCK}]
     dict for {name net} $nets {
         set sta_net [get_nets -quiet $name]
         if {[llength $sta_net] != 1} {
