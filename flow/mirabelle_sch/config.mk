@@ -52,9 +52,14 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PLACE_DENSITY ?= 0.60
 export MAX_PLACE_STEP_COEF = 1.01
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/tcl/mirabelle_sch_global_place.tcl
-# fences by unit for global placement (tcl/mirabelle_sch_regions.tcl) are off: at 0.60 inside
-# each fence the west units took the spine up to 2,656 um and placement diverged at its first
-# step (GPL-0304, trial on the partition's placed views, runs/09_run18.rst)
+# fences by unit for global placement (tcl/mirabelle_sch_regions.tcl) are off. The placer
+# charges the core's whole area without rows (8.96 mm2 under the partitions and the flow table)
+# to each fence, whose own area is far smaller, so every fence starts with negative free area,
+# its target density becomes -0.01 (GPL-0302) and placement diverges at its first step
+# (GPL-0304). This held at a fill of 0.55 as at 0.60, and with the partitions and the table
+# hidden from the placer. Units gathered into their regions as the seed of a second placement
+# were spread again by its first iterations (ingress FIFO over 31 to 2,387 um), and the placed
+# slack fell from +0.451 to +0.102 ns on run 21's floorplan.
 export TOP_FENCES ?= 0
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/tcl/mirabelle_sch_pins.tcl
 # port buffers drive nets of 140 to 170 fF across the spine, where the stock buf_1 took 0.74 ns
