@@ -52,9 +52,14 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PLACE_DENSITY ?= 0.60
 export MAX_PLACE_STEP_COEF = 1.01
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/tcl/mirabelle_sch_global_place.tcl
-# fences by unit for global placement (tcl/mirabelle_sch_regions.tcl) are off: at 0.60 inside
-# each fence the west units took the spine up to 2,656 um and placement diverged at its first
-# step (GPL-0304, trial on the partition's placed views, runs/09_run18.rst)
+# fences by unit for global placement (tcl/mirabelle_sch_regions.tcl) are off. The placer
+# charges the core's whole area without rows (8.96 mm2 under the partitions and the flow table)
+# to each fence, whose own area is far smaller, so every fence starts with negative free area,
+# its target density becomes -0.01 (GPL-0302) and placement diverges at its first step
+# (GPL-0304). This held at a fill of 0.55 as at 0.60, and with the partitions and the table
+# hidden from the placer. Units gathered into their regions as the seed of a second placement
+# were spread again by its first iterations (ingress FIFO over 31 to 2,387 um), and the placed
+# slack fell from +0.451 to +0.102 ns on run 21's floorplan.
 export TOP_FENCES ?= 0
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/tcl/mirabelle_sch_pins.tcl
 # port buffers drive nets of 140 to 170 fF across the spine, where the stock buf_1 took 0.74 ns
@@ -63,6 +68,13 @@ export IO_PLACER_H = Metal3 Metal5
 export IO_PLACER_V = Metal2 Metal4
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/tcl/mirabelle_sch_unfence.tcl
+# the timing-driven placement diverges late (GPL-0324) and returns to its snapshot at 18%
+# overflow, which left the spine's sections between 0.385 and 0.644 dense on run 21's floorplan;
+# a second pass from the core's centre, keeping the first pass's buffers, reached 5% overflow
+# with every section between 0.520 and 0.588, and setup went from +0.451 to +0.699 ns placed,
+# +0.251 to +0.303 ns after the tree and +0.216 to +0.297 ns at global route, for 2.7% more wire
+# and 0.7% more cell area
+export TOP_SECOND_PLACEMENT ?= 1
 export SCAN_CHAINS = clk_core:8 clk_core:9 clk_pp:10
 export POST_RESIZE_TCL = $(FLOW_DIR)/tcl/place_repair.tcl
 export PLACE_REPAIR_TIMING ?= 1
