@@ -176,7 +176,7 @@ place-mirabelle_sch: floorplan-mirabelle_sch
 cts-mirabelle_sch: place-mirabelle_sch
 	$(RUN) $(TOP_STAMPS)/cts "$(ORFS) $(TOP_ARGS) do-cts" \
 	    $(TOP_STAMPS)/place $(FLOW)/mirabelle_sch/config.mk \
-	    $(call hooks,$(CTS_HOOKS) mirabelle_sch_cts wide_legalisation partition_clock_pins) $(PROJECT)/constraints/mirabelle_sch.sdc
+	    $(call hooks,$(CTS_HOOKS) mirabelle_sch_trunk mirabelle_sch_trunk_taps mirabelle_sch_cts wide_legalisation partition_clock_pins) $(PROJECT)/constraints/mirabelle_sch.sdc
 
 grt-mirabelle_sch: cts-mirabelle_sch
 	$(RUN) $(TOP_STAMPS)/grt "$(ORFS) $(TOP_ARGS) do-grt" \

@@ -88,6 +88,8 @@ export CTS_BUF_DISTANCE = 100
 # global route not converged); with buf_8, -0.76 ns and 17 overflows (run 14)
 export CTS_BUF_LIST = sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
+# clk_core runs on the project's trunk, and the builder grows the leaves from its taps
+export PRE_CTS_TCL = $(FLOW_DIR)/tcl/mirabelle_sch_trunk.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/tcl/mirabelle_sch_cts.tcl
 export SCH_PORT_INSERTION = $(PORT_VIEWS)/sch_port_insertion.txt
 

@@ -69,6 +69,30 @@ proc ::tree_path {iterm} {
 }
 
 set block [ord::get_db_block]
+
+# on the trunk the east partitions' pins are the latest, and the top's registers are brought to
+# them by a delay chain at the root of the register tree
+set register_root [$block findInst trunk_register_root]
+if {$register_root ne "NULL"} {
+    set latest 0.0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "sch_port"} {
+            set latest [expr {max($latest, [::pin_arrival [$inst getName] clk_core])}]
+        }
+    }
+    lassign [$register_root getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set before [::top_register_middle]
+    set count 0
+    while {[::top_register_middle] - $port_middle < $latest - 0.05 && $count < 40} {
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [sta::find_pin trunk_register_root/A] \
+            -location $location -buffer_name trunk_register_delay -net_name trunk_register_delay
+        incr count
+    }
+    utl::info FLW 959 [format "top registers middle from %.3f ns to %.3f ns by %d buffers, latest partition pin at %.3f ns" \
+        $before [::top_register_middle] $count $latest]
+}
+
 set top_middle [::top_register_middle]
 set target [expr {$top_middle - $port_middle}]
 utl::info FLW 954 [format "top registers middle %.3f ns, partition middle %.3f ns from its pin: pins wanted at %.3f ns" \
