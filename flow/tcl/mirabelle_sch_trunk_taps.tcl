@@ -70,6 +70,62 @@ if {[dict size $taps] == 0} {
     utl::error FLW 974 "no trunk tap found"
 }
 
+# a tap far behind the others of its clock (the ingress FIFO's head gate, whose registers span
+# 1.8 mm) would set the arrival that every other tap is padded to, so it is moved up the trunk
+# instead, by as many stages as still leave it 0.1 ns after the median
+set arrivals [::register_arrivals]
+foreach clock {clk_core clk_pp} {
+    set middles {}
+    dict for {name tap} $taps {
+        if {[lindex $tap 0] eq $clock} {
+            lappend middles [list $name [::tap_middle [lindex $tap 1] $arrivals]]
+        }
+    }
+    set middles [lsort -real -index 1 $middles]
+    set median [lindex $middles [expr {[llength $middles] / 2}] 1]
+    foreach entry $middles {
+        lassign $entry name middle
+        set excess [expr {$middle - $median - 0.1}]
+        if {$excess < 0.15} {
+            continue
+        }
+        set input [[$block findInst $name] findITerm A]
+        set start ""
+        set chosen ""
+        set net [$input getNet]
+        while {1} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || ![regexp {^trunk_(level\d+_\d+_\d+|register_root)$} [$driver getName]]} {
+                break
+            }
+            set arrival [get_property [sta::find_pin [$driver getName]/X] arrival_max_rise]
+            if {$start eq ""} {
+                set start $arrival
+            } elseif {$start - $arrival > $excess} {
+                break
+            } else {
+                set chosen $net
+            }
+            if {[$driver getName] eq "trunk_register_root"} {
+                break
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+        if {$chosen ne ""} {
+            $input disconnect
+            $input connect $chosen
+            utl::info FLW 978 [format "%s %.3f ns behind its clock's median, moved up the trunk to %s" \
+                $name [expr {$middle - $median}] [$chosen getName]]
+        }
+    }
+}
+estimate_parasitics -placement
+
 # a buffer of the chain adds about 0.1 ns
 set added 0
 for {set pass 0} {$pass < 4} {incr pass} {
