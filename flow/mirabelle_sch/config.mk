@@ -79,9 +79,9 @@ export SCAN_CHAINS = clk_core:8 clk_core:9 clk_pp:10
 export POST_RESIZE_TCL = $(FLOW_DIR)/tcl/place_repair.tcl
 export PLACE_REPAIR_TIMING ?= 1
 export PLACE_REPAIR_ITERATIONS ?= 300
-# sign-off extracts the slow corner with 12% more capacitance than the flow estimates, and the
-# partition's routed paths came out 0.6 ns below their global-route slack (run 7), so repair
-# keeps margins on setup slack, slew and capacitance; a hold margin of 0.15 ns cost 4,273 hold
+# the global-route estimate on the fitted RC agrees with sign-off's extraction within 0.3 ns
+# (runs/14_run21.rst), so repair keeps that margin on setup slack, and margins on slew and
+# capacitance; a hold margin of 0.15 ns cost 4,273 hold
 # buffers and 0.47 ns of setup after the tree (run 8), so hold keeps 0.05 ns and the routed
 # stragglers go to the ECO
 export SETUP_SLACK_MARGIN = 0.3
