@@ -53,7 +53,7 @@ TOP_SLOW_LIBS = $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
         synth-sch_port floorplan-sch_port place-sch_port cts-sch_port grt-sch_port route-sch_port final-sch_port \
         views-sch_port cts-mirabelle_sch grt-mirabelle_sch route-mirabelle_sch final-mirabelle_sch check-sch_port floorplan-check-sch_port \
         synth-mirabelle_sch floorplan-mirabelle_sch place-mirabelle_sch check-mirabelle_sch floorplan-check-mirabelle_sch \
-        image-sch_port image-mirabelle_sch ci-sch_port test-floorplan-check test-check-level \
+        image-sch_port image-mirabelle_sch image-trunk-mirabelle_sch ci-sch_port test-floorplan-check test-check-level \
         ci-synth-mirabelle_sch print-ci-place-sch_port print-ci-synth-mirabelle_sch
 
 # kit set-up
@@ -259,6 +259,9 @@ image-sch_port: place-sch_port
 
 image-mirabelle_sch: place-mirabelle_sch
 	$(call IMAGE,$(TOP_RESULTS)/3_place.odb,$(TOP_REPORTS)/mirabelle_sch_place.png)
+
+image-trunk-mirabelle_sch: cts-mirabelle_sch
+	IMAGE_NETS='trunk_*' $(call IMAGE,$(TOP_RESULTS)/4_cts.odb,$(TOP_REPORTS)/mirabelle_sch_trunk.png)
 
 # CI: the partition through placement in a folder of its own, without the timing repair that the
 # checks do not need
