@@ -70,11 +70,12 @@ export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/tcl/mirabelle_sch_unfence.tcl
 # the timing-driven placement diverges late (GPL-0324) and returns to its snapshot at 18%
 # overflow, which left the spine's sections between 0.385 and 0.644 dense on run 21's floorplan;
-# a second pass from the core's centre, keeping the first pass's buffers, reached 5% overflow
-# with every section between 0.520 and 0.588, and setup went from +0.451 to +0.699 ns placed,
-# +0.251 to +0.303 ns after the tree and +0.216 to +0.297 ns at global route, for 2.7% more wire
-# and 0.7% more cell area
-export TOP_SECOND_PLACEMENT ?= 1
+# a second pass from the core's centre reached 5% overflow with every section between 0.520 and
+# 0.588, and setup went from +0.451 to +0.699 ns placed and +0.216 to +0.305 ns at global route
+# (run 22); it is off, because it spread the ingress FIFO's clk_pp pin registers over 1.3 mm, and
+# the tree builder hung them on leaf nets whose clock slew broke sign-off's 150 ps at the typical
+# corner (240 ps at 8 registers, run 22), with the stock tree as with the trunk
+export TOP_SECOND_PLACEMENT ?= 0
 export SCAN_CHAINS = clk_core:8 clk_core:9 clk_pp:10
 export POST_RESIZE_TCL = $(FLOW_DIR)/tcl/place_repair.tcl
 export PLACE_REPAIR_TIMING ?= 1

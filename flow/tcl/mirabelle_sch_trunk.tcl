@@ -8,7 +8,7 @@ proc ::trunk_buffer {name master x y input} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set inst [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm X] connect $output

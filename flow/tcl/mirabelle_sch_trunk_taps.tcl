@@ -157,7 +157,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
         for {set i 0} {$i < max(1, round($gap / 0.1))} {incr i} {
             insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [sta::find_pin $name/A] \
                 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                -buffer_name ${name}_delay -net_name ${name}_delay
+                -buffer_name ${name}_delay -net_name ${name}_delay_net
             incr inserted
         }
     }

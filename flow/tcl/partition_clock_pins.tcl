@@ -86,7 +86,7 @@ if {$register_root ne "NULL"} {
     set count 0
     while {[::top_register_middle] - $port_middle < $latest - 0.05 && $count < 40} {
         insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [sta::find_pin trunk_register_root/A] \
-            -location $location -buffer_name trunk_register_delay -net_name trunk_register_delay
+            -location $location -buffer_name trunk_register_delay -net_name trunk_register_delay_net
         incr count
     }
     utl::info FLW 959 [format "top registers middle from %.3f ns to %.3f ns by %d buffers, latest partition pin at %.3f ns" \
