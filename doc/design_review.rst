@@ -1,11 +1,11 @@
 Mirabelle-SCH design review
 ===========================
 
-The architecture was reviewed twice by reading, against the requirements, by reviewers who
-had no part in it. Each finding came with a concrete failing case. The table keeps the
+The architecture was reviewed twice against the requirements. Each finding came with a
+concrete failing case. The table keeps the
 result: rows 1 to 18 are the first review, rows S1 to S6 the second, which changed the
 architecture. Rows M1 and M2 were found with the reference model after the second review, and rows C1 to
-C6 in the closure of run 18, row C7 in run 19 and row C8 in run 21.
+C6 in the closure of run 18, row C7 in run 19, row C8 in run 21 and row C9 in run 22.
 Testbench runs are named by their plusargs, model tests by their name in ``tests/model``.
 
 .. list-table::
@@ -225,37 +225,52 @@ Testbench runs are named by their plusargs, model tests by their name in ``tests
        read +0.074 ns and sign-off -1.425 ns, and the ECO estimated the partition at
        -0.602 ns against -0.133 ns at sign-off, so repair worked on the wrong paths.
      - serious
-     - An ECO session that reads sign-off's extraction agrees with it exactly, and only its
-       rerouted nets are estimated. A trim round after the ECO times the ECO's routed result
-       on sign-off's extraction, and its estimate must agree within 0.05 ns. Every stage
-       reads the per-layer RC fitted to sign-off's extraction in place of the platform's,
-       and the tree step repairs design rules after the tree (row C8). The global-route
-       estimate must agree with sign-off's extraction before the ECO within 0.3 ns, the
-       repair's setup margin. The ECO's own estimate has no margin and missed by 0.494 ns
-       at the top in run 21, a listed miss.
+     - An ECO session that reads sign-off's extraction agrees with it exactly. The nets that
+       the ECO adds, splits or moves have no extraction, so it legalises its cells,
+       estimates every such net from the placement, clock nets too, repairs once more on
+       that estimate and reports it. That estimate must agree with sign-off's extraction of
+       the ECO's routed result within 0.15 ns, the ECO's setup margin. A trim round after
+       the ECO times its routed result on sign-off's extraction, and its estimate must agree
+       within 0.05 ns. Every stage reads the per-layer RC fitted to sign-off's extraction in
+       place of the platform's, and the tree step repairs design rules after the tree (row
+       C8). The global-route estimate must agree with sign-off's extraction before the ECO
+       within 0.3 ns, the repair's setup margin.
      - run 18 (``runs/10_run18.rst``): trim estimate within 25 ps at both levels; fit in
        ``runs/12_rc_fit.rst``; run 21 (``runs/14_run21.rst``): global route +0.240 and
-       +0.216 ns against +0.080 and +0.235 ns at sign-off (partition, top)
+       +0.216 ns against +0.080 and +0.235 ns at sign-off (partition, top); run 22
+       (``runs/15_run22.rst``): ECO estimate +0.323 and +0.170 ns against +0.323 and
+       +0.252 ns at sign-off (partition in run 22, top in run 23); the top's global route
+       in run 23 read +0.303 ns against -0.189 ns, a listed miss
    * - C2
      - The top's tree balanced each partition's clock pin like any sink, and the
        partition's own 1.7 to 2.8 ns of insertion came on top. Flat timing read
        ``clk_core`` insertion of 3.48 to 5.52 ns over both levels and missed hold by
        0.048 ns.
      - serious
-     - Each partition's clock pin is set after the tree by the partition's register
-       insertion, which its views now carry, so that the middles of both levels' register
-       arrivals agree. The trunk itself stays the stock builder's, which is a listed miss.
+     - ``clk_core`` runs on a trunk of ``buf_16`` along the spine, with one tap for each
+       of eight sections and buffers of their own for the clock gates, placed beside their
+       registers (``flow/tcl/mirabelle_sch_trunk.tcl``). The tree builder grows the leaves
+       from the taps, every tap is padded to its clock's latest middle arrival, and each
+       partition's clock pin is set after the tree by the partition's register insertion,
+       which its views carry, so that the middles of both levels' register arrivals agree.
+       ``clk_pp`` has a root, a register tap and gate taps.
      - run 18: cross-level difference 0.044 ns against 0.261 ns (``make targets``), flat
-       timing met in both modes at both corners
+       timing met in both modes at both corners; run 23 (``runs/15_run22.rst``): top registers 4.26 to 4.52 ns after the tree against 5.15 to 6.26 ns, 66 hold buffers against 1,255, flat insertion 3.01 to 4.65 ns against 3.89 to 5.74 ns; the cross-level difference was 0.285 ns against 0.261 ns, a listed miss
    * - C3
      - The ingress FIFO spreads over 2.2 mm of the spine, and its read path carried the
        top's worst endpoints.
      - minor
-     - Global placement is timing-driven. Placement by region is not done: fences by unit
-       made placement diverge (run 18 trial), because the west units hold most of the top's
-       area and the strip under the flow table is 142 um high. The placement report gives
-       density by section and unit spans.
-     - run 19: top placed +0.532 ns (run 18: -0.050 ns); spine report
+     - Global placement is timing-driven. Placement by region is not done, because the
+       placer charges the core's whole area without rows (8.96 mm2) to every fence, so each
+       fence's target density is negative (GPL-0302) and placement diverges at its first
+       step (GPL-0304), at any fill and with the partitions and the table hidden from it.
+       Units gathered into their regions as a seed were spread again, and placed slack fell
+       from +0.451 to +0.102 ns. A second placement from the core's centre levelled the
+       spine but spread the ``clk_pp`` pin registers, whose leaf clock slews failed
+       sign-off (run 22), so it is off. A listed miss (``project:placement:regions`` in
+       signoff/pending).
+     - run 19: top placed +0.532 ns (run 18: -0.050 ns); run 22: placed +0.699 ns with the
+       second placement, spine sections 0.520 to 0.588 dense (run 21: 0.385 to 0.644)
    * - C4
      - The heap's level-6 macro read missed setup by 0.133 ns at sign-off, and placement
        read -1.417 ns. The placed path was not the macro read but a chain of 52 rebuffers
@@ -299,6 +314,18 @@ Testbench runs are named by their plusargs, model tests by their name in ``tests
        and hold repair, and every stage reads the fitted per-layer RC.
      - ``runs/13_clock_gate_enables.rst``; run 21: the top's sign-off before the ECO
        +0.235 ns against +0.216 ns at global route
+   * - C9
+     - The ECO timed a net that it made as an ideal wire, left a split net's routed RC on
+       the old driver, and judged its result before legalisation, which moved its buffers
+       beside slow drivers 50 to 87 um. At run 21's top it estimated +0.177 ns where
+       sign-off read -0.317 ns on ``head_data[60]`` to ``refuses[26]``: 0.205 ns of the
+       difference came from the moves and 0.347 ns from the placement estimate against the
+       routed extraction, while the missing parasitics were 0.058 ns pessimistic.
+     - serious
+     - After its repairs the ECO legalises, estimates every net on a new, resized or moved
+       cell from the placement, repairs setup, hold and electrical limits once more on that
+       estimate, and reports it as its result (row C1).
+     - replay of run 21's ECO (``runs/15_run22.rst``); partition ECO estimate +0.323 ns against +0.323 ns at sign-off (run 22), top +0.170 ns against +0.252 ns (run 23)
 
 
 Decisions on rows S1 to S6, M1 and M2

@@ -86,8 +86,8 @@ Both clocks enter on the west edge. Because the budgets of the interface documen
 from the mean clock arrival at the block's port registers, the chip's clock tree must
 balance the clock at the block's clock pins with the clock of the packet processor and of
 the traffic manager within the skew that the chip allows for those interfaces. The
-block's own ``clk_core`` tree reaches its registers 3.86 to 5.54 ns after the clock pin at
-the slow corner and 1.70 to 2.36 ns at the fast corner (flat timing of run 18), and the
+block's own ``clk_core`` tree reaches its registers 3.01 to 4.65 ns after the clock pin at
+the slow corner and 1.37 to 2.02 ns at the fast corner (flat timing of run 23), and the
 timing views carry that insertion delay.
 In scan shift both clocks are driven at 25 MHz.
 
@@ -272,11 +272,12 @@ must also keep these rules:
 * TopMetal2 straps across every partition, joined to its TopMetal1 straps.
 * A diode (``sg13g2_antennanp``) at each partition input pin and at every gate that a
   partition output drives, because the abstract has no antenna figures.
-* The ``clk_core`` tree balanced against the partition's own register insertion, 2.18 to
-  2.63 ns from its clock pin on sign-off's extraction (run 18). The views carry its middle
-  in ``sch_port_insertion.txt``, and the top delays or advances each partition's clock pin
-  so that the middles of both levels' register arrivals agree within 0.261 ns (0.044 ns in
-  run 18).
+* The ``clk_core`` tree balanced against the partition's own register insertion, 2.26 to
+  2.69 ns from its clock pin on sign-off's extraction (run 22). The views carry its middle in
+  ``sch_port_insertion.txt``. Each partition's clock pin hangs on a buffer of its own on the
+  top's trunk, the top delays its own registers to meet the latest pin, and each earlier
+  pin is delayed, so that the middles of both levels' register arrivals agree within
+  0.261 ns (0.285 ns in run 23, a miss that is still open).
 
 A partition gives 60% of the ``clk_core`` period (5.217 ns) outside on every spine port,
 40% (3.478 ns) on ``rst_core_n``, and 40% of the period on its scan ports in every mode

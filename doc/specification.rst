@@ -826,22 +826,34 @@ TopMetal2. The top routes signals up to TopMetal1 and carries its power on TopMe
 Static IR drop is limited to 3% per rail, split as 1.5% in each partition's grid and 1.5%
 in the top's grid, because the drops of the two levels add.
 
-The top's ``clk_core`` tree drives the partitions' clock pins, the flow-table macros and
-the top's registers, balanced against the insertion delay in the partition's timing view.
-The partition's views carry the middle of its register insertion from its clock pin at the
-slow corner (``sch_port_insertion.txt``, written with the slow model). Once the stock tree
-is built, each partition's clock pin is taken from the highest tree net that still reaches
-the pin no earlier than the top registers' middle arrival less that insertion, through a
-``sg13g2_buf_8`` beside that net's driver (``flow/tcl/partition_clock_pins.tcl``). The
-middles of the two levels' register arrivals may differ by at most the setup uncertainty,
-0.261 ns, which ``make targets`` measures with the top tree's delay to the pins included.
-``clk_pp`` drives only the west-edge FIFO halves, ``in_ready``, the response register and
-the reset handshake. In the partition, the clock pins of the heap's two 64x64 macros are
+The top's ``clk_core`` runs on a trunk of ``sg13g2_buf_16`` from a root buffer at its pin
+(``flow/tcl/mirabelle_sch_trunk.tcl``, ahead of the tree builder). A feed along the strip
+under the flow table, with a buffer at most every 550 um, reaches the partitions' clock
+pins, each of which hangs on a ``sg13g2_buf_8`` of its own. From the feed's node nearest
+the middle of the spine, a balanced binary tree reaches eight sections of the spine. Each
+section has one tap for its registers and the flow-table macros, from which the tree
+builder grows the leaves (``clock_tree_synthesis -clk_nets``), and the section's clock
+gates are placed at the middle of their registers and fed by eights from buffers of their
+own. After the tree, every tap is padded by buffers to the latest middle arrival of its
+clock (``flow/tcl/mirabelle_sch_trunk_taps.tcl``), except that a tap far behind the others
+is moved up the trunk first. The partition's views carry the middle of its register
+insertion from its clock pin at the slow corner (``sch_port_insertion.txt``, written with
+the slow model). The top's registers are then delayed at the root of their tree until
+their middle arrival is that of the registers behind the latest partition pin, and each
+earlier partition pin is delayed to the top registers' middle arrival less that insertion
+(``flow/tcl/partition_clock_pins.tcl``). The east partitions' pins lie about 4 mm from the
+clock port, which sets the top's insertion. The middles of the two levels' register
+arrivals may differ by at most the setup uncertainty, 0.261 ns, which ``make targets``
+measures with the top tree's delay to the pins included. ``clk_pp`` drives only the
+west-edge FIFO halves, ``in_ready``, the response register and the reset handshake. It has
+a root buffer at its pin, one tap for its free registers and buffers of their own for its
+clock gates. In the partition, the clock pins of the heap's two 64x64 macros are
 taken from the tree ahead of the delay buffers that would balance them against the
 registers, about 1 ns earlier. Their reads into the heap's stage registers gain that time,
 and their inputs lose it. In run 12 the worst input, ``A_MEN`` of level 6, kept 0.39 ns of
-setup slack at the slow corner. Insertion delay and
-skew across the levels were measured by flat timing on run 15 (``runs/``).
+setup slack at the slow corner. Flat timing reports the insertion over both levels'
+registers and its spread (``make flat-timing``). In run 23 the
+insertion was 3.01 to 4.65 ns at the slow corner.
 
 Verification
 ------------
@@ -947,20 +959,20 @@ the targets that the command does not measure (``scripts/targets``). ``make sign
 them all after building both levels to GDS. Results are recorded in ``runs/``.
 
 *Closure.* Each level's timing ECO and the trim round after it are timed on sign-off's own
-extraction of the layout that they start from, read back per corner. The trim's estimate
-must agree with sign-off's slack within its setup margin, 0.05 ns, and a run whose
-difference is larger is recorded as a miss. The flow's global-route estimate must agree with
-sign-off's extraction of the routed level before its ECO within 0.3 ns, the setup margin to
-which the flow repairs at placement, after the tree and at global routing, so that a path
-repaired to that margin does not fail at sign-off; a larger difference is recorded as a
-miss. Every stage reads the per-layer RC fitted to sign-off's extraction
-(``runs/12_rc_fit.rst``) in place of the platform's, and the tree step repairs design rules
-after the tree (``runs/13_clock_gate_enables.rst``). In run 21 the global route read
-+0.240 ns in the partition and +0.216 ns at the top, against +0.080 and +0.235 ns on
-sign-off's extraction before the ECO. In run 19, with the platform's values and no repair
-after the tree, the top had read +0.208 ns against -0.959 ns. The ECO's own estimate, which
-times its rerouted nets without extraction, has no margin: the trim round exists because
-it can miss, and at run 21's top it read +0.177 ns where sign-off read -0.317 ns.
+extraction of the layout that they start from, read back per corner. A net that the ECO
+adds, splits or moves has no extraction of its own, so the ECO legalises its cells,
+estimates every such net from the placement, repairs once more on that estimate and reports
+it as its result. That estimate must agree with sign-off's extraction of the ECO's routed
+result within 0.15 ns, the ECO's setup margin, and the trim's estimate within its own setup
+margin, 0.05 ns. The flow's global-route estimate must agree with sign-off's extraction of
+the routed level before its ECO within 0.3 ns, the setup margin to which the flow repairs
+at placement, after the tree and at global routing, so that a path repaired to that margin
+does not fail at sign-off. A run whose difference is larger is recorded as a miss. Every
+stage reads the per-layer RC fitted to sign-off's extraction (``runs/12_rc_fit.rst``) in
+place of the platform's, and the tree step repairs design rules after the tree
+(``runs/13_clock_gate_enables.rst``). In run 23 the top's global route read +0.303 ns against
+-0.189 ns at sign-off before its ECO, a miss, and its ECO estimated +0.170 ns against
++0.252 ns at sign-off of the result.
 
 RTL freeze
 ----------

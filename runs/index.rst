@@ -496,6 +496,32 @@ DRC from detailed routing on, so placement-only runs have neither.
      - 0 (sign-off)
      - 759,929 (sign-off)
      - 19,060 logic
+   * - ``15_run22`` (run 22)
+     - 2026-12-24
+     - c30268c, ``make signoff`` in run 21's folder
+     - both levels
+     - partition ECO, trim, sign-off (SIGNOFF PASS); top to sign-off (SIGNOFF FAIL, trunk
+       names), placed +0.699
+     - +0.323 / not valid (sign-off)
+     - 0
+     - 0.049 / not valid
+     - 0
+     - 0 (sign-off)
+     - 1,045,260 / 728,060 (sign-off)
+     - 37,053 / 20,365 synthesis
+   * - ``15_run22`` (run 23)
+     - 2026-12-25
+     - cc5c416, ``make signoff`` in run 22's folder
+     - ``mirabelle_sch``
+     - routed, ECO, trim, GDS, whole sign-off (SIGNOFF FAIL on ``electrical`` alone);
+       placed +0.451
+     - +0.224 (sign-off)
+     - 0
+     - 0.072
+     - 0
+     - 0 (sign-off)
+     - 727,404 (sign-off)
+     - 20,365 synthesis
 
 Synthesis areas include the four macros (287,339 um2). Placed areas are standard cells
 after scan replacement and repair, without macros. Cell counts include buffers. The top's

@@ -4,19 +4,19 @@ mirabelle_sch,bench_deq_latency_max,6
 mirabelle_sch,bench_drain_per_cycle,0.5
 mirabelle_sch,bench_heap_ops_per_cycle,0.5
 mirabelle_sch,bench_ingress_per_cycle,1
-mirabelle_sch,cell_area_um2,759929
+mirabelle_sch,cell_area_um2,727404
 mirabelle_sch,core_area_um2,1.01086e+07
 mirabelle_sch,die_area_um2,1.03967e+07
 mirabelle_sch,excepted_endpoints,1310
 mirabelle_sch,exceptions,10
-mirabelle_sch,hold_slack_ns,0.023277
+mirabelle_sch,hold_slack_ns,0.072193
 mirabelle_sch,max_delays_ns,48
 mirabelle_sch,period_ns,8.695
-mirabelle_sch,power_mw,245.957
-mirabelle_sch,setup_slack_ns,0.155534
+mirabelle_sch,power_mw,242.634
+mirabelle_sch,setup_slack_ns,0.224389
 mirabelle_sch,synth_cells,20365
 mirabelle_sch,timed_endpoints,29224
-mirabelle_sch,wire_length_um,3.12285e+06
+mirabelle_sch,wire_length_um,3.03607e+06
 sch_port,bench_cycles,27030
 sch_port,bench_deq_latency_max,6
 sch_port,bench_drain_per_cycle,0.5

@@ -6,22 +6,25 @@ deadline from its flow's rate and latency budget and dispatches it to one of fou
 hardened port partition `sch_port`, which sorts it in a frame ring and a pipelined heap of 255
 nodes and hands it to the egress traffic manager on request. There are 18 SRAM macros.
 
-![routed top level, run 21](doc/layout_small.png)
+![routed top level, run 23](doc/layout_small.png)
 
-Run 21 built both levels from an empty build folder with one uninterrupted `make signoff` at
-8 threads, in a clean clone of commit 5ded4ed, whose flow and sources the figures below are
-from (the RTL frozen at 91551bd with the changes listed in the specification, and the bench
-of 7e08c7d), through each level's timing ECO and trim round, on a die of 4,504.64 x
-2,308.00 um. Every stage reads the per-layer RC fitted to sign-off's extraction, and the tree
-step repairs design rules after the tree (runs/13_clock_gate_enables.rst). Both levels' whole
-`signoff run` end in SIGNOFF PASS, the partition with 29 checks and the top with 30, with
-`levels` and the outline goals passing. The project's scripts pass under the same
-`make signoff`: flat timing in both modes at both corners, scan shift, four-state reset, the
-targets, the sustained run, the hand-off and the withdrawn-shape check, and the command ended
-in `make signoff: every step passed` after 272 minutes. Run 20, started beside it on
-commit 01cca1b (run 19's flow), also ran in one invocation and repeated run 19's sign-off
-figures to the last digit (runs/14_run21.rst). Release 1.0 (commit 175d055, run 18) is
-described below. Every figure below is from run 21 unless a row names another run.
+Run 23 is one `make signoff` at 8 threads on commit cc5c416, whose flow and sources the
+figures below are from (the RTL frozen at 91551bd with the changes listed in the
+specification, and the bench of 7e08c7d). It ran in the build folder of run 22 (commit
+c30268c), itself a copy of run 21's, so that a stage ran again only where its inputs'
+content had changed. The partition was redone from its timing ECO on in run 22, and its
+earlier stages are run 21's, built from an empty folder on commit 5ded4ed
+(runs/14_run21.rst). Run 23 redid the top from its synthesis. The die is 4,504.64 x
+2,308.00 um. Since run 21 the ECO judges its result after legalisation, on estimates of the
+nets that it changed, and the top's `clk_core` and `clk_pp` run on a designed trunk
+(runs/15_run22.rst). The partition's whole `signoff run` ends in
+SIGNOFF PASS with 29 checks (run 22, with figures equal to run 21's). The top's ends in
+SIGNOFF FAIL on one check of 30, `electrical`: the Q pin of
+`g_lane[0].u_dispatch.send_entry[14]` drives 300.7 fF against its 300 fF limit at the slow
+corner (signoff/pending). Every other check of the top passed, `levels` and the five
+outline goals among them, with setup +0.224 ns and hold 0.072 ns. Run 21 (commit 5ded4ed) is
+the last run in which both levels signed off. Release 1.0 (commit 175d055, run 18) is described
+below. Every figure below is from run 23 unless a row names another run.
 
 ## Targets and results
 
@@ -35,17 +38,19 @@ described below. Every figure below is from run 21 unless a row names another ru
 | mutants | 26 of 30 and 14 of 20 | pass at both levels | same |
 | size (logic cells, buffers and ties aside) | at most 1.5 x 34,000 (partition), 1.5 x 24,000 (top) | pass at both levels | same |
 | outline (`die_area_um2`) | 2,048,830 um2 (partition), 10,396,710 um2 (top) | 2,048,829 / 10,396,709 um2 | same |
-| routed setup / hold, `sch_port` | met | +0.323 ns / 0.049 ns | whole sign-off |
-| routed setup / hold, `mirabelle_sch` | met | +0.156 ns / 0.023 ns | whole sign-off |
-| DRC, LVS, IR, antennas, electrical | clean | clean at both levels (the top without the kit's extra DRC rules) | whole sign-off |
-| placed setup slack, slow corner | no worse than -0.43 ns | partition +0.331 ns, top +0.451 ns | the flow's placement report |
-| global-route estimate against sign-off's extraction before the ECO | within 0.3 ns | partition +0.240 / +0.080 ns, top +0.216 / +0.235 ns | the flow's global-route report; sign-off timing in each ECO stage |
+| routed setup / hold, `sch_port` | met | +0.323 ns / 0.049 ns | whole sign-off (run 22) |
+| routed setup / hold, `mirabelle_sch` | met | +0.224 ns / 0.072 ns | whole sign-off |
+| DRC, LVS, IR, antennas, electrical | clean | clean at both levels (the top without the kit's extra DRC rules), except one pin of the top at 300.7 fF against 300 fF | whole sign-off |
+| placed setup slack, slow corner | no worse than -0.43 ns | partition +0.331 ns (run 21), top +0.451 ns | the flow's placement report |
+| global-route estimate against sign-off's extraction before the ECO | within 0.3 ns | partition +0.240 / +0.080 ns (run 21); top +0.303 / -0.189 ns, a miss | the flow's global-route report; sign-off timing in each ECO stage |
+| ECO estimate against sign-off's extraction of its result | within 0.15 ns | partition +0.323 / +0.323 ns (run 22), top +0.170 / +0.252 ns | the ECO's log; sign-off timing in each trim stage |
+| trim estimate against sign-off | within 0.05 ns | top +0.252 / +0.224 ns | the trim's log; whole sign-off |
 | scan shift | every chain | sch_port 2 x 4,340 and top 11 chains pass | `make scan-shift` |
 | four-state reset | no unknown control output | pass | `make four-state` |
-| flat timing, `func` and `shift` | met | `func` slow: setup +0.156 ns, hold 0.105 ns; fast: setup 1.773 ns, hold 0.023 ns; `shift` met at both corners | `make flat-timing` |
-| utilization, partition / top's own area | at most 0.70 | 0.601 / 0.471 | `make targets` |
-| insertion difference across the levels | at most 0.261 ns | 0.011 ns (top registers 4.994 to 5.741 ns; partition pins at 2.883 ns on average, its registers 2.261 to 2.685 ns beyond) | same |
-| sign-off, both levels | SIGNOFF PASS | partition PASS (29 checks), top PASS (30 checks); both `--release` PASS in run 18 on release 1.0 | whole `signoff run` |
+| flat timing, `func` and `shift` | met | `func` slow: setup +0.218 ns, hold 0.197 ns; fast: setup 1.712 ns, hold 0.051 ns; `shift` met at both corners; `clk_core` insertion 3.006 to 4.652 ns at the slow corner (run 21: 3.892 to 5.741 ns) | `make flat-timing` |
+| utilization, partition / top's own area | at most 0.70 | 0.601 / 0.451 | `make targets` |
+| insertion difference across the levels | at most 0.261 ns | 0.285 ns, a miss (top registers 4.033 to 4.422 ns; partition pins 1.929 to 2.150 ns, its registers 2.261 to 2.685 ns beyond); 0.011 ns in run 21 | same |
+| sign-off, both levels | SIGNOFF PASS | partition PASS (29 checks, run 22); top FAIL on `electrical` alone (29 of 30 checks passed); both levels PASS in run 21, both `--release` PASS in run 18 on release 1.0 | whole `signoff run` |
 
 Open items that `signoff` judges stand in signoff/pending, and the misses of the project's own
 scripts stand there too, under keys that begin with `project:`. The run records, with the
@@ -76,27 +81,32 @@ integration (doc/integration.rst). The release holds these exceptions:
 
 ## Known weaknesses
 
-- The ECO times its rerouted nets without extraction, and at run 21's top its estimate read
-  +0.177 ns where sign-off read its result at -0.317 ns, on a path through five of its delay
-  buffers ahead of the ingress FIFO's head clock gate and seven of its data buffers
-  (runs/14_run21.rst); the cause was not traced further. The trim round after it times the
-  ECO's routed result on sign-off's extraction, but the trim's own edits are again estimated,
-  which is why the top's trim works to a slew limit 3% inside the library's and the trim
-  moves a clock sink rather than buffering a clock net.
-- The top's trim estimated +0.105 ns where sign-off read +0.1555 ns in run 21, 0.0505 ns
-  apart on the pessimistic side, against the 0.05 ns that the specification allows: a miss.
+- The ECO and the trim time the nets that they change on placement estimates, not on
+  extraction. Since run 22 the ECO judges its result after legalisation, and both levels'
+  ECO estimates equalled sign-off's setup slack of their routed result to the picosecond;
+  the top's hold estimate was 0.044 ns optimistic, inside its 0.08 ns margin. The top's trim
+  still works to a slew limit 3% inside the library's, and moves a clock sink rather than
+  buffering a clock net. In run 23 the top's trim estimated
+  +0.252 ns against +0.224 ns at sign-off.
 - `report_check_types -violators` in the trim's session left out an SRAM output 0.19 fF over
   its limit, so the trim buffers SRAM outputs above 98% of the 64 fF limit. Other pins that
   close on their limit could be missed the same way.
-- The top's placement follows no regions. Fences by unit (trial in run 18) made global
-  placement diverge, because the west units hold most of the top's area and the strip under
-  the flow table is 142 um high. Timing-driven placement took the top's placed slack from
-  -0.050 ns (run 18) to +0.532 ns (run 19) without them.
-- The top's clock tree is the stock builder's, with the partitions' pins set afterwards by
-  their register insertion. The tree builder balances gated branches coarsely, and the
-  top's ECO put 64 delay buffers ahead of clock gates in run 21. The tree builder also moves
-  each clock gate among its registers, up to 1 mm from its enable logic at the top, which the
-  repair after the tree now buffers.
+- The top's placement follows no regions (`project:placement:regions`). The placer charges
+  the core's whole area without rows to every fence, so each fence's target density is
+  negative and placement diverges at its first step. A second timing-driven placement from
+  the core's centre levelled the spine's sections (0.520 to 0.588 dense) and took the placed
+  slack from +0.451 to +0.699 ns in run 22, but it spread the ingress FIFO's `clk_pp` pin
+  registers over 1.3 mm, whose leaf clock slews then failed sign-off, so it is off
+  (`TOP_SECOND_PLACEMENT = 0`). The ingress FIFO spans about 2.4 mm of the spine.
+- The top's clock trunk is balanced on the placement estimate, and on sign-off's extraction
+  the east partition pins came out about 0.3 ns earlier, so the cross-level difference of the
+  register middles was 0.285 ns against 0.261 ns in run 23 (`project:targets:cross_level`). The specification states a
+  budget for the cross-level difference of the register middles only, not for the
+  insertion or its spread (`project:clock:budgets`). The tree builder still balances the
+  gated branches behind a tap coarsely, and the top's ECO put 24 delay buffers ahead of
+  clock gates in run 22 (64 in run 21). The trunk named its buffers and nets alike in run
+  22, which stopped sign-off's netlist reads, and the renamed trunk is first signed off in
+  run 23.
 - The top's global placement settings (largest step 1.01, stop at 5% overflow) came from
   trials on one netlist. Placement repeats exactly at a fixed thread count, so every run is
   at 8 threads.
@@ -112,10 +122,10 @@ integration (doc/integration.rst). The release holds these exceptions:
   rather than read from its Liberty. Mending them changes the tree, ECO and trim stages and
   needs a rebuild.
 - The two outline scripts repeat the loop that counts flops at their scan twins' area.
-- The comments in both levels' `config.mk` on the repair margins still say that sign-off
-  extracts 12% more capacitance than the flow estimates; the fitted RC now carries that
-  factor. The margins were kept, and the comments were not changed, since that would redo
-  every stage from the floorplan.
+- The comment in the partition's `config.mk` on the repair margins still says that
+  sign-off extracts 12% more capacitance than the flow estimates; the fitted RC now carries
+  that factor. It was not changed, since that would redo every partition stage from the
+  floorplan. The top's comment was corrected in run 22.
 - The fitted RC was fitted on run 18's trimmed layouts at the slow corner only, and every
   corner of the flow reads it. The partition's global-route estimate was 0.160 ns optimistic
   in run 21, against 0.041 ns with the platform's values in run 19.
