@@ -273,8 +273,11 @@ Run 23's ``make signoff`` went on to the project's scripts:
 
 The trunk sets each partition pin on the placement estimate, where the pins read 2.23 to
 2.25 ns. On sign-off's extraction the east pins read 1.93 ns and the west 2.15 ns, so the
-partitions' registers arrive 0.285 ns after the top's in the middle. The sustained run, the
-hand-off and the withdrawn-shape check were still running when this record was written.
+partitions' registers arrive 0.285 ns after the top's in the middle. The sustained run
+passed on the RTL and on both levels' final netlists. The hand-off wrote its 20 views, and
+the withdrawn-shape check read 87 netlist, 34 LEF and 101 Liberty files, none naming the
+withdrawn shape. The command ended in ``make signoff: failed: signoff-mirabelle_sch targets``
+after 116 minutes.
 
 Not done
 --------
@@ -288,5 +291,6 @@ Not done
   again after global routing.
 * The kit's stricter antenna deck was run on the top's GDS of runs 21 and 22: gates with
   ratios of 293 (run 21) and 790 (run 22) against 200, where up to 220 may stand, at the
-  partitions' edge near x = 1,870 um. Its run on run 23's GDS had not ended.
+  partitions' edge near x = 1,870 um. On run 23's GDS the highest were 473 at (4,039,
+  942) um and 228 at (1,805, 1,380) um, both misses against the 220 that may stand.
 * The second placement is off, and placement by region is not done.
