@@ -82,9 +82,11 @@ integration (doc/integration.rst). The release holds these exceptions:
 ## Known weaknesses
 
 - The ECO and the trim time the nets that they change on placement estimates, not on
-  extraction. Since run 22 the ECO judges its result after legalisation, and both levels'
-  ECO estimates equalled sign-off's setup slack of their routed result to the picosecond;
-  the top's hold estimate was 0.044 ns optimistic, inside its 0.08 ns margin. The top's trim
+  extraction. Since run 22 the ECO judges its result after legalisation. The partition's ECO
+  estimate equalled sign-off's setup slack of its routed result (+0.323 ns, run 22), and the
+  top's read +0.170 ns against +0.252 ns at sign-off (run 23), inside the 0.15 ns allowed
+  and on the pessimistic side. Run 22's top figures lacked the trunk's parasitics and are no
+  measure of its layout. The top's trim
   still works to a slew limit 3% inside the library's, and moves a clock sink rather than
   buffering a clock net. In run 23 the top's trim estimated
   +0.252 ns against +0.224 ns at sign-off.
@@ -136,8 +138,9 @@ integration (doc/integration.rst). The release holds these exceptions:
 - The top's clock tree cannot be built on the partition's placed timing view, whose clock pin
   carries the partition's unbuffered clock net (11.3 pF), so the top waits for the routed view.
 - `signoff` does not see antennas across a partition's edge. The top puts diodes at the
-  partition pins before routing, and the kit's stricter antenna deck has not been run on the
-  top's GDS.
+  partition pins before routing. The kit's stricter antenna deck, run by hand on the top's
+  GDS, read gate ratios of 293, 790 and 473 in runs 21, 22 and 23 against 200, where up to
+  220 may stand, most near the partitions' edge (`project:antenna:strict`).
 - The withdrawn-shape check reads netlists, LEF, Liberty, DEF and SPICE files, compressed or
   not, but not GDS, databases or SPEF, and it cannot see the withdrawn macro under another name.
 
