@@ -104,6 +104,75 @@ proc ::eco_electrical {label} {
     return $nets
 }
 
+# a pin within a small fraction of its capacitance limit can cross it once the trim's own
+# rerouting is extracted: report_check_types -violators left out an SRAM output 0.19 fF over
+# its 64 fF limit (run 19) and a register output at 300.7 fF against 300 fF (run 23, top), so
+# each signal net whose driver carries more than FRACTION of its limit is buffered at the driver
+proc ::eco_near_limit {label fraction} {
+    global target_dir
+    set listing [file join $target_dir eco_near_limit_$label.rpt]
+    set count 5000
+    report_check_types -max_capacitance -max_count $count -digits 5 > $listing
+    set channel [open $listing]
+    set section 0
+    set listed 0
+    set last_near 0
+    set nets {}
+    set clock_nets 0
+    while {[gets $channel line] >= 0} {
+        if {[string trim $line] eq "" || [regexp {^-+$} $line] || [regexp {^Pin\s+Limit\s+Cap\s+Slack$} $line]} {
+            continue
+        }
+        if {$line eq "max capacitance"} {
+            set section 1
+            continue
+        }
+        if {!$section || ![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)$} \
+                $line -> name limit cap slack verdict]} {
+            close $channel
+            utl::error FLW 980 "ECO $label: unparsed line in $listing: $line"
+        }
+        incr listed
+        set last_near [expr {$limit > 0 && $cap > $fraction * $limit}]
+        if {!$last_near} {
+            continue
+        }
+        set pins [get_pins -quiet $name]
+        if {![llength $pins]} {
+            continue
+        }
+        set driver [driver_pin $pins]
+        if {$driver eq ""} {
+            continue
+        }
+        set net [get_nets -of_objects $driver]
+        set net_name [get_full_name $net]
+        if {[lsearch -exact $nets $net_name] >= 0} {
+            continue
+        }
+        set db_net [[ord::get_db_block] findNet $net_name]
+        if {$db_net ne "NULL" && [$db_net getSigType] eq "CLOCK"} {
+            incr clock_nets
+            utl::warn FLW 981 [format "ECO %s: clock net %s at %.5f of its %.5f pF limit left to the tree" \
+                $label $net_name $cap $limit]
+            continue
+        }
+        lappend nets $net_name
+        lassign [pin_location $driver] x y
+        eco_buffer $net_name $x $y {}
+    }
+    close $channel
+    if {!$section} {
+        utl::error FLW 982 "ECO $label: no max capacitance section in $listing"
+    }
+    if {$listed >= $count && $last_near} {
+        utl::error FLW 983 "ECO $label: the $count pins listed in $listing all lie above [expr {$fraction * 100}]% of their limit"
+    }
+    utl::info FLW 984 [format "ECO %s: %d nets above %.0f%% of their capacitance limit buffered, %d clock nets left" \
+        $label [llength $nets] [expr {$fraction * 100}] $clock_nets]
+    return $nets
+}
+
 # only new and resized cells move in legalisation; the strip under the top's flow table is full,
 # and the stock limit of 100 rows and 500 sites left 44 new buffers unplaced there (run 11)
 proc ::eco_legalise {} {

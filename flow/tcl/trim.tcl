@@ -102,25 +102,7 @@ dict for {name unused} $clock_nets {
     }
 }
 
-# report_check_types -violators left out an SRAM output 0.19 fF over its 64 fF limit at the
-# slow corner (run 19), so every SRAM output net above 98% of that limit is buffered at its pin
-set slow [sta::find_scene slow]
-set loaded_outputs 0
-foreach inst $srams {
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-        set net [get_nets -of_objects $pin]
-        if {[sta::Net_capacitance $net $slow max] > 0.98 * 0.064e-12} {
-            lassign [pin_location $pin] x y
-            eco_buffer [get_full_name $net] $x $y {}
-            incr loaded_outputs
-        }
-    }
-}
-utl::info FLW 919 "$loaded_outputs SRAM outputs near their capacitance limit buffered"
+::eco_near_limit first 0.98
 
 ::eco_electrical first
 
@@ -175,6 +157,7 @@ foreach name $failing {
 utl::info FLW 917 "$skewed clock buffers for useful skew"
 eco_report skewed
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+::eco_near_limit second 0.98
 ::eco_electrical second
 eco_report electrical
 
