@@ -9,10 +9,10 @@ FLOW := $(MAKE) --no-print-directory -f flow/Makefile FRAMES=$(FRAMES)
 SIGNOFF_OUT := build/signoff
 
 .PHONY: test stamp-ranges test-stamp-ranges model-test test-targets targets scan-shift test-scan-shift four-state test-four-state unit-test function-sch_port function-mirabelle_sch quality-sch_port quality-mirabelle_sch flow-ci early-sch_port \
-        early-mirabelle_sch kit place views image clean signoff signoff-sch_port signoff-mirabelle_sch flat-timing test-flat-timing
+        early-mirabelle_sch kit place views image clean signoff signoff-sch_port signoff-mirabelle_sch flat-timing test-flat-timing test-flat-budgets
 
 # the project's test command (CI)
-test: model-test test-targets four-state test-four-state stamp-ranges test-stamp-ranges test-sustained test-handoff
+test: model-test test-targets test-flat-budgets four-state test-four-state stamp-ranges test-stamp-ranges test-sustained test-handoff
 	$(FLOW) test-kit-check
 	$(MAKE) --no-print-directory function-sch_port function-mirabelle_sch
 	$(MAKE) --no-print-directory quality-sch_port quality-mirabelle_sch
@@ -169,6 +169,16 @@ signoff-mirabelle_sch:
 flat-timing:
 	@failed=; for mode in func shift; do scripts/flat_timing/run $$mode || failed="$$failed $$mode"; done; \
 	if [ -n "$$failed" ]; then echo "flat-timing: missed or not run in:$$failed"; exit 1; fi
+
+# the clock budgets pass hand-made arrivals within them, and refuse partition registers 0.285 ns
+# after the top's in the middle and a log without the register arrival line
+test-flat-budgets:
+	python3 scripts/flat_timing/budgets.py tests/cases/flat_budgets_good.log func
+	@if python3 scripts/flat_timing/budgets.py tests/cases/flat_budgets_late.log func; then \
+	    echo "test-flat-budgets: FAIL, middles 0.285 ns apart passed"; exit 1; fi
+	@if python3 scripts/flat_timing/budgets.py tests/cases/flat_budgets_missing.log func; then \
+	    echo "test-flat-budgets: FAIL, a log without register arrivals passed"; exit 1; fi
+	@echo "test-flat-budgets: PASS, middles 0.285 ns apart and a log without register arrivals were refused"
 
 # flat timing must refuse a partition without parasitics
 test-flat-timing:

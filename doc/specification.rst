@@ -842,18 +842,32 @@ the slow model). The top's registers are then delayed at the root of their tree 
 their middle arrival is that of the registers behind the latest partition pin, and each
 earlier partition pin is delayed to the top registers' middle arrival less that insertion
 (``flow/tcl/partition_clock_pins.tcl``). The east partitions' pins lie about 4 mm from the
-clock port, which sets the top's insertion. The middles of the two levels' register
-arrivals may differ by at most the setup uncertainty, 0.261 ns, which ``make targets``
-measures with the top tree's delay to the pins included. ``clk_pp`` drives only the
+clock port, which sets the top's insertion.
+
+*Clock budgets.* At the slow corner, over the standard-cell registers of both levels timed
+flat (``make flat-timing``, ``scripts/flat_timing/budgets.py``; the SRAMs' clock pins are
+early on purpose and stay out):
+
+- the latest ``clk_core`` arrival is at most 5.0 ns: the feed to the east partitions' pins,
+  about 4 mm from the clock port, takes about 2.3 ns, and the partition's own tree 2.2 to
+  2.7 ns beyond its pin;
+- the arrivals spread over at most 0.870 ns, 10% of the period;
+- the middles of the two levels' arrivals differ by at most the setup uncertainty, 0.261 ns.
+
+These are measured flat, with both levels' netlists and sign-off's parasitics, because a sum
+of the two levels counts the partition SDC's driving cell on top of the top's driver of the
+pin: in run 23 such a sum, then made by ``make targets``, put a partition register at
+4.835 ns where flat timing read none after 4.652 ns. ``make targets`` reports the top tree's
+delay to the partition pins. ``clk_pp`` drives only the
 west-edge FIFO halves, ``in_ready``, the response register and the reset handshake. It has
 a root buffer at its pin, one tap for its free registers and buffers of their own for its
 clock gates. In the partition, the clock pins of the heap's two 64x64 macros are
 taken from the tree ahead of the delay buffers that would balance them against the
 registers, about 1 ns earlier. Their reads into the heap's stage registers gain that time,
 and their inputs lose it. In run 12 the worst input, ``A_MEN`` of level 6, kept 0.39 ns of
-setup slack at the slow corner. Flat timing reports the insertion over both levels'
-registers and its spread (``make flat-timing``). In run 23 the
-insertion was 3.01 to 4.65 ns at the slow corner.
+setup slack at the slow corner. Flat timing also reports the insertion over all of
+``clk_core``'s clock pins, the SRAMs' included: in run 23 it was 3.01 to 4.65 ns at the
+slow corner.
 
 Verification
 ------------

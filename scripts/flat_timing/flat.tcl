@@ -88,6 +88,41 @@ if {$latency eq {} || $skew eq {}} {
 }
 puts [format "flat %s %s clk_core insertion %s to %s skew %s" $::env(FLAT_MODE) $corner {*}$latency $skew]
 
+# the clk_core arrival at each standard-cell register's clock pin, by level; the SRAMs' clock
+# pins are taken early on purpose and stay out, and scripts/flat_timing/budgets.py holds the
+# figures to the clock budgets of the specification
+set top_arrivals {}
+set port_arrivals {}
+foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} {
+        continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+        error "no clk_core arrival at [get_full_name $pin]"
+    }
+    set name [get_full_name $pin]
+    set inside 0
+    foreach partition $partitions {
+        if {[string first "$partition/" $name] == 0} {
+            set inside 1
+            break
+        }
+    }
+    if {$inside} {
+        lappend port_arrivals $arrival
+    } else {
+        lappend top_arrivals $arrival
+    }
+}
+if {![llength $top_arrivals] || ![llength $port_arrivals]} {
+    error "clk_core registers: [llength $top_arrivals] at the top, [llength $port_arrivals] in the partitions"
+}
+puts [format "flat %s %s clk_core registers top %d %.3f %.3f partitions %d %.3f %.3f" $::env(FLAT_MODE) $corner \
+    [llength $top_arrivals] [tcl::mathfunc::min {*}$top_arrivals] [tcl::mathfunc::max {*}$top_arrivals] \
+    [llength $port_arrivals] [tcl::mathfunc::min {*}$port_arrivals] [tcl::mathfunc::max {*}$port_arrivals]]
+
 set verdict met
 if {$setup < 0 || $hold < 0 || $unannotated > 0} {
     set verdict missed

@@ -12,7 +12,6 @@ TARGETS = [
     ("heap_ops_per_cycle", 0.5, None, "specification, heap issue rate"),
     ("drain_per_cycle", 0.5, None, "specification, drain rate"),
     ("ingress_per_cycle", 1.0, None, "specification, ingress rate"),
-    ("cross-level insertion difference (ns)", 0.0, 0.261, "setup uncertainty of clk_core"),
 ]
 
 
@@ -53,14 +52,14 @@ def main():
     for name in ("deq_latency_max", "heap_ops_per_cycle", "drain_per_cycle", "ingress_per_cycle"):
         figures[name] = float(bench[f"bench_{name}"])
     if port and top:
-        # middle of the top's register arrivals against the partition's, which is its own middle
-        # from its clock pin plus the top tree's mean delay to the four pins
+        # the top tree's mean delay to the four partition pins, reported; the middles of the two
+        # levels' register arrivals are held to their budget in flat timing (budgets.py), since
+        # this level-by-level sum counted the partition SDC's driving cell on top of the top's own
+        # driver of the pin: in run 23 it put a partition register at 4.835 ns, where flat timing
+        # read no register after 4.652 ns
         if len(top[2]) != 4:
             raise ValueError(f"{sys.argv[2]}: {len(top[2])} partition clock pins, not 4")
-        pin_delay = sum(top[2]) / len(top[2])
-        figures["mirabelle_sch partition pin delay (ns)"] = pin_delay
-        port_middle = pin_delay + (port[0] + port[1]) / 2
-        figures["cross-level insertion difference (ns)"] = abs((top[0] + top[1]) / 2 - port_middle)
+        figures["mirabelle_sch partition pin delay (ns)"] = sum(top[2]) / len(top[2])
 
     failed = False
     print(f"{'target':42} {'bound':>14} {'measured':>10}  verdict")
@@ -75,7 +74,7 @@ def main():
         failed |= not good
         print(f"{name:42} {bound:>14} {value:>10.3f}  {'PASS' if good else 'FAIL'}")
     for name in sorted(figures):
-        if name.endswith("(ns)") and not name.startswith("cross"):
+        if name.endswith("(ns)"):
             print(f"{name:42} {'reported':>14} {figures[name]:>10.3f}")
     for note in notes:
         print(f"note: {note}")
