@@ -32,6 +32,19 @@ proc path_figures {end} {
     return [list $slack [get_property [lindex $points 0] arrival] $arrival [expr {$arrival + $slack}]]
 }
 
+# an endpoint is a register pin or an output port
+proc endpoint_object {name} {
+    set object [get_pins -quiet $name]
+    if {![llength $object]} {
+        set object [get_ports -quiet $name]
+    }
+    if {[llength $object] != 1} {
+        puts stderr "compare: no single pin or port named $name"
+        exit 1
+    }
+    return $object
+}
+
 read_spef $::env(COMPARE_SPEF)
 set ends {}
 foreach path [find_timing_paths -path_delay max -group_path_count $::env(COMPARE_COUNT) -endpoint_path_count 1] {
@@ -39,7 +52,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count $::env(COMPARE
 }
 array set extracted {}
 foreach end $ends {
-    set extracted($end) [path_figures [get_pins $end]]
+    set extracted($end) [path_figures [endpoint_object $end]]
 }
 puts [format "extracted worst %.3f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 
@@ -61,7 +74,7 @@ foreach mode {placement global_routing} {
     puts [format "%s worst %.3f" $mode [sta::time_sta_ui [sta::worst_slack_cmd max]]]
     array set estimated {}
     foreach end $ends {
-        set estimated($mode,$end) [path_figures [get_pins $end]]
+        set estimated($mode,$end) [path_figures [endpoint_object $end]]
     }
     set worst [worst_endpoint]
     dict set worst_ends [get_full_name $worst] $worst
