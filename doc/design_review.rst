@@ -5,7 +5,8 @@ The architecture was reviewed twice against the requirements. Each finding came 
 concrete failing case. The table keeps the
 result: rows 1 to 18 are the first review, rows S1 to S6 the second, which changed the
 architecture. Rows M1 and M2 were found with the reference model after the second review, and rows C1 to
-C6 in the closure of run 18, row C7 in run 19, row C8 in run 21 and row C9 in run 22.
+C6 in the closure of run 18, row C7 in run 19, row C8 in run 21, row C9 in run 22 and row C10 in
+run 24.
 Testbench runs are named by their plusargs, model tests by their name in ``tests/model``.
 
 .. list-table::
@@ -239,8 +240,9 @@ Testbench runs are named by their plusargs, model tests by their name in ``tests
        ``runs/12_rc_fit.rst``; run 21 (``runs/14_run21.rst``): global route +0.240 and
        +0.216 ns against +0.080 and +0.235 ns at sign-off (partition, top); run 22
        (``runs/15_run22.rst``): ECO estimate +0.323 and +0.170 ns against +0.323 and
-       +0.252 ns at sign-off (partition in run 22, top in run 23); the top's global route
-       in run 23 read +0.303 ns against -0.189 ns, a listed miss
+       +0.252 ns at sign-off (partition in run 22, top in run 23); run 24 from an empty
+       folder (``runs/16_run24.rst``) repeats these figures; the top's global route in runs
+       23 and 24 read +0.303 ns against -0.189 ns, a listed miss whose cause is row C10
    * - C2
      - The top's tree balanced each partition's clock pin like any sink, and the
        partition's own 1.7 to 2.8 ns of insertion came on top. Flat timing read
@@ -255,7 +257,13 @@ Testbench runs are named by their plusargs, model tests by their name in ``tests
        which its views carry, so that the middles of both levels' register arrivals agree.
        ``clk_pp`` has a root, a register tap and gate taps.
      - run 18: cross-level difference 0.044 ns against 0.261 ns (``make targets``), flat
-       timing met in both modes at both corners; run 23 (``runs/15_run22.rst``): top registers 4.26 to 4.52 ns after the tree against 5.15 to 6.26 ns, 66 hold buffers against 1,255, flat insertion 3.01 to 4.65 ns against 3.89 to 5.74 ns; the cross-level difference was 0.285 ns against 0.261 ns, a listed miss
+       timing met in both modes at both corners; run 23 (``runs/15_run22.rst``): top
+       registers 4.26 to 4.52 ns after the tree against 5.15 to 6.26 ns, 66 hold buffers
+       against 1,255, flat insertion 3.01 to 4.65 ns against 3.89 to 5.74 ns; ``make
+       targets`` read the middles 0.285 ns apart, by a sum that counted the partition SDC's
+       driving cell on top of the top's pin driver; run 24 (``runs/16_run24.rst``), flat
+       and held to the specification's clock budgets: latest register 4.652 ns (at most
+       5.0), spread 0.704 ns (at most 0.870), middles 0.072 ns apart (at most 0.261)
    * - C3
      - The ingress FIFO spreads over 2.2 mm of the spine, and its read path carried the
        top's worst endpoints.
@@ -300,8 +308,14 @@ Testbench runs are named by their plusargs, model tests by their name in ``tests
        an SRAM output at 64.19 fF against its 64 fF limit.
      - serious
      - The trim gives one sink of such a net to the nearby leaf net whose sinks' clock
-       arrives closest, and buffers every SRAM output net above 98% of its limit.
-     - run 19: partition hold +0.038 ns and ``electrical`` passing at sign-off
+       arrives closest. It buffers every signal net whose driver carries more than 98% of
+       its capacitance limit (SRAM outputs alone until run 23, whose top failed on a
+       register output at 300.7 fF against 300 fF). Its second pass buffers such a net a
+       second time, since the driver keeps the split net's routed extraction: a listed
+       weakness, not mended.
+     - run 19: partition hold +0.038 ns and ``electrical`` passing at sign-off; run 24: the
+       top's ``electrical`` passes, with one partition net and four top nets buffered
+       (``runs/16_run24.rst``)
    * - C8
      - The tree builder moves each clock gate among its registers. Run 19's top moved 17
        ingress FIFO gates 1,000 um from their enable logic, and the enables, 1 mm nets on
@@ -326,6 +340,19 @@ Testbench runs are named by their plusargs, model tests by their name in ``tests
        cell from the placement, repairs setup, hold and electrical limits once more on that
        estimate, and reports it as its result (row C1).
      - replay of run 21's ECO (``runs/15_run22.rst``); partition ECO estimate +0.323 ns against +0.323 ns at sign-off (run 22), top +0.170 ns against +0.252 ns (run 23)
+   * - C10
+     - The scan stitch snakes through bands of 50 um sorted by x, so a chain crosses a gap in
+       its band in one hop. In runs 23 and 24, ``u_ingress_fifo/head_data[59]``'s Q drives
+       the scan input of ``u_config/request_valid[2]`` 1,030 um away across the flow-table
+       strip. On that net the extraction reads 0.302 pF and the global route 0.232 pF, which
+       is 0.211 ns of the top's 0.510 ns between global route and sign-off before the ECO,
+       and 0.200 ns more in the gates after it. The clock trunk accounts for 0.127 ns.
+     - serious
+     - Not mended: a hop that long should leave its driver through a buffer of its own, or
+       the chain should go round the gap. A listed miss
+       (``project:correlation:global_route`` in signoff/pending).
+     - trace in ``runs/16_run24.rst`` (``scripts/correlation/compare.tcl`` and the full
+       path on both estimates)
 
 
 Decisions on rows S1 to S6, M1 and M2

@@ -87,8 +87,9 @@ from the mean clock arrival at the block's port registers, the chip's clock tree
 balance the clock at the block's clock pins with the clock of the packet processor and of
 the traffic manager within the skew that the chip allows for those interfaces. The
 block's own ``clk_core`` tree reaches its registers 3.01 to 4.65 ns after the clock pin at
-the slow corner and 1.37 to 2.02 ns at the fast corner (flat timing of run 23), and the
-timing views carry that insertion delay.
+the slow corner and 1.37 to 2.02 ns at the fast corner (flat timing of runs 23 and 24, SRAM
+clock pins included). Its standard-cell registers of both levels see 3.95 to 4.65 ns at the
+slow corner (run 24), and the timing views carry that insertion delay.
 In scan shift both clocks are driven at 25 MHz.
 
 Resets
@@ -277,7 +278,8 @@ must also keep these rules:
   ``sch_port_insertion.txt``. Each partition's clock pin hangs on a buffer of its own on the
   top's trunk, the top delays its own registers to meet the latest pin, and each earlier
   pin is delayed, so that the middles of both levels' register arrivals agree within
-  0.261 ns (0.285 ns in run 23, a miss that is still open).
+  0.261 ns. Flat timing reads 0.072 ns in run 24 (``make flat-timing``, the specification's
+  clock budgets).
 
 A partition gives 60% of the ``clk_core`` period (5.217 ns) outside on every spine port,
 40% (3.478 ns) on ``rst_core_n``, and 40% of the period on its scan ports in every mode

@@ -984,9 +984,10 @@ at placement, after the tree and at global routing, so that a path repaired to t
 does not fail at sign-off. A run whose difference is larger is recorded as a miss. Every
 stage reads the per-layer RC fitted to sign-off's extraction (``runs/12_rc_fit.rst``) in
 place of the platform's, and the tree step repairs design rules after the tree
-(``runs/13_clock_gate_enables.rst``). In run 23 the top's global route read +0.303 ns against
--0.189 ns at sign-off before its ECO, a miss, and its ECO estimated +0.170 ns against
-+0.252 ns at sign-off of the result.
+(``runs/13_clock_gate_enables.rst``). In runs 23 and 24 the top's global route read +0.303 ns
+against -0.189 ns at sign-off before its ECO, a miss. Most of it lies on one scan-chain hop of
+1,030 um that loads a functional register output (``runs/16_run24.rst``). Its ECO estimated
++0.170 ns against +0.252 ns at sign-off of the result.
 
 RTL freeze
 ----------

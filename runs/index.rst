@@ -522,6 +522,20 @@ DRC from detailed routing on, so placement-only runs have neither.
      - 0 (sign-off)
      - 727,404 (sign-off)
      - 20,365 synthesis
+   * - ``16_run24`` (run 24)
+     - 2026-12-25
+     - 02aadcd (scripts 202a46a), ``make signoff`` from an empty folder
+     - both levels
+     - routed, ECO, trim, GDS, whole sign-off: partition SIGNOFF PASS; top SIGNOFF PASS on
+       971dcc4's pending rows (FAIL on a row left empty by ``make signoff``); placed
+       +0.331 / +0.451
+     - +0.323 / +0.224 (sign-off)
+     - 0
+     - 0.049 / 0.072
+     - 0
+     - 0 (sign-off)
+     - 1,045,280 / 727,593 (sign-off)
+     - 40,176 / 20,365 (sign-off's synth_cells)
 
 Synthesis areas include the four macros (287,339 um2). Placed areas are standard cells
 after scan replacement and repair, without macros. Cell counts include buffers. The top's

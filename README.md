@@ -6,25 +6,25 @@ deadline from its flow's rate and latency budget and dispatches it to one of fou
 hardened port partition `sch_port`, which sorts it in a frame ring and a pipelined heap of 255
 nodes and hands it to the egress traffic manager on request. There are 18 SRAM macros.
 
-![routed top level, run 23](doc/layout_small.png)
+![routed top level, run 24](doc/layout_small.png)
 
-Run 23 is one `make signoff` at 8 threads on commit cc5c416, whose flow and sources the
-figures below are from (the RTL frozen at 91551bd with the changes listed in the
-specification, and the bench of 7e08c7d). It ran in the build folder of run 22 (commit
-c30268c), itself a copy of run 21's, so that a stage ran again only where its inputs'
-content had changed. The partition was redone from its timing ECO on in run 22, and its
-earlier stages are run 21's, built from an empty folder on commit 5ded4ed
-(runs/14_run21.rst). Run 23 redid the top from its synthesis. The die is 4,504.64 x
-2,308.00 um. Since run 21 the ECO judges its result after legalisation, on estimates of the
-nets that it changed, and the top's `clk_core` and `clk_pp` run on a designed trunk
-(runs/15_run22.rst). The partition's whole `signoff run` ends in
-SIGNOFF PASS with 29 checks (run 22, with figures equal to run 21's). The top's ends in
-SIGNOFF FAIL on one check of 30, `electrical`: the Q pin of
-`g_lane[0].u_dispatch.send_entry[14]` drives 300.7 fF against its 300 fF limit at the slow
-corner (signoff/pending). Every other check of the top passed, `levels` and the five
-outline goals among them, with setup +0.224 ns and hold 0.072 ns. Run 21 (commit 5ded4ed) is
-the last run in which both levels signed off. Release 1.0 (commit 175d055, run 18) is described
-below. Every figure below is from run 23 unless a row names another run.
+Run 24 is one `make signoff` at 8 threads from an empty build folder (runs/16_run24.rst). It
+was started on commit 02aadcd, whose flow and sign-off inputs every stage and both
+sign-offs ran on. Three minutes in, the checkout was brought to commit 202a46a, which
+changes only the project's scripts, their tests and the documents, and the project's scripts
+ran on that. The RTL is frozen at 91551bd, with the changes that the specification lists,
+and the bench is that of 7e08c7d. The die is 4,504.64 x 2,308.00 um.
+
+The partition's `signoff run` ends in SIGNOFF PASS with 29 checks. The top's, as
+`make signoff` ran it, ended in SIGNOFF FAIL. Its only failed item was the pending row for
+run 23's over-limit pin, under which nothing failed any more. Commit 971dcc4 removes that row.
+The top's `signoff run` on the same layout then ends in SIGNOFF PASS with 30 checks, `levels`
+and the five outline goals among them. Every project script passed: scan shift, four-state,
+flat timing with the specification's clock budgets, targets, the sustained run, the hand-off
+views and the withdrawn-shape check. Still open are the top's global-route estimate, 0.492 ns
+from sign-off before the ECO against the 0.3 ns allowed, the placement by region, and the
+kit's stricter antenna deck (signoff/pending). Every figure below is from run 24 unless a
+row names another run.
 
 ## Targets and results
 
@@ -38,23 +38,25 @@ below. Every figure below is from run 23 unless a row names another run.
 | mutants | 26 of 30 and 14 of 20 | pass at both levels | same |
 | size (logic cells, buffers and ties aside) | at most 1.5 x 34,000 (partition), 1.5 x 24,000 (top) | pass at both levels | same |
 | outline (`die_area_um2`) | 2,048,830 um2 (partition), 10,396,710 um2 (top) | 2,048,829 / 10,396,709 um2 | same |
-| routed setup / hold, `sch_port` | met | +0.323 ns / 0.049 ns | whole sign-off (run 22) |
-| routed setup / hold, `mirabelle_sch` | met | +0.224 ns / 0.072 ns | whole sign-off |
-| DRC, LVS, IR, antennas, electrical | clean | clean at both levels (the top without the kit's extra DRC rules), except one pin of the top at 300.7 fF against 300 fF | whole sign-off |
-| placed setup slack, slow corner | no worse than -0.43 ns | partition +0.331 ns (run 21), top +0.451 ns | the flow's placement report |
-| global-route estimate against sign-off's extraction before the ECO | within 0.3 ns | partition +0.240 / +0.080 ns (run 21); top +0.303 / -0.189 ns, a miss | the flow's global-route report; sign-off timing in each ECO stage |
-| ECO estimate against sign-off's extraction of its result | within 0.15 ns | partition +0.323 / +0.323 ns (run 22), top +0.170 / +0.252 ns | the ECO's log; sign-off timing in each trim stage |
-| trim estimate against sign-off | within 0.05 ns | top +0.252 / +0.224 ns | the trim's log; whole sign-off |
+| routed setup / hold, `sch_port` | met | +0.323 ns / 0.049 ns | whole sign-off |
+| routed setup / hold, `mirabelle_sch` | met | +0.224 ns / 0.072 ns | whole sign-off (commit 971dcc4, on run 24's layout) |
+| DRC, LVS, IR, antennas, electrical | clean | clean at both levels (the top without the kit's extra DRC rules) | whole sign-off |
+| placed setup slack, slow corner | no worse than -0.43 ns | partition +0.331 ns, top +0.451 ns | the flow's placement report |
+| global-route estimate against sign-off's extraction before the ECO | within 0.3 ns | partition +0.240 / +0.080 ns; top +0.303 / -0.189 ns, a miss (a scan-chain hop of 1,030 um, runs/16_run24.rst) | the flow's global-route report; sign-off timing in each ECO stage |
+| ECO estimate against sign-off's extraction of its result | within 0.15 ns | partition +0.323 / +0.323 ns, top +0.170 / +0.252 ns | the ECO's log; sign-off timing in each trim stage |
+| trim estimate against sign-off | within 0.05 ns | partition +0.323 / +0.323 ns, top +0.252 / +0.224 ns | the trim's log; whole sign-off |
 | scan shift | every chain | sch_port 2 x 4,340 and top 11 chains pass | `make scan-shift` |
 | four-state reset | no unknown control output | pass | `make four-state` |
-| flat timing, `func` and `shift` | met | `func` slow: setup +0.218 ns, hold 0.197 ns; fast: setup 1.712 ns, hold 0.051 ns; `shift` met at both corners; `clk_core` insertion 3.006 to 4.652 ns at the slow corner (run 21: 3.892 to 5.741 ns) | `make flat-timing` |
+| flat timing, `func` and `shift` | met | `func` slow: setup +0.218 ns, hold 0.197 ns; fast: setup 1.712 ns, hold 0.051 ns; `shift` met at both corners | `make flat-timing` |
+| `clk_core` latest register, slow corner, both levels flat | at most 5.0 ns | 4.652 ns (top registers 4.033 to 4.422 ns, partition registers 3.948 to 4.652 ns) | `make flat-timing` (`scripts/flat_timing/budgets.py`) |
+| `clk_core` spread over both levels' registers | at most 0.870 ns | 0.704 ns | same |
+| middles of the two levels' register arrivals | at most 0.261 ns | 0.072 ns (run 23: 0.285 ns by `make targets`' sum, which counted a driving cell twice) | same |
 | utilization, partition / top's own area | at most 0.70 | 0.601 / 0.451 | `make targets` |
-| insertion difference across the levels | at most 0.261 ns | 0.285 ns, a miss (top registers 4.033 to 4.422 ns; partition pins 1.929 to 2.150 ns, its registers 2.261 to 2.685 ns beyond); 0.011 ns in run 21 | same |
-| sign-off, both levels | SIGNOFF PASS | partition PASS (29 checks, run 22); top FAIL on `electrical` alone (29 of 30 checks passed); both levels PASS in run 21, both `--release` PASS in run 18 on release 1.0 | whole `signoff run` |
+| sign-off, both levels | SIGNOFF PASS | partition PASS (29 checks); top PASS (30 checks, commit 971dcc4, on run 24's layout); both `--release` PASS in run 18 on release 1.0 | whole `signoff run` |
 
-Open items that `signoff` judges stand in signoff/pending, and the misses of the project's own
-scripts stand there too, under keys that begin with `project:`. The run records, with the
-report lines behind each figure, are in runs/.
+Open items that `signoff` judges would stand in signoff/pending, which now holds only rows of
+the project's own scripts and hand runs, under keys that begin with `project:`. The run
+records, with the report lines behind each figure, are in runs/.
 
 ## Release 1.0
 
@@ -82,17 +84,23 @@ integration (doc/integration.rst). The release holds these exceptions:
 ## Known weaknesses
 
 - The ECO and the trim time the nets that they change on placement estimates, not on
-  extraction. Since run 22 the ECO judges its result after legalisation. The partition's ECO
-  estimate equalled sign-off's setup slack of its routed result (+0.323 ns, run 22), and the
-  top's read +0.170 ns against +0.252 ns at sign-off (run 23), inside the 0.15 ns allowed
-  and on the pessimistic side. Run 22's top figures lacked the trunk's parasitics and are no
-  measure of its layout. The top's trim
-  still works to a slew limit 3% inside the library's, and moves a clock sink rather than
-  buffering a clock net. In run 23 the top's trim estimated
-  +0.252 ns against +0.224 ns at sign-off.
+  extraction. Since run 22 the ECO judges its result after legalisation. In run 24 the
+  partition's ECO estimate equalled sign-off's setup slack of its routed result
+  (+0.323 ns). The top's read +0.170 ns against +0.252 ns at sign-off, inside the 0.15 ns
+  allowed and on the pessimistic side. The top's trim still works to a slew limit 3% inside
+  the library's, and moves a clock sink rather than buffering a clock net. In run 24 it
+  estimated +0.252 ns against +0.224 ns at sign-off.
 - `report_check_types -violators` in the trim's session left out an SRAM output 0.19 fF over
-  its limit, so the trim buffers SRAM outputs above 98% of the 64 fF limit. Other pins that
-  close on their limit could be missed the same way.
+  its limit (run 19) and a register output 0.7 fF over (run 23). So the trim now buffers every
+  signal net whose driver carries more than 98% of its capacitance limit, as the full listing
+  of capacitance checks gives it. Its second pass buffers those nets a second time, because
+  the driver keeps the split net's routed extraction. In run 24 one partition net and four top
+  nets got two `buf_8` each, where one would do.
+- The top's scan stitch snakes through bands of 50 um sorted by x, so a chain crosses a gap in
+  its band in one hop. In run 24, `u_ingress_fifo/head_data[59]`'s Q drives a scan input
+  1,030 um away, 0.302 pF on sign-off's extraction against 0.232 pF on the global route. That
+  net and the gates after it make 0.411 ns of the top's 0.510 ns between global route and
+  sign-off before the ECO (`project:correlation:global_route`). It is not mended.
 - The top's placement follows no regions (`project:placement:regions`). The placer charges
   the core's whole area without rows to every fence, so each fence's target density is
   negative and placement diverges at its first step. A second timing-driven placement from
@@ -100,15 +108,12 @@ integration (doc/integration.rst). The release holds these exceptions:
   slack from +0.451 to +0.699 ns in run 22, but it spread the ingress FIFO's `clk_pp` pin
   registers over 1.3 mm, whose leaf clock slews then failed sign-off, so it is off
   (`TOP_SECOND_PLACEMENT = 0`). The ingress FIFO spans about 2.4 mm of the spine.
-- The top's clock trunk is balanced on the placement estimate, and on sign-off's extraction
-  the east partition pins came out about 0.3 ns earlier, so the cross-level difference of the
-  register middles was 0.285 ns against 0.261 ns in run 23 (`project:targets:cross_level`). The specification states a
-  budget for the cross-level difference of the register middles only, not for the
-  insertion or its spread (`project:clock:budgets`). The tree builder still balances the
-  gated branches behind a tap coarsely, and the top's ECO put 24 delay buffers ahead of
-  clock gates in run 22 (64 in run 21). The trunk named its buffers and nets alike in run
-  22, which stopped sign-off's netlist reads, and the renamed trunk is first signed off in
-  run 23.
+- The top's clock trunk is balanced on the placement estimate, with the partition's insertion
+  taken at an ideal clock slew at its pin. On sign-off's extraction the partition pins came
+  out 0.1 to 0.3 ns earlier than that estimate (1.93 to 2.15 ns against 2.23 to 2.25 ns).
+  Flat timing reads the middles of the two levels' register arrivals 0.072 ns apart, inside
+  the 0.261 ns budget. The tree builder still balances the gated branches behind a tap
+  coarsely, and the top's ECO puts delay buffers ahead of clock gates (46 in run 24).
 - The top's global placement settings (largest step 1.01, stop at 5% overflow) came from
   trials on one netlist. Placement repeats exactly at a fixed thread count, so every run is
   at 8 threads.
@@ -121,8 +126,9 @@ integration (doc/integration.rst). The release holds these exceptions:
   SRAM clock pins on a tree net without counting its loads, the ECO adds its clock-gate delay
   buffers to that net the same way, and `::eco_electrical` reads only what
   `report_check_types -violators` lists, with the SRAM's 64 fF limit written into the trim
-  rather than read from its Liberty. Mending them changes the tree, ECO and trim stages and
-  needs a rebuild.
+  rather than read from its Liberty. Run 24's trim reads each pin's limit from the listing of
+  capacitance checks, but the other causes stand. Mending them changes the tree, ECO and
+  trim stages and needs a rebuild.
 - The two outline scripts repeat the loop that counts flops at their scan twins' area.
 - The comment in the partition's `config.mk` on the repair margins still says that
   sign-off extracts 12% more capacitance than the flow estimates; the fitted RC now carries
@@ -139,7 +145,7 @@ integration (doc/integration.rst). The release holds these exceptions:
   carries the partition's unbuffered clock net (11.3 pF), so the top waits for the routed view.
 - `signoff` does not see antennas across a partition's edge. The top puts diodes at the
   partition pins before routing. The kit's stricter antenna deck, run by hand on the top's
-  GDS, read gate ratios of 293, 790 and 473 in runs 21, 22 and 23 against 200, where up to
+  GDS, read gate ratios of 293, 790, 473 and 473 in runs 21 to 24 against 200, where up to
   220 may stand, most near the partitions' edge (`project:antenna:strict`).
 - The withdrawn-shape check reads netlists, LEF, Liberty, DEF and SPICE files, compressed or
   not, but not GDS, databases or SPEF, and it cannot see the withdrawn macro under another name.
