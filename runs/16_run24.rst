@@ -195,7 +195,7 @@ partition register, at 4.835 ns, lay 0.183 ns after the latest arrival of flat t
 The global route against sign-off
 ---------------------------------
 
-``scripts/correlation/compare.tcl`` (``COMPARE_COUNT=10``) timed the routed top of run 24
+``scripts/correlation/compare.tcl`` of commit 971dcc4 (``COMPARE_COUNT=10``) timed the routed top of run 24
 before its ECO (``frames16/6_final.odb``) on sign-off's slow extraction. It then timed it again
 on the placement estimate, and on the global-route estimate after routing it globally again
 with the flow's layer settings. The worst endpoint, ``u_config/refuses[26]``, read -0.189 ns
