@@ -348,11 +348,13 @@ Testbench runs are named by their plusargs, model tests by their name in ``tests
        is 0.211 ns of the top's 0.510 ns between global route and sign-off before the ECO,
        and 0.200 ns more in the gates after it. The clock trunk accounts for 0.127 ns.
      - serious
-     - Not mended: a hop that long should leave its driver through a buffer of its own, or
-       the chain should go round the gap. A listed miss
-       (``project:correlation:global_route`` in signoff/pending).
+     - At the top's placement, every scan hop over 200 um whose driver is a flop's Q leaves
+       it through a ``buf_4`` of its own (``flow/tcl/scan_hop_buffers.tcl``, after run 24).
+       No whole sign-off of a top built this way has run yet, so the row stays a listed
+       miss (``project:correlation:global_route`` in signoff/pending).
      - trace in ``runs/16_run24.rst`` (``scripts/correlation/compare.tcl`` and the full
-       path on both estimates)
+       path on both estimates); trial from run 24's folder: 16 hops buffered, global route
+       +0.327 ns against +0.237 ns at sign-off before the ECO (0.090 ns apart)
 
 
 Decisions on rows S1 to S6, M1 and M2

@@ -171,7 +171,7 @@ floorplan-mirabelle_sch: synth-mirabelle_sch
 place-mirabelle_sch: floorplan-mirabelle_sch
 	$(RUN) $(TOP_STAMPS)/place "$(ORFS) $(TOP_ARGS) PLACE_REPAIR_TIMING=$(PLACE_REPAIR_TIMING) do-place" \
 	    $(TOP_STAMPS)/floorplan $(FLOW)/mirabelle_sch/config.mk $(call hooks,$(PLACE_HOOKS) mirabelle_sch_pins mirabelle_sch_global_place \
-	        mirabelle_sch_regions mirabelle_sch_unfence mirabelle_sch_place_report spine_report)
+	        mirabelle_sch_regions mirabelle_sch_unfence scan_hop_buffers mirabelle_sch_place_report spine_report)
 
 cts-mirabelle_sch: place-mirabelle_sch
 	$(RUN) $(TOP_STAMPS)/cts "$(ORFS) $(TOP_ARGS) do-cts" \

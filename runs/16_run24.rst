@@ -273,6 +273,48 @@ changed nets lie elsewhere. The limit is 200, and up to 220 may stand. ``signoff
 see these, and the diodes at the partition pins do not cover them. The miss stays in
 signoff/pending (``project:antenna:strict``).
 
+Trial: buffers on the long scan hops
+------------------------------------
+
+A later commit, scan-hop buffers, puts a ``sg13g2_buf_4`` behind every top scan hop over
+200 um whose driver is a flop's Q. This is ``flow/tcl/scan_hop_buffers.tcl``, sourced after
+the stitch at the top's placement, with ``SCAN_HOP_LIMIT = 200`` in the top's
+``config.mk``. The partition's stages are unchanged. The trial ran ``make -f flow/Makefile
+FRAMES=16 NUM_CORES=8`` in a copy of run 24's build folder, at run 24's checkout path, so
+that the partition and the top's synthesis and floorplan stayed as run 24 left them. The top
+was redone from its placement. The placement buffered 16 hops, among them ``head_data[59]``
+(1,054 um after global placement) and a synchronizer's first stage
+(``u_ingress_fifo/u_write_sync.stage1[2]``, 1,956 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Top, slow corner (ns)
+     - Run 24
+     - Trial
+   * - placement (``3_place_summary.rpt``)
+     - +0.451 / -0.258
+     - +0.410 / -0.273
+   * - global route (``5_1_grt.log``), overflow 0 in both
+     - +0.303 / 0.050
+     - +0.327 / 0.051
+   * - sign-off's extraction before the ECO
+     - -0.189 / 0.022
+     - +0.237 / 0.032
+   * - global route against sign-off before the ECO
+     - 0.492 apart
+     - 0.090 apart
+   * - the ECO's estimate (``eco estimated``)
+     - +0.170 / 0.080
+     - +0.219 / 0.080
+
+The trial's worst path before the ECO runs from ``u_ingress_fifo/head_data[52]`` to
+``u_config/refuses[26]``, and detailed routing left no antenna fault. The trial's
+pre-ECO sign-off missed ``electrical`` on two flow-table address slews and four dispatch
+register outputs (up to 330.7 fF), which the ECO's electrical pass is there to repair.
+The trial went on through the ECO; its trim and sign-off are recorded below where they ran.
+
 Pictures
 --------
 

@@ -77,6 +77,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/tcl/mirabelle_sch_unfence.tcl
 # corner (240 ps at 8 registers, run 22), with the stock tree as with the trunk
 export TOP_SECOND_PLACEMENT ?= 0
 export SCAN_CHAINS = clk_core:8 clk_core:9 clk_pp:10
+# a scan hop longer than this leaves its flop through a buffer of its own (tcl/scan_hop_buffers.tcl)
+export SCAN_HOP_LIMIT = 200
 export POST_RESIZE_TCL = $(FLOW_DIR)/tcl/place_repair.tcl
 export PLACE_REPAIR_TIMING ?= 1
 export PLACE_REPAIR_ITERATIONS ?= 300

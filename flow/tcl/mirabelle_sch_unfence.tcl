@@ -23,3 +23,4 @@ if {$::env(TOP_SECOND_PLACEMENT)} {
 }
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] scan_hop_buffers.tcl]

@@ -26,6 +26,13 @@ from sign-off before the ECO against the 0.3 ns allowed, the placement by region
 kit's stricter antenna deck (signoff/pending). Every figure below is from run 24 unless a
 row names another run.
 
+After run 24, the top's placement puts a buffer behind every scan hop over 200 um
+(`flow/tcl/scan_hop_buffers.tcl`). So the top that `make signoff` now builds is not run 24's.
+A trial from run 24's build folder redid the top from its placement through its ECO. Its
+global route read +0.327 ns against +0.237 ns on sign-off's extraction before the ECO,
+0.090 ns apart, where run 24 was 0.492 ns apart (runs/16_run24.rst). No whole sign-off of that
+top has been run from a clean checkout.
+
 ## Targets and results
 
 | target | specification | measured | run |
