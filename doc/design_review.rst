@@ -349,12 +349,12 @@ Testbench runs are named by their plusargs, model tests by their name in ``tests
        and 0.200 ns more in the gates after it. The clock trunk accounts for 0.127 ns.
      - serious
      - At the top's placement, every scan hop over 200 um whose driver is a flop's Q leaves
-       it through a ``buf_4`` of its own (``flow/tcl/scan_hop_buffers.tcl``, after run 24).
-       No whole sign-off of a top built this way has run yet, so the row stays a listed
-       miss (``project:correlation:global_route`` in signoff/pending).
+       it through a ``buf_4`` of its own (``flow/tcl/scan_hop_buffers.tcl``, commit
+       8a3a24c).
      - trace in ``runs/16_run24.rst`` (``scripts/correlation/compare.tcl`` and the full
-       path on both estimates); trial from run 24's folder: 16 hops buffered, global route
-       +0.327 ns against +0.237 ns at sign-off before the ECO (0.090 ns apart)
+       path on both estimates); run 25, the top redone from its placement in a copy of run
+       24's folder: 16 hops buffered, global route +0.327 ns against +0.237 ns at sign-off
+       before the ECO (0.090 ns apart), whole sign-off SIGNOFF PASS
 
 
 Decisions on rows S1 to S6, M1 and M2

@@ -985,9 +985,10 @@ does not fail at sign-off. A run whose difference is larger is recorded as a mis
 stage reads the per-layer RC fitted to sign-off's extraction (``runs/12_rc_fit.rst``) in
 place of the platform's, and the tree step repairs design rules after the tree
 (``runs/13_clock_gate_enables.rst``). In runs 23 and 24 the top's global route read +0.303 ns
-against -0.189 ns at sign-off before its ECO, a miss. Most of it lies on one scan-chain hop of
-1,030 um that loads a functional register output (``runs/16_run24.rst``). Its ECO estimated
-+0.170 ns against +0.252 ns at sign-off of the result.
+against -0.189 ns at sign-off before its ECO, a miss. Most of it lay on one scan-chain hop of
+1,030 um that loaded a functional register output. Every top scan hop over 200 um now leaves
+its flop through a buffer of its own, and in run 25 the global route read +0.327 ns against
++0.237 ns (``runs/16_run24.rst``).
 
 RTL freeze
 ----------

@@ -1,5 +1,5 @@
-Run 24: both levels from an empty folder, the trim's near-limit rule and flat clock budgets
-==========================================================================================
+Runs 24 and 25: both levels from an empty folder, the trim's near-limit rule, flat clock budgets and scan-hop buffers
+=====================================================================================================================
 
 Run 24 is one ``make signoff`` at 8 threads (``JOBS=8 NUM_CORES=8``) from an empty build
 folder, started on commit 02aadcd at 02:47 on 2026-12-25. Three minutes in, the checkout was
@@ -241,8 +241,7 @@ bands of 50 um sorted by x, so a chain crosses every gap in its band in a single
 flow-table macros' strip. The functional net carries the scan wire's load. The next
 ``buf_2`` nets, 900 and 1,060 um long, read 6 to 7% more on extraction. A scan hop that
 long should leave its driver through a buffer of its own, or the chain should be reordered
-around gaps. Neither is done. The miss stays in signoff/pending
-(``project:correlation:global_route``).
+around gaps. Run 25, below, takes the first way.
 
 The kit's stricter antenna deck
 -------------------------------
@@ -273,14 +272,14 @@ changed nets lie elsewhere. The limit is 200, and up to 220 may stand. ``signoff
 see these, and the diodes at the partition pins do not cover them. The miss stays in
 signoff/pending (``project:antenna:strict``).
 
-Trial: buffers on the long scan hops
-------------------------------------
+Run 25: buffers on the long scan hops
+-------------------------------------
 
-A later commit, scan-hop buffers, puts a ``sg13g2_buf_4`` behind every top scan hop over
+Commit 8a3a24c puts a ``sg13g2_buf_4`` behind every top scan hop over
 200 um whose driver is a flop's Q. This is ``flow/tcl/scan_hop_buffers.tcl``, sourced after
 the stitch at the top's placement, with ``SCAN_HOP_LIMIT = 200`` in the top's
-``config.mk``. The partition's stages are unchanged. The trial ran ``make -f flow/Makefile
-FRAMES=16 NUM_CORES=8`` in a copy of run 24's build folder, at run 24's checkout path, so
+``config.mk``. The partition's stages are unchanged. Run 25 ran ``make -f flow/Makefile
+FRAMES=16 NUM_CORES=8 trim-mirabelle_sch`` on that content in a copy of run 24's build folder, at run 24's checkout path, so
 that the partition and the top's synthesis and floorplan stayed as run 24 left them. The top
 was redone from its placement. The placement buffered 16 hops, among them ``head_data[59]``
 (1,054 um after global placement) and a synchronizer's first stage
@@ -292,7 +291,7 @@ was redone from its placement. The placement buffered 16 hops, among them ``head
 
    * - Top, slow corner (ns)
      - Run 24
-     - Trial
+     - Run 25
    * - placement (``3_place_summary.rpt``)
      - +0.451 / -0.258
      - +0.410 / -0.273
@@ -308,12 +307,36 @@ was redone from its placement. The placement buffered 16 hops, among them ``head
    * - the ECO's estimate (``eco estimated``)
      - +0.170 / 0.080
      - +0.219 / 0.080
+   * - sign-off's extraction of the ECO's result (the trim's ``eco before``)
+     - +0.252 / 0.061
+     - +0.235 / 0.075
+   * - the trim's estimate (``eco electrical``)
+     - +0.252 / 0.061
+     - +0.235 / 0.075
+   * - whole sign-off
+     - +0.22439 / 0.072193
+     - +0.23472 / 0.073234
 
-The trial's worst path before the ECO runs from ``u_ingress_fifo/head_data[52]`` to
-``u_config/refuses[26]``, and detailed routing left no antenna fault. The trial's
+Run 25's worst path before the ECO runs from ``u_ingress_fifo/head_data[52]`` to
+``u_config/refuses[26]``, and detailed routing left no antenna fault. Its
 pre-ECO sign-off missed ``electrical`` on two flow-table address slews and four dispatch
 register outputs (up to 330.7 fF), which the ECO's electrical pass is there to repair.
-The trial went on through the ECO; its trim and sign-off are recorded below where they ran.
+The ECO's estimate lay 0.016 ns from sign-off's reading of its result, and the trim's
+estimate 0.000 ns from the whole sign-off. The trim buffered two nets above 98% of their
+limit, in each pass. The top's whole ``signoff run`` on run 25's layout, without
+``--record``, gave::
+
+   mirabelle_sch: setup_slack_ns=0.23472 hold_slack_ns=0.073234 cell_area_um2=7.2514e+05 power_mw=242.48
+   SIGNOFF PASS mirabelle_sch: 31 passed; not applicable: frozen, rebuilt, faults
+
+The partition's stages are those of run 24, whose sign-off stands for them, since their
+inputs did not change. ``scripts/flat_timing/run func`` on run 25 met at both corners: slow setup
++0.235 ns and hold 0.197 ns, fast setup +1.834 ns and hold 0.051 ns. The clock budgets were
+met too, with top registers at 4.114 to 4.461 ns and partition registers at 3.927 to
+4.619 ns, so the latest register is at 4.619 ns, the spread is 0.692 ns and the middles are
+0.014 ns apart. ``shift`` was not run.
+Scan shift, four-state, targets, the sustained run and the hand-off were not run on run 25.
+runs/signoff.csv keeps run 24's figures.
 
 Pictures
 --------
@@ -326,7 +349,9 @@ are run 23's, and run 24 placed both levels and built the trunk with the same fi
 Not done
 --------
 
-* The top's global route lay 0.492 ns from sign-off before the ECO, against 0.3 ns. Its
-  cause, the long scan hops, is not mended.
+* Run 24's top global route lay 0.492 ns from sign-off before the ECO, against 0.3 ns.
+  Run 25 mends its cause, the long scan hops, but it is an incremental run with the top's
+  sign-off and flat timing alone. No clean-checkout ``make signoff`` has run on commit
+  8a3a24c or later.
 * The trim's second near-limit pass buffers a net that its first pass has already buffered.
 * The placement by region stays a listed miss (``project:placement:regions``).

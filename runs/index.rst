@@ -536,6 +536,20 @@ DRC from detailed routing on, so placement-only runs have neither.
      - 0 (sign-off)
      - 1,045,280 / 727,593 (sign-off)
      - 40,176 / 20,365 (sign-off's synth_cells)
+   * - ``16_run24`` (run 25)
+     - 2026-12-25
+     - 8a3a24c content, ``make -f flow/Makefile trim-mirabelle_sch`` in a copy of run 24's
+       folder
+     - ``mirabelle_sch``
+     - redone from placement: routed, ECO, trim, GDS, whole sign-off (SIGNOFF PASS, not
+       recorded); placed +0.410, global route +0.327
+     - +0.235 (sign-off)
+     - 0
+     - 0.073
+     - 0
+     - 0 (sign-off)
+     - 725,140 (sign-off)
+     - 20,365 (sign-off's synth_cells)
 
 Synthesis areas include the four macros (287,339 um2). Placed areas are standard cells
 after scan replacement and repair, without macros. Cell counts include buffers. The top's

@@ -21,17 +21,21 @@ run 23's over-limit pin, under which nothing failed any more. Commit 971dcc4 rem
 The top's `signoff run` on the same layout then ends in SIGNOFF PASS with 30 checks, `levels`
 and the five outline goals among them. Every project script passed: scan shift, four-state,
 flat timing with the specification's clock budgets, targets, the sustained run, the hand-off
-views and the withdrawn-shape check. Still open are the top's global-route estimate, 0.492 ns
-from sign-off before the ECO against the 0.3 ns allowed, the placement by region, and the
-kit's stricter antenna deck (signoff/pending). Every figure below is from run 24 unless a
+views and the withdrawn-shape check. Run 24's top global-route estimate lay 0.492 ns from
+sign-off before the ECO, against the 0.3 ns allowed, and run 25 below mends that. Still open
+are the placement by region and the kit's stricter antenna deck (signoff/pending). Every figure below is from run 24 unless a
 row names another run.
 
-After run 24, the top's placement puts a buffer behind every scan hop over 200 um
-(`flow/tcl/scan_hop_buffers.tcl`). So the top that `make signoff` now builds is not run 24's.
-A trial from run 24's build folder redid the top from its placement through its ECO. Its
-global route read +0.327 ns against +0.237 ns on sign-off's extraction before the ECO,
-0.090 ns apart, where run 24 was 0.492 ns apart (runs/16_run24.rst). No whole sign-off of that
-top has been run from a clean checkout.
+Since commit 8a3a24c, the top's placement puts a buffer behind every scan hop over 200 um
+(`flow/tcl/scan_hop_buffers.tcl`), so the top that `make signoff` now builds is not run 24's.
+Run 25 redid that top from its placement in a copy of run 24's build folder, through its
+ECO, trim and GDS (runs/16_run24.rst). Its global route read +0.327 ns against +0.237 ns on
+sign-off's extraction before the ECO. That is 0.090 ns apart, where run 24 was 0.492 ns
+apart. Its whole `signoff run` ends in SIGNOFF PASS with 31 checks, setup +0.235 ns and hold
+0.073 ns. Flat timing in `func` meets setup and hold at both corners and the clock budgets
+(middles 0.014 ns apart). Run 25 is not a clean-checkout
+`make signoff`, and scan shift, four-state, targets, the sustained run and the hand-off
+were not run on it.
 
 ## Targets and results
 
@@ -49,7 +53,7 @@ top has been run from a clean checkout.
 | routed setup / hold, `mirabelle_sch` | met | +0.224 ns / 0.072 ns | whole sign-off (commit 971dcc4, on run 24's layout) |
 | DRC, LVS, IR, antennas, electrical | clean | clean at both levels (the top without the kit's extra DRC rules) | whole sign-off |
 | placed setup slack, slow corner | no worse than -0.43 ns | partition +0.331 ns, top +0.451 ns | the flow's placement report |
-| global-route estimate against sign-off's extraction before the ECO | within 0.3 ns | partition +0.240 / +0.080 ns; top +0.303 / -0.189 ns, a miss (a scan-chain hop of 1,030 um, runs/16_run24.rst) | the flow's global-route report; sign-off timing in each ECO stage |
+| global-route estimate against sign-off's extraction before the ECO | within 0.3 ns | partition +0.240 / +0.080 ns; top +0.303 / -0.189 ns, a miss (a scan-chain hop of 1,030 um, runs/16_run24.rst); run 25, with the hop buffers: top +0.327 / +0.237 ns | the flow's global-route report; sign-off timing in each ECO stage |
 | ECO estimate against sign-off's extraction of its result | within 0.15 ns | partition +0.323 / +0.323 ns, top +0.170 / +0.252 ns | the ECO's log; sign-off timing in each trim stage |
 | trim estimate against sign-off | within 0.05 ns | partition +0.323 / +0.323 ns, top +0.252 / +0.224 ns | the trim's log; whole sign-off |
 | scan shift | every chain | sch_port 2 x 4,340 and top 11 chains pass | `make scan-shift` |
@@ -104,10 +108,12 @@ integration (doc/integration.rst). The release holds these exceptions:
   the driver keeps the split net's routed extraction. In run 24 one partition net and four top
   nets got two `buf_8` each, where one would do.
 - The top's scan stitch snakes through bands of 50 um sorted by x, so a chain crosses a gap in
-  its band in one hop. In run 24, `u_ingress_fifo/head_data[59]`'s Q drives a scan input
+  its band in one hop. In run 24, `u_ingress_fifo/head_data[59]`'s Q drove a scan input
   1,030 um away, 0.302 pF on sign-off's extraction against 0.232 pF on the global route. That
-  net and the gates after it make 0.411 ns of the top's 0.510 ns between global route and
-  sign-off before the ECO (`project:correlation:global_route`). It is not mended.
+  net and the gates after it made 0.411 ns of the top's 0.510 ns between global route and
+  sign-off before the ECO. Since commit 8a3a24c each hop over 200 um has a buffer of its own,
+  placed beside the flop and then legalised. The order of the chain is unchanged, so the hop's
+  wire is still long and is timed in shift at the slow corner like any other.
 - The top's placement follows no regions (`project:placement:regions`). The placer charges
   the core's whole area without rows to every fence, so each fence's target density is
   negative and placement diverges at its first step. A second timing-driven placement from
