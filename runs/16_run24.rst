@@ -334,8 +334,10 @@ inputs did not change. ``scripts/flat_timing/run func`` on run 25 met at both co
 +0.235 ns and hold 0.197 ns, fast setup +1.834 ns and hold 0.051 ns. The clock budgets were
 met too, with top registers at 4.114 to 4.461 ns and partition registers at 3.927 to
 4.619 ns, so the latest register is at 4.619 ns, the spread is 0.692 ns and the middles are
-0.014 ns apart. ``shift`` was not run.
-Scan shift, four-state, targets, the sustained run and the hand-off were not run on run 25.
+0.014 ns apart. In ``shift`` it met at both corners, with hold 0.197 and 0.051 ns and
+the same budgets. ``make scan-shift`` passed on all 11 top chains through the hop buffers,
+and on the partition's 2 chains, and ``make four-state`` passed too. Targets, the sustained
+run and the hand-off were not run on run 25.
 runs/signoff.csv keeps run 24's figures.
 
 Pictures

@@ -33,9 +33,9 @@ ECO, trim and GDS (runs/16_run24.rst). Its global route read +0.327 ns against +
 sign-off's extraction before the ECO. That is 0.090 ns apart, where run 24 was 0.492 ns
 apart. Its whole `signoff run` ends in SIGNOFF PASS with 31 checks, setup +0.235 ns and hold
 0.073 ns. Flat timing in `func` meets setup and hold at both corners and the clock budgets
-(middles 0.014 ns apart). Run 25 is not a clean-checkout
-`make signoff`, and scan shift, four-state, targets, the sustained run and the hand-off
-were not run on it.
+(middles 0.014 ns apart), as it does in `shift`. Scan shift passes on all 11 top chains
+through the hop buffers, and four-state passes. Run 25 is not a clean-checkout
+`make signoff`, and targets, the sustained run and the hand-off were not run on it.
 
 ## Targets and results
 
