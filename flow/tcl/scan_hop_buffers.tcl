@@ -12,33 +12,28 @@ if {$hop_master eq "NULL"} {
     utl::error FLW 985 "scan hops: no sg13g2_buf_4"
 }
 
+# sourced after scan_stitch.tcl, whose driver_of finds each hop's driver
 set hops {}
 foreach inst [$block getInsts] {
     set scd [$inst findITerm SCD]
     if {$scd eq "NULL" || [$scd getNet] eq "NULL"} {
         continue
     }
-    set net [$scd getNet]
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        }
-    }
+    set driver [driver_of [$scd getNet]]
     # only a flop's own Q: ports and buffers already drive nothing functional
-    if {$driver eq "" || [[$driver getInst] findITerm SCD] eq "NULL"} {
+    if {$driver eq "NULL" || [[$driver getInst] findITerm SCD] eq "NULL"} {
         continue
     }
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    lassign [$inst getLocation] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
-        lappend hops [list $scd $driver]
+    lassign [[$driver getInst] getLocation] x y
+    lassign [$inst getLocation] scd_x scd_y
+    if {abs($scd_x - $x) + abs($scd_y - $y) > $limit} {
+        lappend hops [list $scd $driver $x $y]
     }
 }
 
 set count 0
 foreach hop $hops {
-    lassign $hop scd driver
+    lassign $hop scd driver x y
     set name scan_hop_buffer_$count
     set buffer [odb::dbInst_create $block $hop_master $name]
     set output [odb::dbNet_create $block ${name}_net]
@@ -46,7 +41,6 @@ foreach hop $hops {
     [$buffer findITerm X] connect $output
     $scd disconnect
     $scd connect $output
-    lassign [[$driver getInst] getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     lassign [$scd getAvgXY] found scd_x scd_y

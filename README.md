@@ -36,6 +36,8 @@ apart. Its whole `signoff run` ends in SIGNOFF PASS with 31 checks, setup +0.235
 (middles 0.014 ns apart), as it does in `shift`. Scan shift passes on all 11 top chains
 through the hop buffers, and four-state passes. Run 25 is not a clean-checkout
 `make signoff`, and targets, the sustained run and the hand-off were not run on it.
+After run 25 the script finds each hop's driver with the stitch's own `driver_of`; on run
+24's placed top it then lists the same 13 hops as before, and no stage was run again.
 
 ## Targets and results
 
