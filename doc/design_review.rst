@@ -89,13 +89,15 @@ Testbench runs are named by their plusargs, model tests by their name in ``tests
    * - 10
      - The ceilings of 34,000 and 24,000 cells are twice the estimates.
      - serious
-     - Not changed. The ceilings stay as limits, which sign-off's ``size`` check holds
-       within 1.5 times (51,000 and 36,000 logic cells, buffers and ties aside).
-       ``FRAMES`` is 16, the value nearest 17,000 cells. The partition synthesizes to
-       39,386 cells with buffers (45,287 at FRAMES 64). Run 17 measured 37,053 logic
-       cells in the partition and 19,060 in the top, and ``size`` passed at both levels.
+     - The specification's limits plan 17,000 cells for the partition and 12,000 for the
+       top, which ``size`` allows 1.5 times (25,500 and 18,000 logic cells, buffers and
+       ties aside). Both levels miss them. Run 24 synthesized 40,176 cells in the
+       partition and 20,365 in the top (37,053 and 19,060 logic cells in run 17, with the
+       same synthesized counts). The heap with its pair summaries in flops is about
+       24,000 cells on its own, and ``FRAMES`` is 16, the value nearest 17,000 cells.
+       The misses stand in ``signoff/pending``.
      - ``runs/frames_sweep.rst``, the run table in ``runs/index.rst``, and ``size`` in
-       each level's whole sign-off (run 17)
+       each level's whole sign-off, under its pending row
    * - 11
      - A deadline beyond the horizon kept its own low bits and could leave ahead of an
        earlier deadline in the last frame.

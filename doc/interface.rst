@@ -316,25 +316,27 @@ among the descriptors of one port is deadline order, with these exceptions.
    is late and is counted in ``LATE_COUNT``. It leaves as if its deadline were the first
    cycle of frame F-N+1, in either order with other descriptors of that deadline.
    Because F never leads real time, a descriptor is never late if its frame is at least
-   (``TIME_NOW`` >> s) - N + 1 when it is pushed.
+   (``TIME_NOW`` >> s) - N + 1 when it is pushed. A late descriptor pushed while the heap
+   has no room waits as in exception 4 and is not counted.
 #. A descriptor whose frame lies more than N-1 frames after F when it is pushed lies
    beyond the horizon and is counted in ``BEYOND_COUNT``. It leaves as if its deadline
    were just after the last cycle of frame F+N-1, after every descriptor of that frame or
    earlier. Descriptors beyond the horizon leave in push order among themselves.
-#. While the heap holds 255 descriptors, a descriptor pushed at or before frame H waits on
-   the list of its own frame, or of frame F if its frame is earlier, and the lists at or
-   before H wait as well. A waiting descriptor leaves as if its deadline were the first
-   cycle of frame F if its own frame is earlier, and a descriptor that reaches the heap
-   while it waits can leave ahead of it.
+#. While the heap has no room (255 descriptors with those on their way in, or 254 while a
+   list is walked), a descriptor pushed at or before frame H waits on the list of its own
+   frame, or of frame F if its frame is earlier, and the lists at or before H wait as well.
+   A waiting descriptor leaves as if its deadline were the first cycle of frame F if its
+   own frame is earlier, and a descriptor that reaches the heap while it waits can leave
+   ahead of it.
 #. If the heap fills while the list of a frame M is walked, a descriptor of frame M can
    leave ahead of an earlier one of that list that the walk has not reached yet.
 #. A descriptor takes part in the order once it has reached the heap: within 48
    ``clk_core`` cycles after its packet was taken at the pins if its frame is at or before
    H, and otherwise when the drain engine walks its frame's list.
 
-The 48-cycle bound assumes that the stream is not held (store full, response stream
-stalled) and that ``clk_pp`` is not slower than its nominal period. It bounds the order
-check and is not a performance target.
+The 48-cycle bound assumes that the stream is not held (a full store, a stalled response
+stream, or a port sent packets faster than it takes them) and that ``clk_pp`` is not slower
+than its nominal period. It bounds the order check and is not a performance target.
 
 The drain engine walks the lowest non-empty list at or before H, at one descriptor every
 two cycles, newest first. While it walks the list of frame M, a descriptor that reaches
@@ -471,16 +473,18 @@ Counters wrap at 2^32. A write to a RW port register loads the written value.
 ``DRAIN_COUNT`` divided by ``DRAIN_CYCLES`` over a window gives the drain rate.
 
 ``TIME_NOW`` is 0 in the first cycle after a core reset ends and counts every ``clk_core``
-cycle from there. ``STATUS`` reads 0x1F whenever the block is idle. No read can see bit 4
-clear, because the sweep that clears the flow table holds ``in_ready`` low.
+cycle from there. The core reset ends on the fourth ``clk_core`` edge after ``rst_core_n``
+rises, or the fifth if its synchronizer resolves late. ``STATUS`` reads 0x1F whenever the
+block is idle. No read can see bit 4 clear, because the sweep that clears the flow table
+holds ``in_ready`` low.
 
 Access rules
 ~~~~~~~~~~~~
 
 #. A write to ``FRAME_SHIFT`` takes effect only when the whole 32-bit write data lies in 9
    to 14 and no port holds a descriptor. Otherwise it is refused.
-#. A port holds a descriptor from the admission of one of its packets until a dequeue
-   request for it has been accepted. ``STATUS`` shows the same condition.
+#. A port holds a descriptor from the admission of one of its packets until that
+   descriptor has been taken on ``deq_data``. ``STATUS`` shows the same condition.
 #. A write to a read-only address, to an unmapped address, or to port register 0x00, 0x01,
    0x02, 0x0A or 0x0B is refused. Port registers 0x0C to 0xFF are unmapped.
 #. A read of an unmapped address returns 0 and is refused.
@@ -519,7 +523,9 @@ transfer while the logic behind it is in reset.
      - falls at once, asynchronously; low in the first ``clk_pp`` cycle after the release
        and rises within 16 ``clk_pp`` cycles of it
    * - ``cfg_rsp_valid``
-     - falls when the response queue is cleared and stays low until a new read's response
+     - falls when the response queue is cleared, within 32 ``clk_core`` cycles of the
+       assertion. A waiting response can be taken until then. It stays low until a new
+       read's response.
      - falls at once; after the release, low until the response of a read sent after it
    * - ``deq_req_ready``
      - low while the core is in reset and in the first cycle after; high again once the
@@ -568,9 +574,10 @@ it says that the order is free, a checker must accept either outcome.
      - Each is stamped with the L of the one before.
    * - The scrub of a flow and a packet or write of that flow
      - The scrub acts between two words of the stream. Which two is free.
-   * - A ``FRAME_SHIFT`` write while a packet of any port is admitted and not yet dequeued
+   * - A ``FRAME_SHIFT`` write while a packet of any port is admitted and not yet taken on
+       ``deq_data``
      - The write is refused and counted.
-   * - A ``FRAME_SHIFT`` write and a dequeue request that empties the last port, in the
+   * - A ``FRAME_SHIFT`` write and the take of the last descriptor on ``deq_data``, in the
        same few cycles
      - The order is free. The write is either refused and counted, or takes effect.
    * - Words after an accepted ``FRAME_SHIFT`` write

@@ -162,7 +162,9 @@ heap when the frame is due, and pops the heap's earliest descriptor on request.
    * - ``clk_core``, ``rst_core_n``
      - in
      - 1
-     - clock and the top's synchronized core reset, synchronized again inside
+     - clock and the top's synchronized core reset, synchronized again inside. No
+       configuration request may be sent in the first three cycles after the reset's
+       release.
    * - ``scan_en``, ``scan_mode``
      - in
      - 1
@@ -207,7 +209,7 @@ heap when the frame is due, and pops the heap's earliest descriptor on request.
    * - ``cfg_req_valid``
      - in
      - 1
-     - one-cycle register request
+     - one-cycle register request, in any cycle
    * - ``cfg_write``
      - in
      - 1
@@ -231,7 +233,8 @@ heap when the frame is due, and pops the heap's earliest descriptor on request.
    * - ``cfg_frame_shift``
      - in
      - 4
-     - frame shift s, static while the port is empty
+     - frame shift s. It changes only while the port is empty, from the cycle after the
+       request that pops the last descriptor.
    * - ``time_now``
      - in
      - 32
@@ -274,6 +277,19 @@ The enqueue buffer holds 4 words and releases one push per cycle while the store
 free entry. A push allocates a store entry, writes the store word, classifies the
 descriptor against the current frame and the walk-ahead frame (section Frame ring and
 rollover), and either links it into a list or sends it to the heap as a bypass insert.
+
+A push whose frame is at or before H reaches the heap within 36 ``clk_core`` cycles after
+the cycle in which its ``enq_valid`` is high, under the assumptions of the 48-cycle bound of
+the Mirabelle-SCH interface document, section Dequeue order. The 36 cycles are those 48
+less the top's own cycles from the take at its pins to ``enq_valid``, which are at most 12:
+
+#. 1 for the ``clk_pp`` cycle from the take until the ingress FIFO publishes the write
+   pointer, at its write. A ``clk_pp`` cycle is shorter than a ``clk_core`` cycle.
+#. 1 to the next ``clk_core`` edge, at which the first synchronizer stage samples the
+   pointer, and 1 more if it resolves late.
+#. 9 ``clk_core`` register stages: the second synchronizer stage, the FIFO's head
+   register, five stamping stages, the dispatch FIFO entry and the spine register that
+   drives ``enq_valid``.
 
 Free map
 ~~~~~~~~
@@ -339,13 +355,14 @@ A push of deadline d is classified against F and H:
      - list F
      - flag 0, 0
 
-A descriptor whose frame lies more than N-1 frames before F is late and is counted in
-``LATE_COUNT``. A late bypass insert takes frame F-N+1 with fine 0. Its clamp is decided
-against F in the cycle in which the insert issues, because a rollover while the insert is
-in flight would otherwise leave its key below the window. The heap has room when its count
-plus the inserts in flight is below 255. Every push writes its word to the store, because
-the descriptor is needed at the pop. Only a listed push links it, with next set to the old
-head of the list.
+A bypass insert whose frame lies more than N-1 frames before F is late and is counted in
+``LATE_COUNT``. It takes frame F-N+1 with fine 0. Its clamp is decided against F in the
+cycle in which the insert issues, because a rollover while the insert is in flight would
+otherwise leave its key below the window. The heap has room when its count plus the inserts
+in flight is below 255, or below 254 while a list is walked. An insert counts from its
+classification or its walk read, and a pop frees its place at its issue. Every push writes
+its word to the store, because the descriptor is needed at the pop. Only a listed push
+links it, with next set to the old head of the list.
 
 The stored fine bits are {flag, d mod 2^s} with the bits above zero. The heap key of a
 descriptor of frame p is ((p << (s+1)) | fine) mod 2^23. The flag places a descriptor

@@ -1,7 +1,7 @@
 # Top level of the egress deadline scheduler: ingress, flow table, dispatch and dequeue edge, with four port partitions.
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 24000                  # ceiling: twice the estimate of about 12,000 cells of the top's own logic
+cells = 12000                  # planned size: the estimate of about 12,000 cells of the top's own logic
 
 [limits]
 ir_drop_pct = 1.5              # half of the 3% budget per rail; each partition takes the other half

@@ -1,7 +1,7 @@
 # Port partition of the egress deadline scheduler (four copies of one hardened block).
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 34000                  # ceiling: twice the estimate of about 17,000 cells
+cells = 17000                  # planned size: the estimate of about 17,000 cells per partition
 
 [limits]
 ir_drop_pct = 1.5              # half of the 3% budget per rail; the top level takes the other half

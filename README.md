@@ -49,8 +49,8 @@ After run 25 the script finds each hop's driver with the stitch's own `driver_of
 | dequeue latency | at most 6 cycles | 6 | same |
 | coverage, lines and branches | at least 90% | pass at both levels | whole sign-off of each level |
 | mutants | 26 of 30 and 14 of 20 | pass at both levels | same |
-| size (logic cells, buffers and ties aside) | at most 1.5 x 34,000 (partition), 1.5 x 24,000 (top) | pass at both levels | same |
-| outline (`die_area_um2`) | 2,048,830 um2 (partition), 10,396,710 um2 (top) | 2,048,829 / 10,396,709 um2 | same |
+| size | about 17,000 cells per partition and 12,000 of the top's own, about 80,000 in all; `size` allows 1.5 times in logic cells, buffers and ties aside (25,500 and 18,000) | 40,176 synthesized cells per partition and 20,365 in the top, about 181,000 in all (37,053 and 19,060 logic cells), a miss at both levels (signoff/pending) | run 24, sign-off's `synth_cells`; logic cells from run 17, whose synthesized counts were the same |
+| outline (`die_area_um2`) | 2,048,830 um2 (partition), 10,396,710 um2 (top) | 2,048,829 / 10,396,709 um2 | whole sign-off of each level |
 | routed setup / hold, `sch_port` | met | +0.323 ns / 0.049 ns | whole sign-off |
 | routed setup / hold, `mirabelle_sch` | met | +0.224 ns / 0.072 ns | whole sign-off (commit 971dcc4, on run 24's layout) |
 | DRC, LVS, IR, antennas, electrical | clean | clean at both levels (the top without the kit's extra DRC rules) | whole sign-off |
@@ -67,9 +67,9 @@ After run 25 the script finds each hop's driver with the stitch's own `driver_of
 | utilization, partition / top's own area | at most 0.70 | 0.601 / 0.451 | `make targets` |
 | sign-off, both levels | SIGNOFF PASS | partition PASS (29 checks); top PASS (30 checks, commit 971dcc4, on run 24's layout); both `--release` PASS in run 18 on release 1.0 | whole `signoff run` |
 
-Open items that `signoff` judges would stand in signoff/pending, which now holds only rows of
-the project's own scripts and hand runs, under keys that begin with `project:`. The run
-records, with the report lines behind each figure, are in runs/.
+Open items stand in signoff/pending: the size of both levels, which `signoff` judges, and
+rows of the project's own scripts and hand runs, under keys that begin with `project:`. The
+run records, with the report lines behind each figure, are in runs/.
 
 ## Release 1.0
 
