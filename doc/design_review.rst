@@ -45,7 +45,9 @@ Testbench runs are named by their plusargs, model tests by their name in ``tests
      - Time-based rollover leaves a list that takes longer than a frame to walk half
        walked, stranding its descriptors and store entries.
      - serious
-     - Rollover only when the drain engine is idle. The current frame may lag real time.
+     - A walk detaches its list from the ring and keeps its own base key, so a rollover
+       strands nothing. Rollover waits only while a key of the heap, the insert register or
+       the walk would fall below the window, and the credit rule compares frames by key.
      - ``+test=frames``, ``+test=paused``;
        ``test_walk_longer_than_a_frame_strands_nothing``,
        ``test_paused_port_with_a_full_heap_across_more_than_frames``

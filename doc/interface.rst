@@ -335,8 +335,9 @@ among the descriptors of one port is deadline order, with these exceptions.
    H, and otherwise when the drain engine walks its frame's list.
 
 The 48-cycle bound assumes that the stream is not held (a full store, a stalled response
-stream, or a port sent packets faster than it takes them) and that ``clk_pp`` is not slower
-than its nominal period. It bounds the order check and is not a performance target.
+stream, a port sent packets faster than it takes them, or a port sent 2^s - 1 packets
+beyond the horizon within one frame) and that ``clk_pp`` is not slower than its nominal
+period. It bounds the order check and is not a performance target.
 
 The drain engine walks the lowest non-empty list at or before H, at one descriptor every
 two cycles, newest first. While it walks the list of frame M, a descriptor that reaches

@@ -104,7 +104,12 @@ Top level
 The descriptor stream flows from west to east through these units.
 
 #. *Ingress FIFO.* An asynchronous FIFO of 16 words of 80 bits from ``clk_pp`` to
-   ``clk_core``, with Gray pointers and two-stage synchronizers.
+   ``clk_core``, with Gray pointers and two-stage synchronizers. A word is written to its
+   entry one ``clk_pp`` cycle before the write pointer moves past it. No register with an
+   asynchronous reset feeds the write pointer or the entries, and the packet-processor
+   reset reaches them only through a register without reset, so a word in the pin register
+   at the reset is either lost or published whole. The read side of the response FIFO is
+   built the same way.
 #. *Decode and admission.* Each word is decoded and checked as the interface specifies. A
    packet enters the stamping pipeline only if its port's dispatch FIFO has a free credit.
    Because the credits count the descriptors still in the pipeline, the pipeline never
@@ -278,13 +283,14 @@ free entry. A push allocates a store entry, writes the store word, classifies th
 descriptor against the current frame and the walk-ahead frame (section Frame ring and
 rollover), and either links it into a list or sends it to the heap as a bypass insert.
 
-A push whose frame is at or before H reaches the heap within 36 ``clk_core`` cycles after
+A push whose frame is at or before H reaches the heap within 35 ``clk_core`` cycles after
 the cycle in which its ``enq_valid`` is high, under the assumptions of the 48-cycle bound of
-the Mirabelle-SCH interface document, section Dequeue order. The 36 cycles are those 48
-less the top's own cycles from the take at its pins to ``enq_valid``, which are at most 12:
+the Mirabelle-SCH interface document, section Dequeue order. The 35 cycles are those 48
+less the top's own cycles from the take at its pins to ``enq_valid``, which are at most 13:
 
-#. 1 for the ``clk_pp`` cycle from the take until the ingress FIFO publishes the write
-   pointer, at its write. A ``clk_pp`` cycle is shorter than a ``clk_core`` cycle.
+#. 2 for the two ``clk_pp`` cycles from the take until the ingress FIFO publishes the write
+   pointer, one cycle after its write. A ``clk_pp`` cycle is shorter than a ``clk_core``
+   cycle.
 #. 1 to the next ``clk_core`` edge, at which the first synchronizer stage samples the
    pointer, and 1 more if it resolves late.
 #. 9 ``clk_core`` register stages: the second synchronizer stage, the FIFO's head
@@ -327,8 +333,11 @@ bit of the non-empty mask. A slot pointer marks the slot of F and advances by on
 N, at each rollover. The slot of frame F+k lies k places after it. A slot is not taken as
 p mod N, which would break at the wrap of the frame number when N is not a power of two.
 The last frame's arrival counter numbers the descriptors that go beyond the horizon. It
-restarts at 0 whenever the last frame changes, that is at every rollover, and saturates at
-2^s - 1. With at most 512 descriptors in a port it never saturates while it matters.
+restarts at 0 whenever the last frame changes, that is at every rollover. Its numbers run
+from 0 to 2^s - 2, and a push beyond the horizon waits in classification while none is
+left, so no two descriptors of one last frame share a number. The wait holds the port's
+stream like a full store. Because F follows real time during walks, a port that takes one
+push per cycle meets it only while F is held behind real time.
 
 A push of deadline d is classified against F and H:
 
@@ -375,9 +384,14 @@ registered, and the next address, with its bank select from next[8], comes from 
 register. The key is rebuilt from the list's frame and the 15 stored bits. Bypass inserts
 have priority over drain inserts. The walk pauses while the heap has no room.
 
-*Rollover.* F moves to F+1 when real time has passed it ((``time_now`` >> s) > F), the
-engine is idle, list F is empty, and either the heap is empty or F+1 minus the frame of
-the heap's root is at most N-1. F moves one frame at a time and never jumps. At a rollover
+*Rollover.* F moves to F+1 when real time has passed it ((``time_now`` >> s) > F), list F
+is empty, and every key that the port holds in the heap, in the insert register or in a
+walk lies in frame F-N+2 or later, so that none falls below the window after the move. The
+heap is judged by its root at each issue, together with an insert taken at that issue, so
+inserts in flight never hold F. A walk does not hold F either, because its list is
+detached and its keys are fixed at the detach. F can pass the walked frame by up to N-1
+frames, and a pop waits for the walk by the credit rule (section Dequeue credits). F moves
+one frame at a time and never jumps. At a rollover
 H becomes max(H, F+1), so the list of the new current frame is walked.
 
 *Walk-ahead.* H moves on its own only when the heap is empty, nothing is in flight to it,
@@ -438,7 +452,8 @@ has not reached yet.
 
 While the drain engine walks the list of frame M, the partition therefore holds the credit
 of every descriptor that enters the heap with frame M or later, walked or bypassed. A
-descriptor of an earlier frame gets its credit at once. The held credits are released
+descriptor of an earlier frame gets its credit at once. The frame is compared by key
+against the walk's base key, so the rule stands while F moves during the walk. The held credits are released
 when the walk ends, that is when its last descriptor has entered the heap, and as soon as
 the heap holds 255 descriptors, so that pops and replaces can go on. Released credits
 leave as one pulse per cycle, and a credit earned in the same cycle goes first. Once held

@@ -19,6 +19,7 @@ module sch_ingress_fifo (
     reg        ready;
     reg        pin_valid;
     reg [79:0] pin_data;
+    reg        written;
     reg [4:0]  write_pointer;
     reg [4:0]  write_gray;
     wire [1279:0] entries;
@@ -26,9 +27,9 @@ module sch_ingress_fifo (
     wire [4:0] read_gray_seen;
     wire [4:0] read_pointer_seen;
     wire [4:0] write_pointer_next;
+    wire [4:0] write_slot;
     wire [4:0] used_next;
     wire       accept;
-    wire       write;
     wire [15:0] entry_clk;
 
     reg        valid;
@@ -48,15 +49,8 @@ module sch_ingress_fifo (
 
     assign accept = in_valid & ready;
 
-    always @(posedge clk_pp or negedge pp_rst_n) begin
-        if (!pp_rst_n) begin
-            pin_valid <= 1'b0;
-        end else begin
-            pin_valid <= accept;
-        end
-    end
-
     always @(posedge clk_pp) begin
+        pin_valid <= accept;
         pin_data <= in_data;
     end
 
@@ -64,15 +58,22 @@ module sch_ingress_fifo (
 
     // The write pointer is cleared only while the core half is flushed, never by
     // the asynchronous reset, so that the core never sees it step backwards
-    // while it is still reading.
-    assign write = pin_valid & ~pp_flush;
-    assign write_pointer_next = write_pointer + {4'd0, write};
+    // while it is still reading. No register with an asynchronous reset feeds
+    // it or the entries. The pin word is written to its entry a cycle before it
+    // is published, and the reset is sampled once, into written, so that a word
+    // is either lost at the reset or published whole.
+    always @(posedge clk_pp) begin
+        written <= pin_valid & pp_rst_n & ~pp_flush;
+    end
+
+    assign write_pointer_next = write_pointer + {4'd0, written};
+    assign write_slot = write_pointer_next;
 
     always @(posedge clk_pp) begin
         if (pp_flush) begin
             write_pointer <= 5'd0;
             write_gray <= 5'd0;
-        end else begin
+        end else if (written) begin
             write_pointer <= write_pointer_next;
             write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
         end
@@ -82,7 +83,7 @@ module sch_ingress_fifo (
         for (i = 0; i < 16; i = i + 1) begin : g_entry
             sch_clock_gate u_gate (
                 .clk(clk_pp),
-                .enable(write & (write_pointer[3:0] == i)),
+                .enable(pin_valid & (write_slot[3:0] == i)),
                 .test_enable(scan_en),
                 .gated_clk(entry_clk[i])
             );
@@ -109,8 +110,8 @@ module sch_ingress_fifo (
     assign read_pointer_seen[1] = read_pointer_seen[2] ^ read_gray_seen[1];
     assign read_pointer_seen[0] = read_pointer_seen[1] ^ read_gray_seen[0];
 
-    // room for one more word counting the pin register and this cycle's accept
-    assign used_next = write_pointer_next - read_pointer_seen + {4'd0, accept};
+    // room for one more word counting the words on their way in
+    assign used_next = write_pointer_next - read_pointer_seen + {4'd0, pin_valid} + {4'd0, accept};
 
     always @(posedge clk_pp or negedge pp_rst_n) begin
         if (!pp_rst_n) begin
@@ -121,7 +122,7 @@ module sch_ingress_fifo (
     end
 
     assign in_ready = ready;
-    assign pp_idle = ~ready & ~pin_valid;
+    assign pp_idle = ~ready & ~pin_valid & ~written;
 
     // read side
 

@@ -100,10 +100,10 @@ module sch_port #(
     wire [8:0]  detach_head;
     wire [9:0]  detach_count;
     wire [22:0] detach_key;
-    wire [5:0]  detach_offset;
     wire        beyond_take;
     wire        late_take;
     wire        engine_idle;
+    wire [22:0] walk_key;
     wire        claims_zero;
     wire        heap_room;
     wire        ins_empty = ~ins_valid;
@@ -130,10 +130,11 @@ module sch_port #(
         .detach_head(detach_head),
         .detach_count(detach_count),
         .detach_key(detach_key),
-        .detach_offset(detach_offset),
         .beyond_take(beyond_take),
         .claims_zero(claims_zero),
-        .insert_empty(ins_empty),
+        .insert_valid(ins_valid),
+        .insert_key(ins_key),
+        .walk_key(walk_key),
         .push_stage_empty(push_stage_empty),
         .issue(issue),
         .root_valid(root_valid),
@@ -161,8 +162,6 @@ module sch_port #(
     wire        bypass_commit;
     wire        bypass_load;
     wire [22:0] bypass_key;
-    wire        bypass_ahead;
-    wire [5:0]  bypass_offset;
     wire        bypass_late;
 
     sch_port_enq #(
@@ -199,8 +198,6 @@ module sch_port #(
         .bypass_commit(bypass_commit),
         .bypass_load(bypass_load),
         .bypass_key(bypass_key),
-        .bypass_ahead(bypass_ahead),
-        .bypass_offset(bypass_offset),
         .bypass_late(bypass_late),
         .push_stage_empty(push_stage_empty),
         .beyond_take(beyond_take)
@@ -223,7 +220,6 @@ module sch_port #(
         .detach_head(detach_head),
         .detach_count(detach_count),
         .detach_key(detach_key),
-        .detach_offset(detach_offset),
         .drain_want(drain_want),
         .drain_index(drain_index),
         .drain_go(drain_go),
@@ -233,8 +229,6 @@ module sch_port #(
         .bypass_load(bypass_load),
         .bypass_key(bypass_key),
         .bypass_index(push_index),
-        .bypass_ahead(bypass_ahead),
-        .bypass_offset(bypass_offset),
         .bypass_late(bypass_late),
         .ins_take(ins_take),
         .pop_take(pop_take),
@@ -244,6 +238,7 @@ module sch_port #(
         .ins_index(ins_index),
         .deq_credit(deq_credit),
         .engine_idle(engine_idle),
+        .walk_key_base(walk_key),
         .claims_zero(claims_zero),
         .heap_room(heap_room),
         .drain_insert(drain_insert),

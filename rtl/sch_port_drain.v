@@ -7,7 +7,6 @@ module sch_port_drain (
     input  wire [8:0]  detach_head,
     input  wire [9:0]  detach_count,
     input  wire [22:0] detach_key,
-    input  wire [5:0]  detach_offset,
     output wire        drain_want,
     output wire [8:0]  drain_index,
     input  wire        drain_go,
@@ -17,8 +16,6 @@ module sch_port_drain (
     input  wire        bypass_load,
     input  wire [22:0] bypass_key,
     input  wire [8:0]  bypass_index,
-    input  wire        bypass_ahead,
-    input  wire [5:0]  bypass_offset,
     input  wire        bypass_late,
     input  wire        ins_take,
     input  wire        pop_take,
@@ -28,6 +25,7 @@ module sch_port_drain (
     output reg  [8:0]  ins_index,
     output reg         deq_credit,
     output wire        engine_idle,
+    output reg  [22:0] walk_key_base,
     output wire        claims_zero,
     output wire        heap_room,
     output wire        drain_insert,
@@ -59,8 +57,6 @@ module sch_port_drain (
     reg        walk_next_valid;
     reg        read_pending;
     reg [8:0]  read_index;
-    reg [22:0] walk_key_base;
-    reg [5:0]  walk_offset;
     reg        word_valid;
     reg [14:0] word_fine;
     reg [8:0]  word_index;
@@ -118,10 +114,8 @@ module sch_port_drain (
     end
 
     always @(posedge clk) begin
-        if (detach) begin
+        if (detach)
             walk_key_base <= detach_key;
-            walk_offset <= detach_offset;
-        end
     end
 
     always @(posedge clk) begin
@@ -151,8 +145,6 @@ module sch_port_drain (
     end
 
     reg  from_drain;
-    reg  ins_ahead;
-    reg  [5:0] ins_offset;
     reg  ins_late;
     wire insert_clk;
 
@@ -167,8 +159,6 @@ module sch_port_drain (
         ins_key <= bypass_load ? bypass_key : walk_key;
         ins_index <= bypass_load ? bypass_index : word_index;
         from_drain <= ~bypass_load;
-        ins_ahead <= bypass_ahead;
-        ins_offset <= bypass_offset;
         ins_late <= bypass_load & bypass_late;
     end
 
@@ -179,10 +169,13 @@ module sch_port_drain (
     // dequeue credits
     // While a list is walked, a descriptor of its frame or later could
     // overtake one that the walk has not reached yet. Its credit is held
-    // until the walk ends or the heap is full, then paid one per cycle.
-    reg  [8:0] credits_held;
-    reg  [8:0] credits_owed;
-    wire       hold = walk_active & (from_drain | (ins_ahead & (ins_offset >= walk_offset)));
+    // until the walk ends or the heap is full, then paid one per cycle. The
+    // frame is compared by key, because the current frame can move during
+    // the walk.
+    reg  [8:0]  credits_held;
+    reg  [8:0]  credits_owed;
+    wire [22:0] walk_margin = ins_key - walk_key_base;
+    wire        hold = walk_active & (from_drain | ~walk_margin[22]);
     wire       pay_now = ins_take & ~hold;
     wire       pay_held = ~walk_active | heap_full;
     wire [8:0] owed = credits_owed + {8'd0, pay_now};

@@ -32,8 +32,6 @@ module sch_port_enq #(
     output wire        bypass_commit,
     output wire        bypass_load,
     output wire [22:0] bypass_key,
-    output wire        bypass_ahead,
-    output wire [5:0]  bypass_offset,
     output wire        bypass_late,
     output wire        push_stage_empty,
     output wire        beyond_take
@@ -226,7 +224,6 @@ module sch_port_enq #(
     reg        stage_late;
     reg [5:0]  stage_slot;
     reg [5:0]  stage_offset;
-    reg        stage_ahead;
     reg [22:0] stage_key;
     reg [14:0] stage_fine;
     reg [39:0] stage_data;
@@ -234,7 +231,12 @@ module sch_port_enq #(
     wire store_room = ({1'b0, occupancy} + {10'd0, stage_valid}) < 11'd512;
     wire stage_done = push_go;
 
-    assign advance = class_valid & ~roll_hold & store_room & (~stage_valid | stage_done);
+    // A push beyond the horizon waits while the last frame has no arrival
+    // number left, so that no two of its descriptors share a key.
+    wire [13:0] number_last = (14'd1 << shift) - 14'd1;
+    wire        numbers_out = (arrival == number_last) | (stage_valid & stage_beyond & (arrival == number_last - 14'd1));
+
+    assign advance = class_valid & ~roll_hold & store_room & ~(beyond & numbers_out) & (~stage_valid | stage_done);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -260,7 +262,6 @@ module sch_port_enq #(
         stage_late <= late;
         stage_slot <= class_slot;
         stage_offset <= class_offset;
-        stage_ahead <= ~behind;
         stage_key <= own_key;
         stage_fine <= class_fine;
         stage_data <= descriptor;
@@ -281,8 +282,6 @@ module sch_port_enq #(
     assign push_stage_empty = ~stage_valid;
     assign beyond_take = push_go & stage_beyond;
     assign link_offset = stage_offset;
-    assign bypass_ahead = stage_ahead;
-    assign bypass_offset = stage_offset;
     assign bypass_late = stage_late;
 
 endmodule

@@ -16,10 +16,11 @@ module sch_port_ring #(
     output wire [8:0]  detach_head,
     output wire [9:0]  detach_count,
     output wire [22:0] detach_key,
-    output wire [5:0]  detach_offset,
     input  wire        beyond_take,
     input  wire        claims_zero,
-    input  wire        insert_empty,
+    input  wire        insert_valid,
+    input  wire [22:0] insert_key,
+    input  wire [22:0] walk_key,
     input  wire        push_stage_empty,
     input  wire        issue,
     input  wire        root_valid,
@@ -42,6 +43,7 @@ module sch_port_ring #(
     localparam [5:0]  LAST = FRAMES - 1;
 
     reg [22:0] frame_key;
+    reg [22:0] roll_floor;
 
     genvar slot;
 
@@ -147,13 +149,17 @@ module sch_port_ring #(
         end
     end
 
-    // how far the frame may move before the root's key falls out of range
-    reg  [5:0]  root_steps;
-    reg         root_fresh;
-    wire [22:0] root_ahead = root_key - frame_key;
-    wire signed [22:0] root_offset = $signed(root_ahead) >>> (shift + 4'd1);
-    wire signed [22:0] root_room = root_offset + $signed({17'd0, LAST});
-    wire [5:0]  root_limit = root_room[22] ? 6'd0 : ((root_room > $signed({17'd0, LAST})) ? LAST : root_room[5:0]);
+    // keys held against the floor of a move
+    // The frame may move only while every key in the heap, in the insert
+    // register and in a walk lies at or after frame F-N+2, so that none
+    // falls below the window after the move. The heap is judged by its root
+    // at each issue, together with an insert taken there.
+    reg         root_kept;
+    wire [22:0] root_margin = root_key - roll_floor;
+    wire [22:0] insert_margin = insert_key - roll_floor;
+    wire [22:0] walk_margin = walk_key - roll_floor;
+    wire        insert_kept = ~insert_valid | ~insert_margin[22];
+    wire        walk_kept = engine_idle | ~walk_margin[22];
 
     // walk of the lowest list at or below the walk frame
     // The lowest offset is two registers away from the lists and the frame
@@ -173,7 +179,6 @@ module sch_port_ring #(
     assign detach_head = link_current ? link_index : head_flat[detach_slot*9 +: 9];
     assign detach_count = count_flat[detach_slot*10 +: 10] + {9'd0, link_current};
     assign detach_key = frame_key + offset_key;
-    assign detach_offset = lowest_offset;
 
     // frame and walk frame moves
     // A new frame shift is taken in one cycle and the frame is set from real
@@ -181,9 +186,9 @@ module sch_port_ring #(
     reg  resync;
     wire shift_change = shift_in != shift;
     wire list_current = doubled[0];
-    wire root_ok = claims_zero | (root_fresh & insert_empty & (root_steps != 6'd0));
-    wire free_jump = claims_zero & ~lowest_any & time_passed;
-    wire roll_next = engine_idle & ~list_current & time_passed & root_ok;
+    wire held_kept = claims_zero | (root_kept & insert_kept);
+    wire free_jump = claims_zero & engine_idle & ~lowest_any & time_passed;
+    wire roll_next = ~list_current & time_passed & held_kept & walk_kept;
     wire walk_jump = claims_zero & engine_idle & lowest_any & (lowest_offset > walk_ahead);
     wire walk_back = claims_zero & engine_idle & ~lowest_any & (walk_ahead != 6'd0);
     wire ready_to_move = (roll_next | walk_jump | walk_back) & (rolled == 3'b000) & ~shift_change & ~resync & ~detach;
@@ -209,15 +214,12 @@ module sch_port_ring #(
     end
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            root_steps <= 6'd0;
-            root_fresh <= 1'b0;
-        end else if (fire) begin
-            root_fresh <= 1'b0;
-        end else if (issue) begin
-            root_steps <= root_valid ? root_limit : 6'd0;
-            root_fresh <= root_valid & ~ins_take & (rolled == 3'b000);
-        end
+        if (!rst_n)
+            root_kept <= 1'b0;
+        else if (fire)
+            root_kept <= 1'b0;
+        else if (issue)
+            root_kept <= (rolled == 3'b000) & (~root_valid | ~root_margin[22]) & (~ins_take | ~insert_margin[22]);
     end
 
     // An empty port moves straight to real time, the same as a run of
@@ -253,6 +255,8 @@ module sch_port_ring #(
     wire [31:0] shifted_frame = current_frame << key_shift;
     wire [31:0] last_limit = {26'd0, LAST} << shift;
     wire [22:0] last_span = last_limit[21:0] << 1;
+    wire [31:0] floor_limit = {26'd0, LAST - 6'd1} << shift;
+    wire [22:0] floor_span = floor_limit[21:0] << 1;
 
     assign walk_frame = current_frame + {26'd0, walk_ahead};
 
@@ -274,12 +278,14 @@ module sch_port_ring #(
         if (!rst_n) begin
             frame_base <= 32'd0;
             frame_key <= 23'd0;
+            roll_floor <= 23'd0;
             clamp_key <= 23'd0;
             late_limit <= 32'd0;
             last_slot <= LAST;
         end else begin
             frame_base <= current_frame << shift;
             frame_key <= shifted_frame[22:0];
+            roll_floor <= frame_key - floor_span;
             clamp_key <= frame_key - last_span;
             late_limit <= 32'd0 - last_limit;
             last_slot <= (current_slot == 6'd0) ? LAST : current_slot - 6'd1;
@@ -287,14 +293,12 @@ module sch_port_ring #(
     end
 
     // arrival number beyond the horizon
-    wire [13:0] arrival_max = (14'd1 << shift) - 14'd1;
-
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             arrival <= 14'd0;
         else if ((fire & roll_next) | resync)
             arrival <= 14'd0;
-        else if (beyond_take & (arrival != arrival_max))
+        else if (beyond_take)
             arrival <= arrival + 14'd1;
     end
 

@@ -41,6 +41,7 @@ module sch_reset_ctrl (
 
     reg halt_ack;
     reg pp_flush_request;
+    reg flush_requested;
     reg flush_ack;
 
     // core reset request and acknowledge
@@ -179,8 +180,15 @@ module sch_reset_ctrl (
         end
     end
 
-    assign pp_hold = hold_seen | flush_seen | pp_flush_request;
+    // The response queue's read pointer crosses to the core, so its hold
+    // takes the flush request through a register without reset and never
+    // changes in the same cycle as the reset.
+    always @(posedge clk_pp) begin
+        flush_requested <= pp_flush_request;
+    end
+
+    assign pp_hold = hold_seen | flush_seen | flush_requested;
     assign pp_flush = flush_seen;
-    assign pp_open = ~pp_hold & open_seen;
+    assign pp_open = ~(hold_seen | flush_seen | pp_flush_request) & open_seen;
 
 endmodule

@@ -31,6 +31,7 @@ module sch_rsp_fifo (
     wire [3:0] entry_clk;
 
     reg        valid;
+    reg        full;
     reg [31:0] data;
     reg [2:0]  read_pointer;
     reg [2:0]  read_gray;
@@ -116,8 +117,11 @@ module sch_rsp_fifo (
     assign not_empty = write_pointer_seen != read_pointer;
 
     // cfg_rsp_ready drives the load enable without a register, so that a word
-    // is taken exactly once.
-    assign load = ~pp_hold & not_empty & (~valid | cfg_rsp_ready);
+    // is taken exactly once. The load and the read pointer follow full, a copy
+    // of valid without the asynchronous reset, because a reset that falls
+    // close to a clock edge must not reach a register that crosses to the
+    // core. The word in the output register is lost at the reset.
+    assign load = ~pp_hold & not_empty & (~full | cfg_rsp_ready);
     assign read_pointer_next = read_pointer + 3'd1;
 
     always @(posedge clk_pp or negedge pp_rst_n) begin
@@ -129,6 +133,16 @@ module sch_rsp_fifo (
             valid <= 1'b1;
         end else if (cfg_rsp_ready) begin
             valid <= 1'b0;
+        end
+    end
+
+    always @(posedge clk_pp) begin
+        if (pp_flush) begin
+            full <= 1'b0;
+        end else if (load) begin
+            full <= 1'b1;
+        end else if (cfg_rsp_ready) begin
+            full <= 1'b0;
         end
     end
 

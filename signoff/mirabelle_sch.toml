@@ -100,7 +100,7 @@ reason = "the packet-processor reset asserts asynchronously into both stages of 
 scheme = "qualified"
 from = ["u_ingress_fifo.g_entry[*].word"]
 to = ["u_ingress_fifo.head_data"]
-reason = "ingress FIFO words, read only below the write pointer that the core's synchronizer has passed"
+reason = "ingress FIFO words, each written a clk_pp cycle before the write pointer passes it and read only below the write pointer that the core's synchronizer has passed; the pointer and the entries take no register with an asynchronous reset, so the packet-processor reset cannot move the pointer past a word that is not whole"
 
 [[crossing]]
 scheme = "qualified"

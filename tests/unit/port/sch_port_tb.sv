@@ -179,7 +179,7 @@ module sch_port_tb;
             if (dut.ring.fire)
                 $display("  trace %0d move frame %0d walk %0d", cycle, dut.ring.current_frame, dut.ring.walk_ahead);
             if (dut.detach)
-                $display("  trace %0d detach offset %0d head %0d count %0d", cycle, dut.detach_offset, dut.detach_head, dut.detach_count);
+                $display("  trace %0d detach key %h head %0d count %0d", cycle, dut.detach_key, dut.detach_head, dut.detach_count);
         end
     end
 
