@@ -81,11 +81,13 @@ module sch_port_tb;
     reg         rec_in_heap [0:MAX_DESC-1];
     integer     rec_insert_cycle [0:MAX_DESC-1];
     reg         rec_tagged [0:MAX_DESC-1];
+    reg         rec_beyond [0:MAX_DESC-1];
     reg  [12:0] rec_of_index [0:511];
     integer     pushed = 0;
     integer     popped = 0;
     integer     order_errors = 0;
     reg         strict = 1'b0;
+    reg         beyond_strict = 1'b0;
     integer     pop_log [0:MAX_DESC-1];
 
     // push queue, filled by the tests and sent as the flow control allows
@@ -159,8 +161,10 @@ module sch_port_tb;
         if (rst_n) begin
             if (dut.push_go)
                 rec_of_index[dut.push_index] <= dut.push_word[63:24];
-            if (dut.enq.advance)
+            if (dut.enq.advance) begin
                 rec_tagged[dut.enq.descriptor[12:0]] <= dut.enq.beyond | dut.enq.late | (~dut.enq.above & ~dut.enq.to_heap);
+                rec_beyond[dut.enq.descriptor[12:0]] <= dut.enq.beyond;
+            end
             if (dut.ins_take) begin
                 rec_in_heap[rec_of_index[dut.ins_index]] <= 1'b1;
                 rec_insert_cycle[rec_of_index[dut.ins_index]] <= cycle;
@@ -274,7 +278,58 @@ module sch_port_tb;
                         end
                     end
                 end
+                // beyond the horizon, push order among those in the heap together
+                if (beyond_strict && rec_beyond[seq]) begin
+                    k = 0;
+                    while (k < seq && !(rec_beyond[k] && rec_in_heap[k] && !rec_out[k] && rec_insert_cycle[k] < issued_at))
+                        k = k + 1;
+                    if (k < seq) begin
+                        order_errors = order_errors + 1;
+                        if (order_errors < 5)
+                            $display("ORDER cycle %0d: beyond %0d (pushed in cycle %0d) left before %0d (pushed in cycle %0d)",
+                                     cycle, seq, rec_push_cycle[seq], k, rec_push_cycle[k]);
+                    end
+                end
             end
+        end
+    end
+
+    // current frame against real time at each frame boundary
+    reg         boundary_watch = 1'b0;
+    reg         boundary_open = 1'b0;
+    reg  [31:0] watch_frame;
+    integer     boundary_cycle;
+    integer     boundary_heap;
+    integer     boundaries = 0;
+    integer     boundaries_held = 0;
+    integer     boundary_lag;
+    integer     boundary_lag_max = 0;
+
+    always @(posedge clk) begin
+        if (boundary_watch) begin
+            if ((time_now >> frame_shift) != watch_frame) begin
+                if (boundary_open)
+                    fail("current frame missed a whole frame");
+                watch_frame = time_now >> frame_shift;
+                boundary_cycle = cycle;
+                boundary_heap = dut.heap_count;
+                boundary_open = 1'b1;
+            end
+            if (boundary_open && !serial_less(dut.current_frame, watch_frame)) begin
+                boundary_open = 1'b0;
+                boundary_lag = cycle - boundary_cycle;
+                boundaries = boundaries + 1;
+                if (boundary_heap != 0)
+                    boundaries_held = boundaries_held + 1;
+                if (boundary_lag > boundary_lag_max)
+                    boundary_lag_max = boundary_lag;
+                $display("  frame %0d: current frame after %0d cycles, heap %0d at the boundary",
+                         watch_frame, boundary_lag, boundary_heap);
+            end
+            if (boundary_open && cycle - boundary_cycle == 17)
+                fail("current frame more than 16 cycles behind real time");
+            if (dut.ring.nonempty != 0)
+                fail("a frame list holds descriptors");
         end
     end
 
@@ -394,6 +449,7 @@ module sch_port_tb;
             rec_out[i] = 1'b0;
             rec_in_heap[i] = 1'b0;
             rec_tagged[i] = 1'b0;
+            rec_beyond[i] = 1'b0;
             rec_pop_cycle[i] = -1;
         end
         if (!$value$plusargs("test=%s", test))
@@ -404,8 +460,11 @@ module sch_port_tb;
             strict = 1'b1;
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
-        if (test == "random_pause" || test == "early_walk" || test == "held_rollover" || test == "beyond_order" || test == "long_frame" || test == "pause")
+        if (test == "random_pause" || test == "early_walk" || test == "held_rollover" || test == "beyond_order" || test == "long_frame" || test == "pause" ||
+            test == "beyond_steady" || test == "steady_rollover")
             frame_shift = 4'd9;
+        if (test == "beyond_steady")
+            beyond_strict = 1'b1;
         wait_cycles(3);
         rst_n = 1'b1;
         wait_cycles(5);
@@ -577,6 +636,66 @@ module sch_port_tb;
             for (i = 0; i <= 10; i = i + 1)
                 pop_log_expected[i] = i;
             expect_order(0, 11, "beyond_order order (arrival order)");
+        end
+
+        if (test == "beyond_steady") begin
+            // pushes of frames F+65 to F+67 as fast as the port takes them, for
+            // 3500 cycles from a rollover with pops at full rate
+            while (dut.current_frame != frame_of(time_now))
+                @(posedge clk);
+            value0 = dut.current_frame;
+            while (dut.current_frame == value0)
+                @(posedge clk);
+            pop_enable = 1'b1;
+            value0 = dut.current_frame;
+            now = value0;
+            base = 0;
+            value2 = 0;
+            value3 = 0;
+            start_cycle = cycle;
+            while (cycle - start_cycle < 3500) begin
+                @(negedge clk);
+                if (queue_write - queue_read < 2)
+                    push(((dut.current_frame + 65 + (($random(seed) & 32'h7fffffff) % 3)) << frame_shift) + ($random(seed) & 511));
+                if (dut.current_frame != now) begin
+                    now = dut.current_frame;
+                    base = pushed;
+                end
+                if (pushed - base > value2)
+                    value2 = pushed - base;
+                if (dut.current_frame + 1 < frame_of(time_now))
+                    value3 = value3 + 1;
+            end
+            $display("  current frame %0d to %0d, time frame %0d, %0d pushes, at most %0d in one frame",
+                     value0, dut.current_frame, frame_of(time_now), pushed, value2);
+            $display("  cycles with the current frame more than one behind real time: %0d", value3);
+            wait_sent;
+            wait_drained(FRAMES * 4 << frame_shift);
+        end
+
+        if (test == "steady_rollover") begin
+            // pushes of the current frame into a port of fewer than 8, pops at full
+            // rate, and the current frame must follow every boundary
+            pop_enable = 1'b1;
+            while (dut.current_frame != frame_of(time_now))
+                @(posedge clk);
+            @(negedge clk);
+            watch_frame = frame_of(time_now);
+            boundary_watch = 1'b1;
+            start_cycle = cycle;
+            while (boundaries_held < 8 && cycle - start_cycle < 16 * 512) begin
+                @(negedge clk);
+                if (queue_read == queue_write && pushed - popped < 8 && ($random(seed) & 1))
+                    push((dut.current_frame << frame_shift) + ($random(seed) & 511));
+            end
+            @(negedge clk);
+            boundary_watch = 1'b0;
+            $display("  boundaries %0d, with the heap holding descriptors %0d, latest move %0d cycles after a boundary",
+                     boundaries, boundaries_held, boundary_lag_max);
+            if (boundaries_held < 5)
+                fail("fewer than 5 boundaries with descriptors in the heap");
+            wait_sent;
+            wait_drained(4000);
         end
 
         if (test == "store_fill") begin
