@@ -333,6 +333,33 @@ module sch_port_tb;
         end
     end
 
+    // beyond pushes classified and words taken between two rollovers
+    reg         number_watch = 1'b0;
+    integer     numbers_used = 0;
+    integer     numbers_used_max = 0;
+    integer     words_taken = 0;
+    integer     words_taken_max = 0;
+    integer     number_waits = 0;
+
+    always @(posedge clk) begin
+        if (number_watch) begin
+            if (dut.ring.fire & dut.ring.roll_next) begin
+                numbers_used = 0;
+                words_taken = 0;
+            end
+            if (dut.enq.advance & dut.enq.beyond)
+                numbers_used = numbers_used + 1;
+            if (enq_valid)
+                words_taken = words_taken + 1;
+            if (dut.enq.class_valid & dut.enq.beyond & ~dut.enq.advance & ~dut.enq.roll_hold & dut.enq.store_room & ~dut.enq.stage_valid)
+                number_waits = number_waits + 1;
+            if (numbers_used > numbers_used_max)
+                numbers_used_max = numbers_used;
+            if (words_taken > words_taken_max)
+                words_taken_max = words_taken;
+        end
+    end
+
     // configuration access
     reg [31:0] read_result;
 
@@ -461,9 +488,9 @@ module sch_port_tb;
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
         if (test == "random_pause" || test == "early_walk" || test == "held_rollover" || test == "beyond_order" || test == "long_frame" || test == "pause" ||
-            test == "beyond_steady" || test == "steady_rollover")
+            test == "beyond_steady" || test == "steady_rollover" || test == "beyond_numbers")
             frame_shift = 4'd9;
-        if (test == "beyond_steady")
+        if (test == "beyond_steady" || test == "beyond_numbers")
             beyond_strict = 1'b1;
         wait_cycles(3);
         rst_n = 1'b1;
@@ -696,6 +723,61 @@ module sch_port_tb;
                 fail("fewer than 5 boundaries with descriptors in the heap");
             wait_sent;
             wait_drained(4000);
+        end
+
+        if (test == "beyond_numbers") begin
+            // the rollover held while pushes of frames F+65 to F+67 run as fast as
+            // the port takes them with pops at full rate, then let go
+            while (dut.current_frame != frame_of(time_now))
+                @(posedge clk);
+            value0 = dut.current_frame;
+            while (dut.current_frame == value0)
+                @(posedge clk);
+            pop_enable = 1'b1;
+            number_watch = 1'b1;
+            value0 = dut.current_frame;
+
+            // Real time is hidden from the ring to hold the rollover, so that the
+            // flood offers more beyond pushes than the last frame has numbers.
+            force dut.ring.time_passed = 1'b0;
+            start_cycle = cycle;
+            while (cycle - start_cycle < 1500) begin
+                @(negedge clk);
+                if (queue_write - queue_read < 2)
+                    push(((dut.current_frame + 65 + (($random(seed) & 32'h7fffffff) % 3)) << frame_shift) + ($random(seed) & 511));
+            end
+            release dut.ring.time_passed;
+
+            value1 = pushed;
+            value2 = -1;
+            start_cycle = cycle;
+            while (cycle - start_cycle < 2000) begin
+                @(negedge clk);
+                if (queue_write - queue_read < 2)
+                    push(((dut.current_frame + 65 + (($random(seed) & 32'h7fffffff) % 3)) << frame_shift) + ($random(seed) & 511));
+                if (value2 < 0 && dut.current_frame != value0)
+                    value2 = cycle - start_cycle;
+            end
+            number_watch = 1'b0;
+            $display("  held frame %0d, pushes %0d while held, %0d after, frame moved %0d cycles after the release",
+                     value0, value1, pushed - value1, value2);
+            $display("  between two rollovers: at most %0d beyond pushes classified, %0d words taken, %0d cycles waiting for a number",
+                     numbers_used_max, words_taken_max, number_waits);
+            $display("  current frame %0d, time frame %0d", dut.current_frame, frame_of(time_now));
+            if (numbers_used_max > (1 << frame_shift) - 1)
+                fail("more beyond pushes between two rollovers than arrival numbers");
+            if (words_taken_max <= (1 << frame_shift) - 1)
+                fail("no more words taken between two rollovers than arrival numbers");
+            if (number_waits == 0)
+                fail("no beyond push waited for an arrival number");
+            if (value2 < 0 || value2 > 100)
+                fail("current frame did not move after the release");
+            if (pushed - value1 < 500)
+                fail("pushes did not go on after the release");
+            if (dut.current_frame + 1 < frame_of(time_now))
+                fail("current frame did not catch up with real time");
+            wait_sent;
+            wait_drained(FRAMES * 4 << frame_shift);
         end
 
         if (test == "store_fill") begin
