@@ -9,7 +9,7 @@ FLOW := $(MAKE) --no-print-directory -f flow/Makefile FRAMES=$(FRAMES)
 SIGNOFF_OUT := build/signoff
 
 .PHONY: test stamp-ranges test-stamp-ranges model-test test-targets targets scan-shift test-scan-shift four-state test-four-state unit-test function-sch_port function-mirabelle_sch quality-sch_port quality-mirabelle_sch flow-ci early-sch_port \
-        early-mirabelle_sch kit place views image clean signoff signoff-sch_port signoff-mirabelle_sch flat-timing test-flat-timing test-flat-budgets
+        early-mirabelle_sch kit place views image clean signoff signoff-sch_port signoff-mirabelle_sch flat-timing test-flat-timing test-flat-budgets test-replay
 
 # the project's test command (CI)
 test: model-test test-targets test-flat-budgets four-state test-four-state stamp-ranges test-stamp-ranges test-sustained test-handoff
@@ -94,6 +94,11 @@ unit-test:
 	tests/unit/heap/run.sh 1 2
 	tests/unit/port/run
 	tests/unit/top/run.sh real
+	tests/unit/top/replay
+
+# a clk_pp reset inside the write pointer's setup window, with a mixed capture deposited
+test-replay:
+	tests/unit/top/replay
 
 function-sch_port:
 	signoff run signoff/sch_port.toml --only lock,design,bench -j $(JOBS) --out $(SIGNOFF_OUT)/function-sch_port

@@ -50,7 +50,8 @@ Testbench runs are named by their plusargs, model tests by their name in ``tests
        the walk would fall below the window, and the credit rule compares frames by key.
      - ``+test=frames``, ``+test=paused``;
        ``test_walk_longer_than_a_frame_strands_nothing``,
-       ``test_paused_port_with_a_full_heap_across_more_than_frames``
+       ``test_paused_port_with_a_full_heap_across_more_than_frames``; unit test
+       ``steady_rollover`` in ``tests/unit/port``
    * - 5
      - Push writes that take priority over drain reads bring the drain to 0.43 per cycle.
      - serious
@@ -182,14 +183,19 @@ Testbench runs are named by their plusargs, model tests by their name in ``tests
        horizon, with its arrival number below the flag. The walk of that list holds its
        credits (row M1), so paced requests see the burst in arrival order too.
      - ``+test=frames``; ``test_burst_beyond_the_horizon_leaves_in_arrival_order``, with
-       requests every two cycles that do not wait for the walk
+       requests every two cycles that do not wait for the walk; ``+test=frames`` ends
+       with a beyond-horizon flood at one port with s = 9; unit tests ``beyond_steady`` and
+       ``beyond_numbers`` in ``tests/unit/port``
    * - S5
      - A reset of one domain clears registers of the other asynchronously, so a credit can
        leak on a ``clk_core`` edge and ``in_ready`` can fall while it is sampled.
      - serious
      - Each domain clears its own FIFO halves on its own edge after a handshake through
-       synchronizers.
-     - ``+test=reset_core``, ``+test=reset_pp``; ``signoff`` clock-domain crossings
+       synchronizers. The ``clk_pp`` registers that cross to the core take the
+       packet-processor reset only through a register without reset.
+     - ``+test=reset_core``, ``+test=reset_pp``; ``make test-replay``, which deposits a
+       mixed write pointer at a reset inside its setup window; ``signoff`` clock-domain
+       crossings
    * - S6
      - A registered ``deq_ready`` takes a descriptor twice, or valid falls before it is
        taken. ``cfg_rsp_ready`` has the same fault.

@@ -377,8 +377,8 @@ The stored fine bits are {flag, d mod 2^s} with the bits above zero. The heap ke
 descriptor of frame p is ((p << (s+1)) | fine) mod 2^23. The flag places a descriptor
 after every unflagged one of its frame, and the arrival number orders the flagged ones.
 
-*Drain engine.* Whenever a list at or before H is not empty and the heap has room, the
-engine detaches the lowest such list M, so that pushes during the walk go to a fresh list,
+*Drain engine.* Whenever a list at or before H is not empty, the engine detaches the
+lowest such list M, so that pushes during the walk go to a fresh list,
 and walks it into the heap. It reads one store word every two cycles. The read data is
 registered, and the next address, with its bank select from next[8], comes from that
 register. The key is rebuilt from the list's frame and the 15 stored bits. Bypass inserts

@@ -94,6 +94,8 @@ module mirabelle_sch_tb;
   real pp_period;
   int core_cycle;
   int pp_cycle;
+  realtime core_edge_time;
+  realtime accept_time;
 
   initial begin
     core_period = 8.695;
@@ -212,6 +214,7 @@ module mirabelle_sch_tb;
   int in_rate;
   bit ingress_pause;
   int accepted_words;
+  int pointer_words;
   int last_accept_cycle;
   int window_start;
   int window_end;
@@ -526,6 +529,7 @@ module mirabelle_sch_tb;
   always @(posedge clk_pp) begin
     pp_cycle = pp_cycle + 1;
     in_taken = 1'b0;
+    if (rst_pp_n !== 1'b1) pointer_words = 0;
     if (pp_monitor_on) begin
       if (rst_pp_n !== 1'b1) begin
         if (in_ready !== 1'b0) fail("in_ready high while rst_pp_n is asserted");
@@ -539,7 +543,9 @@ module mirabelle_sch_tb;
         end
         if (in_valid === 1'b1 && in_ready === 1'b1) begin
           accept_word(in_data, presented_kind, presented_tag);
+          pointer_words = pointer_words + 1;
           in_taken = 1'b1;
+          accept_time = $realtime;
         end
         if (cfg_rsp_valid === 1'b1 && cfg_rsp_ready === 1'b1) handle_response(cfg_rsp_data);
       end
@@ -698,6 +704,7 @@ module mirabelle_sch_tb;
 
   always @(posedge clk_core) begin
     core_cycle = core_cycle + 1;
+    core_edge_time = $realtime;
     if (deq_monitor_on) begin
       for (int p = 0; p < 4; p++) monitor_port(p);
     end
@@ -2153,7 +2160,10 @@ module mirabelle_sch_tb;
     tick(300);
     expect_port_register(3, PORT_OCCUPANCY, 351, "OCCUPANCY while the long frame waits");
     expect_port_register(3, PORT_HEAP_COUNT, 255, "HEAP_COUNT while the long frame waits");
-    expect_port_register(3, PORT_CURRENT_FRAME, int'(frame), "CURRENT_FRAME while its walk is unfinished");
+
+    // the unfinished walk of frame does not hold F, which follows real time up to the list of frame+1
+    if ((now_estimate() >>> shift_s) != frame + 1) fail($sformatf("bench: real time not in frame %0d at the check", frame + 1));
+    expect_port_register(3, PORT_CURRENT_FRAME, int'(frame + 1), "CURRENT_FRAME while its walk is unfinished");
     request_mode[3] = 1;
     wait_port_empty(3, 4000);
 
@@ -2229,17 +2239,20 @@ module mirabelle_sch_tb;
     wait_ingress_empty();
 
     // more than FRAMES frames pass
+    // Port 1 walks the list of frame_one+2 into a full heap, and that walk
+    // does not hold F. The list of frame_one+3 still holds its tail, so F
+    // stops there.
     while (core_cycle < wait_until) begin
       tick((wait_until - core_cycle > 2048) ? 2048 : wait_until - core_cycle);
       read_frame(0, value);
       if (longint'(value) > frame_a + frames_n - 1)
         fail($sformatf("port 0 CURRENT_FRAME %0d ran past frame %0d of its heap root plus FRAMES-1", value, frame_a));
       read_frame(1, value);
-      if (longint'(value) > frame_one + 2)
-        fail($sformatf("port 1 CURRENT_FRAME %0d moved past the unfinished list of frame %0d", value, frame_one + 2));
+      if (longint'(value) > frame_one + 3)
+        fail($sformatf("port 1 CURRENT_FRAME %0d moved past the list of frame %0d, which is not empty", value, frame_one + 3));
     end
     expect_port_register(0, PORT_CURRENT_FRAME, int'(frame_a + frames_n - 1), "CURRENT_FRAME behind an old heap root");
-    expect_port_register(1, PORT_CURRENT_FRAME, int'(frame_one + 2), "CURRENT_FRAME with a full heap");
+    expect_port_register(1, PORT_CURRENT_FRAME, int'(frame_one + 3), "CURRENT_FRAME with a full heap");
     expect_port_register(1, PORT_HEAP_COUNT, 255, "HEAP_COUNT with a full heap");
     expect_port_register(1, PORT_OCCUPANCY, 295, "OCCUPANCY");
 
@@ -2349,6 +2362,144 @@ module mirabelle_sch_tb;
     if (rate < 0.95) fail($sformatf("ingress fell to %0.3f words per cycle while port 0 popped and drained", rate));
   endtask
 
+  // a flood beyond the horizon at one port, then the batch left in its heap leaves in push order
+  task automatic beyond_flood();
+    int pairs;
+    int budget;
+    int start;
+    int occupancy;
+    int heap_count;
+    int beyond_before;
+
+    reset_ranks();
+    beyond_before = expected_beyond[0];
+    pairs = 800;
+    void'($value$plusargs("pairs=%d", pairs));
+
+    // deadlines 4 frames past the horizon, rising with arrival
+    budget = ((frames_n + 4) << shift_s) / 256;
+    for (int flow = 0; flow < 16; flow++) set_flow(flow, 0, budget, 0);
+    for (int flow = 16; flow < 32; flow++) set_flow(flow, 0, 0, 0);
+    wait_ingress_empty();
+
+    // pairs of 64-byte packets, port 0 then another port, every port at full rate
+    in_rate = 100;
+    for (int p = 0; p < 4; p++) begin
+      request_mode[p] = 1;
+      ready_mode[p] = 1;
+    end
+    for (int i = 0; i < pairs; i++) begin
+      void'(send_packet(0, random_range(0, 15), 64));
+      void'(send_packet(random_range(1, 3), random_range(16, 31), 64));
+      while (word_queue.size() > 16) tick(1);
+    end
+    wait_ingress_empty();
+    expected_beyond[0] = beyond_before + pairs;
+
+    // port 0 stops at 150 descriptors and its lists drain into the heap
+    start = core_cycle;
+    while (pend_list[0].size() > 150 && core_cycle < start + 20000) tick(1);
+    request_mode[0] = 0;
+    $display("port 0 holds %0d descriptors when its requests stop", pend_list[0].size());
+    tick(3000);
+    start = core_cycle;
+    read_register(port_register(0, PORT_OCCUPANCY), occupancy);
+    read_register(port_register(0, PORT_HEAP_COUNT), heap_count);
+    while ((occupancy != heap_count || occupancy != pend_list[0].size()) && core_cycle < start + (frames_n + 2) * 512) begin
+      tick(64);
+      read_register(port_register(0, PORT_OCCUPANCY), occupancy);
+      read_register(port_register(0, PORT_HEAP_COUNT), heap_count);
+    end
+    if (occupancy != heap_count || occupancy != pend_list[0].size())
+      fail($sformatf("port 0 OCCUPANCY %0d, HEAP_COUNT %0d with %0d descriptors left", occupancy, heap_count, pend_list[0].size()));
+
+    // every one of them lies beyond the horizon, so push order is the order
+    last_rank[0] = -1;
+    for (int i = 0; i < pend_list[0].size(); i++) descriptor_rank[pend_list[0][i]] = pend_list[0][i];
+    request_mode[0] = 1;
+    wait_port_empty(0, 4000);
+  endtask
+
+  // A clk_pp reset 50 ps before the edge that follows a taken word, with the
+  // write pointer at 23 and the first clk_core edge after the second clk_pp
+  // edge. The word in the pin register may be lost, and nothing earlier may
+  // come back.
+  task automatic reset_pp_after_word();
+    int seq;
+    int words;
+    int release_cycle;
+    realtime edge_time;
+    realtime core_next;
+
+    // 23 words since the pointer was cleared, all read by the core
+    wait_ingress_empty();
+    tick(40);
+    words = (23 - pointer_words) & 31;
+    for (int i = 0; i < words; i++) void'(send_random_packet(random_range(0, 3), 256, 383));
+    wait_ingress_empty();
+    tick(60);
+    if ((pointer_words & 31) != 23) fail($sformatf("bench: %0d words since the last clk_pp reset, not 23", pointer_words));
+
+    // one word offered so that the first clk_core edge after the reset comes after the second clk_pp edge
+    ingress_pause = 1'b1;
+    seq = send_packet(random_range(0, 3), 400, 64);
+    for (int i = 0; i < 400; i++) begin
+      @(posedge clk_pp);
+      edge_time = $realtime;
+      #(0.01);
+      core_next = core_edge_time;
+      while (core_next <= edge_time + 2.0 * pp_period - 0.05) core_next = core_next + core_period;
+      if (core_next > edge_time + 3.0 * pp_period + 0.1 && in_ready === 1'b1) break;
+    end
+    ingress_pause = 1'b0;
+    wait (descriptor_state[seq] != STATE_QUEUED);
+    if ($realtime > accept_time + 1.0) fail("bench: the clk_pp reset missed the edge after the word was taken");
+
+    #(pp_period - 0.05);
+    rst_pp_n = 1'b0;
+
+    // the packet in the pin register may be lost
+    descriptor_state[seq] = STATE_MAYBE;
+    repeat (20) @(posedge clk_pp);
+    #(3.1);
+    rst_pp_n = 1'b1;
+    release_cycle = pp_cycle;
+    while (in_ready !== 1'b1 && pp_cycle < release_cycle + 40) @(posedge clk_pp);
+    if (in_ready !== 1'b1) fail("in_ready did not rise after the clk_pp reset");
+    tick(600);
+    if (descriptor_state[seq] != STATE_DELIVERED) begin
+      descriptor_state[seq] = STATE_LOST;
+      for (int j = 0; j < pend_list[descriptor_port[seq]].size(); j++) begin
+        if (pend_list[descriptor_port[seq]][j] == seq) begin
+          pend_list[descriptor_port[seq]].delete(j);
+          break;
+        end
+      end
+    end
+  endtask
+
+  // no earlier word is processed again after a clk_pp reset, and later words are processed normally
+  task automatic reset_pp_replay();
+    int id;
+    int value;
+
+    set_flow(400, 0, 0, 0);
+    in_rate = 100;
+    for (int p = 0; p < 4; p++) begin
+      request_mode[p] = 1;
+      ready_mode[p] = 1;
+    end
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      reset_pp_after_word();
+
+      // words after the reset
+      for (int i = 0; i < 40; i++) void'(send_random_packet(random_range(0, 3), 256, 383));
+      void'(cfg_read(REG_FRAME_SHIFT, READ_EXACT, shift_s));
+      id = cfg_read(300 * 2, READ_FLOW, 0);
+      wait_read(id, value);
+    end
+  endtask
+
   // main
   initial begin : main
     rst_core_n = 1'b0;
@@ -2405,6 +2556,7 @@ module mirabelle_sch_tb;
     in_rate = 100;
     ingress_pause = 1'b0;
     accepted_words = 0;
+    pointer_words = 0;
     last_accept_cycle = 0;
     window_start = NEVER;
     window_end = NEVER;
@@ -2460,10 +2612,16 @@ module mirabelle_sch_tb;
       "stamp": test_stamp();
       "config": test_config();
       "reset_core": test_reset_core();
-      "reset_pp": test_reset_pp();
+      "reset_pp": begin
+        test_reset_pp();
+        reset_pp_replay();
+      end
       "store_full": test_store_full();
       "heap": test_heap();
-      "frames": test_frames();
+      "frames": begin
+        test_frames();
+        beyond_flood();
+      end
       "paused": test_paused();
       "backpressure": test_backpressure();
       "bank_conflict": test_bank_conflict();
