@@ -1067,15 +1067,16 @@ Changes after the freeze:
        there), of the insert register or of a walk lies before frame F-N+2. The credit hold
        of a walk compares frames by key.
      - Under steady beyond-horizon traffic the engine walked list F+N-1 again and again and
-       F stopped, so later pushes shared one saturated arrival number (port p returned its
-       packet 1126 after packet 1700). With steady inserts of the current frame, F stayed
-       up to 426 cycles after a boundary in the partition and 161 at the top.
+       F stopped, so later pushes shared one saturated arrival number (in the beyond flood of
+       ``+test=frames`` port 0 returned descriptor 1629 after rank 1687). With steady
+       inserts of the current frame, F stayed 29 to 319 cycles after each boundary in the
+       unit test ``steady_rollover``.
    * - b15aaee
      - The last frame's arrival numbers run from 0 to 2^s - 2, and a push beyond the horizon
        waits in classification while none is left.
      - The counter saturated at 2^s - 1, and every later push of the frame took that
-       number, so they left in any order (a descriptor pushed in cycle 2996 left before one
-       pushed in cycle 2805 in the partition).
+       number, so they left in any order (in the unit test ``beyond_steady`` a descriptor
+       pushed in cycle 1575 left before one pushed in cycle 1042).
    * - b15aaee
      - The ingress FIFO's pin register has no asynchronous reset. The reset is sampled into
        a register without reset that alone moves the write pointer, a cycle after the entry
@@ -1083,5 +1084,5 @@ Changes after the freeze:
        pointer and load follow registers without the asynchronous reset in the same way.
      - A ``rst_pp_n`` assertion 50 ps before a ``clk_pp`` edge cleared the pin register's
        valid inside the setup window of the unreset write pointer, whose capture of 31 for
-       24 and 23 (deposited in simulation) made port 0 deliver descriptor 0x1008 twice. The
-       crossing's reason, reads only below a true write pointer, did not hold.
+       24 and 23 (deposited by ``make test-replay``) made a port deliver a descriptor twice.
+       The crossing's reason, reads only below a true write pointer, did not hold.
