@@ -79,7 +79,7 @@ reason = "scan flops replace plain ones at the floorplan and the chains are stit
 # clock-domain crossings between clk_pp and clk_core
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingress_fifo.read_gray", "u_ingress_fifo.read_pointer[4]", "u_ingress_fifo.write_gray", "u_ingress_fifo.write_pointer[4]", "u_reset_ctrl.core_flush", "u_reset_ctrl.flush_ack", "u_reset_ctrl.halt_ack", "u_reset_ctrl.hold", "u_reset_ctrl.open", "u_reset_ctrl.pp_flush_request", "u_reset_ctrl.request", "u_rsp_fifo.read_gray", "u_rsp_fifo.read_pointer[2]", "u_rsp_fifo.write_gray"]
+from = ["u_ingress_fifo.read_gray", "u_ingress_fifo.read_pointer[4]", "u_ingress_fifo.write_gray", "u_ingress_fifo.write_pointer[4]", "u_reset_ctrl.core_flush", "u_reset_ctrl.flush_ack", "u_reset_ctrl.halt_ack", "u_reset_ctrl.hold", "u_reset_ctrl.open", "u_reset_ctrl.pp_flush_request", "u_reset_ctrl.request", "u_rsp_fifo.read_gray", "u_rsp_fifo.write_gray"]
 reason = "Gray pointers of both FIFOs (the pointer's top bit is the Gray code's own) and the reset handshake levels, each into a two-stage synchronizer in the other clock"
 
 [[crossing]]

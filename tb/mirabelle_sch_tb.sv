@@ -1881,34 +1881,38 @@ module mirabelle_sch_tb;
     order_check = 1'b1;
     for (int p = 0; p < 4; p++) request_mode[p] = 0;
 
-    // a full heap on every port, then requests on every allowed cycle
+    // a full heap on every port, then requests on every allowed cycle, twice, so that the
+    // second fill finds every subtree's free count as the pops left it
     highest_frame(frame);
     frame = frame + 2;
     base = frame << shift_s;
-    reset_ranks();
-    for (int p = 0; p < 4; p++) read_register(port_register(p, PORT_HEAP_OPS), heap_ops[p]);
-    first = next_seq;
-    for (int i = 0; i < 255; i++) begin
-      for (int p = 0; p < 4; p++) void'(send_at(p, base + random_range(0, (1 << shift_s) - 1)));
-      while (word_queue.size() > 64) tick(1);
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < 4; p++) request_mode[p] = 0;
+      reset_ranks();
+      for (int p = 0; p < 4; p++) read_register(port_register(p, PORT_HEAP_OPS), heap_ops[p]);
+      first = next_seq;
+      for (int i = 0; i < 255; i++) begin
+        for (int p = 0; p < 4; p++) void'(send_at(p, base + random_range(0, (1 << shift_s) - 1)));
+        while (word_queue.size() > 64) tick(1);
+      end
+      wait_ingress_empty();
+      tick(400);
+      set_ranks_by_deadline(first, next_seq - 1);
+      for (int p = 0; p < 4; p++) begin
+        expect_port_register(p, PORT_HEAP_COUNT, 255, "HEAP_COUNT");
+        expect_port_register(p, PORT_HEAP_OPS, heap_ops[p] + 255, "HEAP_OPS after 255 inserts");
+        read_walk_frame(p, value);
+        if (longint'(value) != frame) fail($sformatf("port %0d WALK_FRAME %0d after a walk-ahead to frame %0d", p, value, frame));
+        last_request_cycle[p] = NEVER;
+        gap_check[p] = 1'b1;
+      end
+      for (int p = 0; p < 4; p++) request_mode[p] = 1;
+      while (port_requests[0] < port_pushed[0] - 1 || port_requests[3] < port_pushed[3] - 1) tick(1);
+      for (int p = 0; p < 4; p++) gap_check[p] = 1'b0;
+      for (int p = 0; p < 4; p++) wait_port_empty(p, 4000);
+      tick(10);
+      for (int p = 0; p < 4; p++) expect_port_register(p, PORT_HEAP_OPS, heap_ops[p] + 510, "HEAP_OPS after 255 pops");
     end
-    wait_ingress_empty();
-    tick(400);
-    set_ranks_by_deadline(first, next_seq - 1);
-    for (int p = 0; p < 4; p++) begin
-      expect_port_register(p, PORT_HEAP_COUNT, 255, "HEAP_COUNT");
-      expect_port_register(p, PORT_HEAP_OPS, heap_ops[p] + 255, "HEAP_OPS after 255 inserts");
-      read_walk_frame(p, value);
-      if (longint'(value) != frame) fail($sformatf("port %0d WALK_FRAME %0d after a walk-ahead to frame %0d", p, value, frame));
-      last_request_cycle[p] = NEVER;
-      gap_check[p] = 1'b1;
-    end
-    for (int p = 0; p < 4; p++) request_mode[p] = 1;
-    while (port_requests[0] < port_pushed[0] - 1 || port_requests[3] < port_pushed[3] - 1) tick(1);
-    for (int p = 0; p < 4; p++) gap_check[p] = 1'b0;
-    for (int p = 0; p < 4; p++) wait_port_empty(p, 4000);
-    tick(10);
-    for (int p = 0; p < 4; p++) expect_port_register(p, PORT_HEAP_OPS, heap_ops[p] + 510, "HEAP_OPS after 255 pops");
 
     // the time from the pins to the heap, with requests waiting
     settle_cycles = 0;
