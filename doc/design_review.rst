@@ -94,11 +94,10 @@ Testbench runs are named by their plusargs, model tests by their name in ``tests
      - serious
      - The specification's limits plan 17,000 cells for the partition and 12,000 for the
        top, which ``size`` allows 1.5 times (25,500 and 18,000 logic cells, buffers and
-       ties aside). Both levels miss them. Run 24 synthesized 40,176 cells in the
-       partition and 20,365 in the top (37,053 and 19,060 logic cells in run 17, with the
-       same synthesized counts). The heap with its pair summaries in flops is about
-       24,000 cells on its own, and ``FRAMES`` is 16, the value nearest 17,000 cells.
-       The misses stand in ``signoff/pending``.
+       ties aside). Both levels miss them. Run 26 measured 37,052 logic cells in the
+       partition and 19,290 in the top (40,244 and 20,609 synthesized). The heap with its
+       pair summaries in flops is about 24,000 cells on its own, and ``FRAMES`` is 16, the
+       value nearest 17,000 cells. The misses stand in ``signoff/pending``.
      - ``runs/frames_sweep.rst``, the run table in ``runs/index.rst``, and ``size`` in
        each level's whole sign-off, under its pending row
    * - 11

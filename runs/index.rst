@@ -550,6 +550,22 @@ DRC from detailed routing on, so placement-only runs have neither.
      - 0 (sign-off)
      - 725,140 (sign-off)
      - 20,365 (sign-off's synth_cells)
+   * - ``17_run26`` (run 26)
+     - 2026-12-25
+     - b15aaee (bench a33cdb8), ``make signoff`` from an empty folder; sign-offs again on
+       eb594fb
+     - both levels
+     - routed, ECO, trim, GDS, whole sign-off: partition SIGNOFF OPEN (``size``); top
+       SIGNOFF FAIL (``mutants``, ``crossings``), then SIGNOFF OPEN
+       (``size``) at both levels on eb594fb; placed
+       +0.156 / +0.053
+     - +0.154 / +0.227 (sign-off)
+     - 0
+     - 0.050 / 0.078
+     - 0
+     - 0 (sign-off)
+     - 1,037,802 / 726,840 (sign-off)
+     - 40,244 / 20,609 (sign-off's synth_cells)
 
 Synthesis areas include the four macros (287,339 um2). Placed areas are standard cells
 after scan replacement and repair, without macros. Cell counts include buffers. The top's
