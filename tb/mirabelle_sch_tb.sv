@@ -601,6 +601,20 @@ module mirabelle_sch_tb;
     end
   endfunction
 
+  function automatic void remove_pending(int port, int seq);
+    for (int i = 0; i < pend_list[port].size(); i++) begin
+      if (pend_list[port][i] == seq) begin
+        pend_list[port].delete(i);
+        break;
+      end
+    end
+  endfunction
+
+  function automatic void lose_descriptor(int seq);
+    descriptor_state[seq] = STATE_LOST;
+    remove_pending(descriptor_port[seq], seq);
+  endfunction
+
   function automatic void take_descriptor(int port, logic [39:0] data, int request);
     int seq;
     port_taken[port] = port_taken[port] + 1;
@@ -641,12 +655,7 @@ module mirabelle_sch_tb;
     descriptor_state[seq] = STATE_DELIVERED;
     descriptor_request[seq] = request;
     port_delivered[port] = port_delivered[port] + 1;
-    for (int i = 0; i < pend_list[port].size(); i++) begin
-      if (pend_list[port][i] == seq) begin
-        pend_list[port].delete(i);
-        break;
-      end
-    end
+    remove_pending(port, seq);
   endfunction
 
   function automatic void monitor_port(int port);
@@ -1801,13 +1810,7 @@ module mirabelle_sch_tb;
         if (lost_seen != 0) fail($sformatf("descriptor %0d returned after an earlier one was lost in the clk_pp reset", seq));
       end else begin
         lost_seen = 1;
-        descriptor_state[seq] = STATE_LOST;
-        for (int j = 0; j < pend_list[descriptor_port[seq]].size(); j++) begin
-          if (pend_list[descriptor_port[seq]][j] == seq) begin
-            pend_list[descriptor_port[seq]].delete(j);
-            break;
-          end
-        end
+        lose_descriptor(seq);
       end
     end
   endtask
@@ -2471,15 +2474,7 @@ module mirabelle_sch_tb;
     while (in_ready !== 1'b1 && pp_cycle < release_cycle + 40) @(posedge clk_pp);
     if (in_ready !== 1'b1) fail("in_ready did not rise after the clk_pp reset");
     tick(600);
-    if (descriptor_state[seq] != STATE_DELIVERED) begin
-      descriptor_state[seq] = STATE_LOST;
-      for (int j = 0; j < pend_list[descriptor_port[seq]].size(); j++) begin
-        if (pend_list[descriptor_port[seq]][j] == seq) begin
-          pend_list[descriptor_port[seq]].delete(j);
-          break;
-        end
-      end
-    end
+    if (descriptor_state[seq] != STATE_DELIVERED) lose_descriptor(seq);
   endtask
 
   // no earlier word is processed again after a clk_pp reset, and later words are processed normally
