@@ -99,7 +99,7 @@ cts-sch_port: place-sch_port
 
 grt-sch_port: cts-sch_port
 	$(RUN) $(PORT_STAMPS)/grt "$(ORFS) $(PORT_ARGS) do-grt" \
-	    $(PORT_STAMPS)/cts $(FLOW)/sch_port/config.mk $(call hooks,$(ROUTE_HOOKS))
+	    $(PORT_STAMPS)/cts $(FLOW)/sch_port/config.mk $(call hooks,$(ROUTE_HOOKS) sch_port_global_route antenna_diodes)
 
 route-sch_port: grt-sch_port
 	$(RUN) $(PORT_STAMPS)/route "$(ORFS) $(PORT_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
@@ -180,7 +180,7 @@ cts-mirabelle_sch: place-mirabelle_sch
 
 grt-mirabelle_sch: cts-mirabelle_sch
 	$(RUN) $(TOP_STAMPS)/grt "$(ORFS) $(TOP_ARGS) do-grt" \
-	    $(TOP_STAMPS)/cts $(FLOW)/mirabelle_sch/config.mk $(call hooks,$(ROUTE_HOOKS) mirabelle_sch_global_route partition_antennas wide_legalisation)
+	    $(TOP_STAMPS)/cts $(FLOW)/mirabelle_sch/config.mk $(call hooks,$(ROUTE_HOOKS) mirabelle_sch_global_route antenna_diodes wide_legalisation)
 
 route-mirabelle_sch: grt-mirabelle_sch
 	$(RUN) $(TOP_STAMPS)/route "$(ORFS) $(TOP_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \

@@ -72,7 +72,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/tcl/cts_repair.tcl
 export EARLY_CLOCK_MACROS = RM_IHPSG13_1P_64x64_c2_bm_bist
 
 # global route
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/tcl/global_route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/tcl/sch_port_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/tcl/route_report.tcl
 
 # detailed route and finishing

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] wide_legalisation.tcl]
-source [file join [file dirname [info script]] partition_antennas.tcl]
+source [file join [file dirname [info script]] antenna_diodes.tcl]
 source [file join [file dirname [info script]] global_route_layers.tcl]
 
 # the spine's busses run east-west, and with half of Metal3 held back global routing left
