@@ -9,10 +9,12 @@ FLOW := $(MAKE) --no-print-directory -f flow/Makefile FRAMES=$(FRAMES)
 SIGNOFF_OUT := build/signoff
 
 .PHONY: test stamp-ranges test-stamp-ranges model-test test-targets targets scan-shift test-scan-shift four-state test-four-state unit-test function-sch_port function-mirabelle_sch quality-sch_port quality-mirabelle_sch flow-ci early-sch_port \
-        early-mirabelle_sch kit place views image clean signoff signoff-sch_port signoff-mirabelle_sch flat-timing test-flat-timing test-flat-budgets test-replay
+        early-mirabelle_sch kit place views image clean signoff signoff-sch_port signoff-mirabelle_sch flat-timing test-flat-timing test-flat-budgets test-replay \
+        antenna-strict test-antenna-strict unit-port
 
 # the project's test command (CI)
-test: model-test test-targets test-flat-budgets four-state test-four-state stamp-ranges test-stamp-ranges test-sustained test-handoff
+test: model-test test-targets test-flat-budgets four-state test-four-state stamp-ranges test-stamp-ranges test-sustained test-handoff \
+    test-antenna-strict unit-port
 	$(FLOW) test-kit-check
 	$(MAKE) --no-print-directory function-sch_port function-mirabelle_sch
 	$(MAKE) --no-print-directory quality-sch_port quality-mirabelle_sch
@@ -90,11 +92,21 @@ test-stamp-ranges:
 targets:
 	scripts/targets/run
 
-unit-test:
+unit-test: unit-port
 	tests/unit/heap/run.sh 1 2
-	tests/unit/port/run
 	tests/unit/top/run.sh real
 	tests/unit/top/replay
+
+# the partition's unit bench at both ends of the range of FRAMES, side by side; the ring's
+# slot arithmetic reaches its sixth bit only at FRAMES above 32
+unit-port:
+	@mkdir -p build/port/unit
+	@tests/unit/port/run > build/port/unit/frames16.log 2>&1 & low=$$!; \
+	FRAMES=64 tests/unit/port/run > build/port/unit/frames64.log 2>&1; high=$$?; \
+	wait $$low; low=$$?; \
+	sed 's/^/FRAMES 16: /' build/port/unit/frames16.log; sed 's/^/FRAMES 64: /' build/port/unit/frames64.log; \
+	[ $$low -eq 0 ] && [ $$high -eq 0 ] || { echo "unit-port: FAIL"; exit 1; }; \
+	echo "unit-port: PASS at FRAMES 16 and 64"
 
 # a clk_pp reset inside the write pointer's setup window, with a mixed capture deposited
 test-replay:
@@ -146,7 +158,7 @@ signoff:
 	    tail -n 1 $(SIGNOFF_OUT)/$$level.log; \
 	    tail -n 1 $(SIGNOFF_OUT)/$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff-$$level"; \
 	done; \
-	for check in scan-shift four-state flat-timing targets sustained handoff withdrawn; do \
+	for check in scan-shift four-state flat-timing targets sustained handoff withdrawn antenna-strict; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
@@ -192,6 +204,34 @@ test-flat-timing:
 	@if FLAT_PORT_SPEF_DIR=build/scripts/flat_timing/empty_spef FLAT_BUILD=build/scripts/flat_timing/test \
 	    scripts/flat_timing/run func; then echo "test-flat-timing: FAIL, a partition without parasitics passed"; exit 1; fi
 	@echo "test-flat-timing: PASS, a partition without parasitics was refused"
+
+# the kit's antenna deck with a diode counted only from the layer at which it joins the gate, on
+# each level's final GDS with the SRAMs' and the partition's own layout inside
+ANTENNA_OUT = build/scripts/antenna_strict
+antenna-strict:
+	@failed=; \
+	scripts/antenna_strict/run build/flow/sch_port/results/ihp-sg13g2/sch_port/frames$(FRAMES)_trim/6_final.gds \
+	    sch_port $(ANTENNA_OUT)/sch_port > $(ANTENNA_OUT).sch_port.log 2>&1 & port=$$!; \
+	scripts/antenna_strict/run build/flow/mirabelle_sch/results/ihp-sg13g2/mirabelle_sch/frames$(FRAMES)_trim/6_final.gds \
+	    mirabelle_sch $(ANTENNA_OUT)/mirabelle_sch > $(ANTENNA_OUT).mirabelle_sch.log 2>&1 || failed="$$failed mirabelle_sch"; \
+	wait $$port || failed="$$failed sch_port"; \
+	cat $(ANTENNA_OUT).sch_port.log $(ANTENNA_OUT).mirabelle_sch.log; \
+	if [ -n "$$failed" ]; then echo "antenna-strict: failed at:$$failed"; exit 1; fi
+
+# the stricter antenna check refuses a gate at 300 and one whose diode joins only at Metal2, and
+# passes a gate at 210 and one at 300 with a diode joined on its Metal1
+test-antenna-strict:
+	@mkdir -p $(ANTENNA_OUT)/test
+	@for case in bad good; do \
+	    python3 tests/cases/antenna_case.py $(ANTENNA_OUT)/test/$$case.gds $$case || exit 1; \
+	done
+	@if scripts/antenna_strict/run $(ANTENNA_OUT)/test/bad.gds antenna_case $(ANTENNA_OUT)/test/bad > $(ANTENNA_OUT)/test/bad.log 2>&1; then \
+	    cat $(ANTENNA_OUT)/test/bad.log; echo "test-antenna-strict: FAIL, gates at 300 passed"; exit 1; fi
+	@grep -q '300.0 up to Metal1    gate at (40.50, 0.50) um  fault' $(ANTENNA_OUT)/test/bad.log || \
+	    { cat $(ANTENNA_OUT)/test/bad.log; echo "test-antenna-strict: FAIL, a diode joined only at Metal2 was counted"; exit 1; }
+	@scripts/antenna_strict/run $(ANTENNA_OUT)/test/good.gds antenna_case $(ANTENNA_OUT)/test/good > $(ANTENNA_OUT)/test/good.log 2>&1 || \
+	    { cat $(ANTENNA_OUT)/test/good.log; echo "test-antenna-strict: FAIL, a gate at 210 or a diode joined at Metal1 was refused"; exit 1; }
+	@echo "test-antenna-strict: PASS, a gate at 300 and one whose diode joins only at Metal2 were refused, a gate at 210 and one at 300 with its diode on Metal1 passed"
 
 # implementation
 kit:

@@ -185,7 +185,8 @@ OpenROAD and Yosys, Verilator, Icarus Verilog, OpenSTA (`sta`), KLayout, the IHP
                      # SDC per mode of both levels, with a manifest, into build/handoff
     make sustained   # the sustained run on the RTL and on both levels' final netlists
     make place       # both levels through placement
-    make unit-test   # unit benches of the heap, the partition and the top
+    make unit-test   # unit benches of the heap, the partition (at FRAMES 16 and 64, the ends
+                     # of its range) and the top
     make test-replay # a clk_pp reset inside the write pointer's setup window, with a
                      # mixed capture deposited
 
