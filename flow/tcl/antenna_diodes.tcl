@@ -3,13 +3,15 @@
 # The abstract of a hardened block and an SRAM's LEF carry no antenna values for the metal
 # inside them, so the router's repair cannot see a net that crosses their edge. The kit's
 # antenna rule sums a gate's metal from Metal1 up, and a diode counts only from the layer at
-# which it joins the gate, so a diode stands beside the gate, where it joins at the lowest
-# metal, rather than at the far end of the net:
-# - beside each gate that an input port of this level drives, since the metal of the level
+# which it joins the gate, so each diode is inserted at its gate's location, rather than at the
+# far end of the net. The legalisation below then moves it to the nearest free site, which
+# where the rows are full lies tens of um away (a median of 33.6 um for the partition's input
+# gates in run 27), and there it joins through upper metal. Diodes go:
+# - at each gate that an input port of this level drives, since the metal of the level
 #   above joins there (this partition inside the top, the top inside the chip);
-# - beside each input pin of a hardened partition, and beside each gate that a partition
+# - at each input pin of a hardened partition, and at each gate that a partition
 #   output drives;
-# - beside each input pin of an SRAM, whose own wire takes up to 41% of the limit.
+# - at each input pin of an SRAM, whose own wire takes up to 41% of the limit.
 # A net driven by a tie cell gets no diode: the tie cell is placed beside its one load and
 # its diffusion joins at Metal1. Clock nets get none: their drivers are the tree's buffers.
 set block [ord::get_db_block]

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """Judge the report of the stricter antenna deck (scripts/antenna_strict/run).
 
+A gate's place is given in the coordinates of the cell in which the deck reports it.
+
 Ant.b gives each gate whose cumulative metal ratio reaches 200. A ratio up to 220 may stand
 and is listed; a gate above 220 is a fault. An item of any other rule is a fault. A report
 without the deck's categories, or an item whose values cannot be read, fails the check.
@@ -63,16 +65,16 @@ def main(path):
             ratio = sum(tags[name] for name in PER_LAYER[: level + 1])
         except KeyError as missing:
             fail(f"an item of {category} has no value {missing}")
-        key = shape.group(1)
+        key = (item.findtext("cell") or "?", shape.group(1))
         if key not in gates or ratio > gates[key][0]:
             gates[key] = (ratio, layer)
-    over = sorted(((ratio, layer, centre(key)) for key, (ratio, layer) in gates.items()), reverse=True)
+    over = sorted(((ratio, layer, key[0], centre(key[1])) for key, (ratio, layer) in gates.items()), reverse=True)
     faults = [entry for entry in over if entry[0] > STANDS]
     standing = [entry for entry in over if entry[0] <= STANDS]
     print(f"antenna-strict: {len(over)} gates at or above {LIMIT:.0f}, {len(faults)} above {STANDS:.0f}")
-    for ratio, layer, (x, y) in over[:40]:
+    for ratio, layer, cell, (x, y) in over[:40]:
         verdict = "fault" if ratio > STANDS else "stands"
-        print(f"  {ratio:8.1f} up to {layer:9s} gate at ({x:.2f}, {y:.2f}) um  {verdict}")
+        print(f"  {ratio:8.1f} up to {layer:9s} gate at ({x:.2f}, {y:.2f}) um  {verdict}  in cell {cell}")
     if len(over) > 40:
         print(f"  ... {len(over) - 40} more")
     for category, shapes in sorted(others.items()):
