@@ -55,10 +55,14 @@ The flow reports the same spans when it places the pins (message FLW-0925).
 
 The west edge holds 144 pins and the east edge 176, every one on Metal3 in the block's
 abstract. The abstract carries no antenna figures, so the chip's antenna check does not see
-the gates that the input pins drive inside the block (port buffers, clock buffers and hold
-delay cells). It must count them from the netlist or put a diode at each input pin. The
-west pins stop 40 um below the flow-table macros, because with pins up to 10 um below the
-table global routing overflowed at the table's corner (run 14). Budgets count from the mean
+the gates that the input pins drive inside the block. Each gate that a signal input pin
+drives has a diode (``sg13g2_antennanp``) on its net, inserted at the gate so that it joins
+at the lowest metal (flow/tcl/antenna_diodes.tcl). Where the rows were full, legalisation
+moved it away: in run 27, 47 of the 105 such gates have no diode within 10 um. The clock
+pins ``clk_core`` and ``clk_pp`` drive clock buffers without one: the chip must count those
+buffers' gates from the netlist or put a diode at those two pins. The west pins stop 40 um
+below the flow-table macros, because with pins up to 10 um below the table global routing
+overflowed at the table's corner (run 14). Budgets count from the mean
 clock arrival at the block's port registers. Inputs are timed with an ``sg13g2_buf_4``
 driver and outputs with 20 fF of load. Every input and output of the ingress, response and
 dequeue interfaces goes to or from a register placed at its pin, except ``cfg_rsp_ready``
@@ -271,8 +275,11 @@ must also keep these rules:
 * No cell rows within 40 um of a partition's long edges or 10 um of its ends, so that its
   pins escape on Metal2 to Metal5.
 * TopMetal2 straps across every partition, joined to its TopMetal1 straps.
-* A diode (``sg13g2_antennanp``) at each partition input pin and at every gate that a
-  partition output drives, because the abstract has no antenna figures.
+* A diode (``sg13g2_antennanp``) beside every gate that a partition output drives, because
+  the abstract has no antenna figures. Inside the partition, each gate that a signal input
+  drives, and each SRAM input pin, has a diode of its own on its net (138 of the 159 gates'
+  diodes lie more than 10 um away in run 27); the top adds one at each partition input pin as
+  well. The partition's clock pin ``clk_core`` has none.
 * The ``clk_core`` tree balanced against the partition's own register insertion, 2.26 to
   2.69 ns from its clock pin on sign-off's extraction (run 22). The views carry its middle in
   ``sch_port_insertion.txt``. Each partition's clock pin hangs on a buffer of its own on the
@@ -379,6 +386,10 @@ These checks were not run on the block:
 
 * The kit's extra DRC rules, the latch-up deck among them, are not run on the top's GDS,
   as at a release of over 10,000 cells. The partition's GDS is checked with them.
-* The kit's stricter antenna deck has not been run on the top's GDS. Sign-off does not see
-  antennas across a partition's edge, which the top covers with its diodes.
+* Sign-off does not see antennas across a partition's or an SRAM's edge. ``make
+  antenna-strict`` runs the kit's antenna deck with a diode counted only from the layer at
+  which it joins the gate: in run 27 it passes the partition's GDS and reads two gates at 236.3, against 200
+  where up to 220 may stand, on a hold delay cell of the partition input ``enq_deadline[17]``
+  in ``u_port2`` on the
+  top's. Where the rows beside a gate are full, legalisation put its diode further away.
 * Capture (``scan_mode`` 1, ``scan_en`` 0) is not timed at sign-off.

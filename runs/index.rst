@@ -566,6 +566,19 @@ DRC from detailed routing on, so placement-only runs have neither.
      - 0 (sign-off)
      - 1,037,802 / 726,840 (sign-off)
      - 40,244 / 20,609 (sign-off's synth_cells)
+   * - ``18_run27`` (run 27)
+     - 2026-12-26
+     - 3c0c354 (bench dcc6e93), ``make signoff`` from an empty folder
+     - both levels
+     - routed, ECO, trim, GDS, whole sign-off: SIGNOFF OPEN (``size``) at both levels;
+       placed +0.156 / +0.306
+     - +0.215 / +0.160 (sign-off)
+     - 0
+     - 0.050 / 0.076
+     - 0
+     - 0 (sign-off)
+     - 1,040,649 / 729,400 (sign-off)
+     - 40,244 / 20,609 (sign-off's synth_cells)
 
 Synthesis areas include the four macros (287,339 um2). Placed areas are standard cells
 after scan replacement and repair, without macros. Cell counts include buffers. The top's
