@@ -7,9 +7,10 @@ level puts an ``sg13g2_antennanp`` beside every gate that its signal input ports
 every SRAM input pin before global routing, and the top still puts one at each partition input
 pin and beside each gate that a partition output drives (flow/tcl/antenna_diodes.tcl). The RTL,
 the bench, the constraints and signoff/ are those of dcc6e93, on which run 26's second
-sign-offs ran. Both levels' sign-offs end in SIGNOFF OPEN on ``size``, so ``make signoff``
-ends in failure; it was still running the sustained run when this record was written, at
-03:33 on 2026-12-27. ``make antenna-strict`` (commit 17eb18b) was run by hand on the same
+sign-offs ran. ``make signoff`` ended after 281 minutes, with the machine shared by the
+antenna decks, unit tests and CI runs, in ``make signoff: failed: signoff-sch_port
+signoff-mirabelle_sch flat-timing``: both levels end in SIGNOFF OPEN on ``size``, and flat
+timing fails on a clock budget. ``make antenna-strict`` (commit 17eb18b) was run by hand on the same
 folder, with the script copied into it, once each level's trim had written its GDS.
 
 By stage
@@ -157,11 +158,13 @@ All ran on the sign-offs' netlists and parasitics:
      - utilization 0.598 / 0.452, dequeue latency 6, heap 0.500, drain 0.500, ingress
        1.000, PASS
    * - sustained
-     - not finished when this record was written
+     - RTL and final netlists: ingress 1.000, heap 0.500, drain 0.500, latency 6, 2.00 ring
+       turns, PASS
    * - hand-off
-     - not finished when this record was written
+     - 20 views, standalone SDCs agree with the project's on 41,906 (partition) and 33,756
+       (top) figures within 0.000 ps
    * - withdrawn shape
-     - not finished when this record was written
+     - none names ``RM_IHPSG13_1P_512x64``
 
 Pictures
 --------

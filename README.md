@@ -18,9 +18,9 @@ is frozen at 91551bd, with the changes that the specification lists. The die is
 Both sign-offs end in SIGNOFF OPEN, each with 28 checks passed, `size` open at both levels
 and `levels` at the top. Neither level is signed off, because both miss the specification's
 planned size of 17,000 and 12,000 cells, which `size` allows 1.5 times, with 37,052 and
-19,290 logic cells. Of the project scripts, scan shift, four-state and targets passed and
-flat timing met in both modes; the sustained run, the hand-off views and the withdrawn-shape
-check were still running when this was written. The clock budgets failed: the spread of
+19,290 logic cells. Of the project scripts, scan shift, four-state, targets, the sustained
+run, the hand-off views and the withdrawn-shape check passed, and flat timing met in both
+modes. The clock budgets failed: the spread of
 `clk_core` over both levels' registers is 0.919 ns, against at most 0.870 ns (0.710 ns in run
 26). The stricter antenna deck (`make antenna-strict`) passes the partition and reads two
 gates at 236.3 at the top, over the 220 that may stand. Still open are the size, the clock
