@@ -275,8 +275,9 @@ must also keep these rules:
 * No cell rows within 40 um of a partition's long edges or 10 um of its ends, so that its
   pins escape on Metal2 to Metal5.
 * TopMetal2 straps across every partition, joined to its TopMetal1 straps.
-* A diode (``sg13g2_antennanp``) beside every gate that a partition output drives, because
-  the abstract has no antenna figures. Inside the partition, each gate that a signal input
+* A diode (``sg13g2_antennanp``) at every gate that a partition output drives, because the
+  abstract has no antenna figures (in run 27, legalisation left 346 of the top's 560 such
+  gates without a diode within 10 um). Inside the partition, each gate that a signal input
   drives, and each SRAM input pin, has a diode of its own on its net (138 of the 159 gates'
   diodes lie more than 10 um away in run 27); the top adds one at each partition input pin as
   well. The partition's clock pin ``clk_core`` has none.
@@ -388,8 +389,7 @@ These checks were not run on the block:
   as at a release of over 10,000 cells. The partition's GDS is checked with them.
 * Sign-off does not see antennas across a partition's or an SRAM's edge. ``make
   antenna-strict`` runs the kit's antenna deck with a diode counted only from the layer at
-  which it joins the gate: in run 27 it passes the partition's GDS and reads two gates at 236.3, against 200
-  where up to 220 may stand, on a hold delay cell of the partition input ``enq_deadline[17]``
-  in ``u_port2`` on the
-  top's. Where the rows beside a gate are full, legalisation put its diode further away.
+  which it joins the gate. In run 27 it passes the partition's GDS. On the top's it reads two
+  gates at 236.3, against 200 where up to 220 may stand: a hold delay cell on the partition
+  input ``enq_deadline[17]`` in ``u_port2``, whose diode legalisation put 37.7 um away.
 * Capture (``scan_mode`` 1, ``scan_en`` 0) is not timed at sign-off.

@@ -1,17 +1,17 @@
-Run 27: both levels from an empty folder with antenna diodes beside the gates of input ports
-=============================================================================================
+Run 27: both levels from an empty folder with antenna diodes at the gates of input ports
+==========================================================================================
 
 Run 27 is one ``make signoff`` at 8 threads (``JOBS=8 NUM_CORES=8``) from an empty build
 folder, started on commit 3c0c354 at 23:09 on 2026-12-26. 3c0c354 changes the flow only: each
-level puts an ``sg13g2_antennanp`` beside every gate that its signal input ports drive and at
+level inserts an ``sg13g2_antennanp`` at every gate that its signal input ports drive and at
 every SRAM input pin before global routing, and the top still puts one at each partition input
-pin and beside each gate that a partition output drives (flow/tcl/antenna_diodes.tcl). The RTL,
+pin and at each gate that a partition output drives (flow/tcl/antenna_diodes.tcl). The RTL,
 the bench, the constraints and signoff/ are those of dcc6e93, on which run 26's second
 sign-offs ran. ``make signoff`` ended after 281 minutes, with the machine shared by the
 antenna decks, unit tests and CI runs, in ``make signoff: failed: signoff-sch_port
 signoff-mirabelle_sch flat-timing``: both levels end in SIGNOFF OPEN on ``size``, and flat
-timing fails on a clock budget. ``make antenna-strict`` (commit 17eb18b) was run by hand on the same
-folder, with the script copied into it, once each level's trim had written its GDS.
+timing fails on a clock budget. ``make antenna-strict`` (commit 17eb18b) was run by hand on
+the same folder, with the script copied into it, once each level's trim had written its GDS.
 
 By stage
 --------
@@ -50,13 +50,14 @@ Slow-corner setup and hold in ns, from the flow's estimates and sign-off's extra
      - +0.21544 / 0.050053
      - +0.15993 / 0.075998
 
-The partition's placement and tree are those of run 26, since the diodes come in before
+The partition's placement and tree figures equal run 26's, since the diodes come in before
 global routing. Detailed routing ended with 0 violations at both levels. At the top, global
 route lay 0.341 ns above sign-off's extraction before the ECO, which misses the project's
 0.3 ns. Its worst path there runs from ``u_ingress_fifo/head_data[33]`` to
 ``u_config/refuses[30]`` through a placement buffer with 424 fF of load; the cause of the
 gap was not traced further, and the ECO closed it. The top's placed slack moved from +0.053
-to +0.306 ns with the partition's new timing views. The trim buffered no net at the partition,
+to +0.306 ns; its inputs differ from run 26's in the partition's views, and the move was not
+traced. The trim buffered no net at the partition,
 and at the top 5 nets above 98% of their capacitance limit in each of its two passes, the
 double buffering of design review C7.
 

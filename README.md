@@ -9,9 +9,10 @@ nodes and hands it to the egress traffic manager on request. There are 18 SRAM m
 ![routed top level, run 27](doc/layout_small.png)
 
 Run 27 is one `make signoff` at 8 threads from an empty build folder (runs/18_run27.rst). It
-was started on commit 3c0c354, whose flow puts an antenna diode beside each gate that a
+was started on commit 3c0c354, whose flow inserts an antenna diode at each gate that a
 level's input ports drive and at each SRAM input pin, and every flow stage ran on that
-content; since then only a comment of flow/tcl/antenna_diodes.tcl has changed. Its RTL, bench, constraints and sign-off configurations are those of dcc6e93. The RTL
+content; since then only a comment of flow/tcl/antenna_diodes.tcl has changed. Its RTL,
+bench, constraints and sign-off configurations are those of dcc6e93. The RTL
 is frozen at 91551bd, with the changes that the specification lists. The die is
 4,504.64 x 2,308.00 um.
 
@@ -155,8 +156,8 @@ integration (doc/integration.rst). The release holds these exceptions:
 - The top's clock tree cannot be built on the partition's placed timing view, whose clock pin
   carries the partition's unbuffered clock net (11.3 pF), so the top waits for the routed view.
 - `signoff` does not see antennas across a partition's or an SRAM's edge. Since run 27 each
-  level puts a diode beside each gate that its signal inputs drive and at each SRAM input
-  pin, and the top also at the partition pins and beside the gates of partition outputs
+  level inserts a diode at each gate that its signal inputs drive and at each SRAM input
+  pin, and the top also at the partition pins and at the gates of partition outputs
   (flow/tcl/antenna_diodes.tcl). Legalisation moves them where the rows beside the gates are
   full: in run 27's final layouts 138 of the partition's 159 gates of input ports (a median
   of 33.6 um away), and 393 of the top's 665 gates of input ports and partition outputs, have
