@@ -25,7 +25,8 @@ modes. The clock budgets failed: the spread of
 `clk_core` over both levels' registers is 0.919 ns, against at most 0.870 ns (0.710 ns in run
 26). The stricter antenna deck (`make antenna-strict`) passes the partition and reads two
 gates at 236.3 at the top, over the 220 that may stand. Still open are the size, the clock
-spread, the placement by region and the stricter antenna deck at the top (signoff/pending).
+spread, the top's gap from global route to sign-off before the ECO, the placement by region
+and the stricter antenna deck at the top (signoff/pending).
 Every figure below is from run 27 unless a row names another run.
 
 ## Targets and results
@@ -45,7 +46,7 @@ Every figure below is from run 27 unless a row names another run.
 | DRC, LVS, IR, antennas, electrical | clean | clean at both levels (the top without the kit's extra DRC rules) | whole sign-off |
 | antennas with a diode counted from the layer where it joins | at most 200, up to 220 may stand | partition: 2 gates at 200.6, pass; top: 2 gates at 236.3, the inputs of a hold delay cell on `u_port2`'s input `enq_deadline[17]`, a miss (signoff/pending) | `make antenna-strict` |
 | placed setup slack, slow corner | no worse than -0.43 ns | partition +0.156 ns, top +0.306 ns | the flow's placement report |
-| global-route estimate against sign-off's extraction before the ECO | within 0.3 ns | partition +0.302 / +0.230 ns; top +0.279 / -0.062 ns, 0.341 ns apart, a miss | the flow's global-route report; sign-off timing in each ECO stage |
+| global-route estimate against sign-off's extraction before the ECO | within 0.3 ns | partition +0.302 / +0.230 ns; top +0.279 / -0.062 ns, 0.341 ns apart, a miss (signoff/pending) | the flow's global-route report; sign-off timing in each ECO stage |
 | ECO estimate against sign-off's extraction of its result | within 0.15 ns | partition +0.211 / +0.215 ns, top +0.160 / +0.158 ns | the ECO's log; sign-off timing in each trim stage |
 | trim estimate against sign-off | within 0.05 ns | partition +0.215 / +0.215 ns, top +0.158 / +0.160 ns | the trim's log; whole sign-off |
 | scan shift | every chain | sch_port 2 x 4,342 and top 11 chains pass | `make scan-shift` |
