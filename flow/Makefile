@@ -40,7 +40,7 @@ hooks = $(foreach name,$(1),$(FLOW)/tcl/$(name).tcl)
 FLOORPLAN_HOOKS = make_tracks fastroute scan_replace cut_rows check_pdn
 PLACE_HOOKS = scan_stitch place_repair rebuffer_chains place_report level_area
 CTS_HOOKS = cts_repair rebuffer_chains early_macro_clock
-ROUTE_HOOKS = global_route_layers route_report
+ROUTE_HOOKS = global_route_layers route_report global_route_post antenna_diodes
 
 PORT_SLOW_LIBS = $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(KIT)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
@@ -99,7 +99,7 @@ cts-sch_port: place-sch_port
 
 grt-sch_port: cts-sch_port
 	$(RUN) $(PORT_STAMPS)/grt "$(ORFS) $(PORT_ARGS) do-grt" \
-	    $(PORT_STAMPS)/cts $(FLOW)/sch_port/config.mk $(call hooks,$(ROUTE_HOOKS) sch_port_global_route antenna_diodes)
+	    $(PORT_STAMPS)/cts $(FLOW)/sch_port/config.mk $(call hooks,$(ROUTE_HOOKS) sch_port_global_route)
 
 route-sch_port: grt-sch_port
 	$(RUN) $(PORT_STAMPS)/route "$(ORFS) $(PORT_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
@@ -121,7 +121,7 @@ PORT_FAST_LIBS = $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $(KIT)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
     $(KIT)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
 TRIM_SETUP_MARGIN ?= 0.05
-ECO_SCRIPTS = $(call hooks,eco_session eco_procs eco_commit rebuffer_chains fastroute global_route_layers scan_port_buffers)
+ECO_SCRIPTS = $(call hooks,eco_session eco_procs eco_commit rebuffer_chains fastroute global_route_layers scan_port_buffers antenna_diodes)
 ECO = $(RUN) $(STAMPS)/$(1)-$(VARIANT)/$(8) \
     "env KIT_DIR=$(KIT) NUM_CORES=$(NUM_CORES) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(7) \
      TRIM_SETUP_MARGIN=$(TRIM_SETUP_MARGIN) SLOW_LIB_FILES='$(2)' FAST_LIB_FILES='$(3)' \
@@ -176,11 +176,11 @@ place-mirabelle_sch: floorplan-mirabelle_sch
 cts-mirabelle_sch: place-mirabelle_sch
 	$(RUN) $(TOP_STAMPS)/cts "$(ORFS) $(TOP_ARGS) do-cts" \
 	    $(TOP_STAMPS)/place $(FLOW)/mirabelle_sch/config.mk \
-	    $(call hooks,$(CTS_HOOKS) mirabelle_sch_trunk mirabelle_sch_trunk_taps mirabelle_sch_cts wide_legalisation partition_clock_pins) $(PROJECT)/constraints/mirabelle_sch.sdc
+	    $(call hooks,$(CTS_HOOKS) mirabelle_sch_trunk mirabelle_sch_trunk_taps mirabelle_sch_cts wide_legalisation partition_clock_pins clock_pin_procs) $(PROJECT)/constraints/mirabelle_sch.sdc
 
 grt-mirabelle_sch: cts-mirabelle_sch
 	$(RUN) $(TOP_STAMPS)/grt "$(ORFS) $(TOP_ARGS) do-grt" \
-	    $(TOP_STAMPS)/cts $(FLOW)/mirabelle_sch/config.mk $(call hooks,$(ROUTE_HOOKS) mirabelle_sch_global_route antenna_diodes wide_legalisation)
+	    $(TOP_STAMPS)/cts $(FLOW)/mirabelle_sch/config.mk $(call hooks,$(ROUTE_HOOKS) mirabelle_sch_global_route wide_legalisation partition_clock_pins_routed clock_pin_procs)
 
 route-mirabelle_sch: grt-mirabelle_sch
 	$(RUN) $(TOP_STAMPS)/route "$(ORFS) $(TOP_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \

@@ -110,7 +110,7 @@ export SCH_PORT_INSERTION = $(PORT_VIEWS)/sch_port_insertion.txt
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/tcl/mirabelle_sch_global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/tcl/route_report.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/tcl/global_route_post.tcl
 
 # detailed route and finishing
 # no decap among the fillers, since decap placed after detailed routing breaks the Metal1 rules

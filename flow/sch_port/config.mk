@@ -73,7 +73,7 @@ export EARLY_CLOCK_MACROS = RM_IHPSG13_1P_64x64_c2_bm_bist
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/tcl/sch_port_global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/tcl/route_report.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/tcl/global_route_post.tcl
 
 # detailed route and finishing
 # no decap among the fillers, since decap placed after detailed routing breaks the Metal1 rules

@@ -1,4 +1,7 @@
 ::eco_legalise
+# diodes beside the gates that the round's buffers added to nets that want them
+source [file join [file dirname [info script]] antenna_diodes.tcl]
+::antenna_diodes "ECO"
 check_placement -verbose
 
 # wires of every net on a new, resized or moved cell are routed again
