@@ -107,6 +107,7 @@ foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
     foreach partition $partitions {
         if {[string first "$partition/" $name] == 0} {
             set inside 1
+            lappend copy_arrivals($partition) $arrival
             break
         }
     }
@@ -114,6 +115,14 @@ foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
         lappend port_arrivals $arrival
     } else {
         lappend top_arrivals $arrival
+    }
+}
+# each copy of the partition on its own, since the top sets each one's clock pin
+foreach partition $partitions {
+    if {[info exists copy_arrivals($partition)]} {
+        puts [format "flat %s %s clk_core registers %s %d %.3f %.3f" $::env(FLAT_MODE) $corner $partition \
+            [llength $copy_arrivals($partition)] [tcl::mathfunc::min {*}$copy_arrivals($partition)] \
+            [tcl::mathfunc::max {*}$copy_arrivals($partition)]]
     }
 }
 if {![llength $top_arrivals] || ![llength $port_arrivals]} {
