@@ -302,10 +302,12 @@ proc ::antenna_beside {inst width} {
     return $best
 }
 
-# every gate still without a diode is first padded by the diode's width on its right and the
-# level legalised, so that a crowded group of gates spreads out before the diodes go in (on run
-# 27's partition, 57 gates of input ports stood side by side in its lowest row)
-proc ::antenna_diodes {label} {
+# with spread set, every gate still without a diode is first padded by the diode's width on its
+# right and the level legalised, the gates that have their diodes locked, so that a crowded
+# group of gates spreads out before the diodes go in (on run 27's partition, 57 gates of input
+# ports stood side by side in its lowest row); an ECO round does not spread, since every cell
+# that legalisation moves is routed again
+proc ::antenna_diodes {label {spread 1}} {
     set block [ord::get_db_block]
     set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
     if {$diode_master eq "NULL"} {
@@ -318,6 +320,7 @@ proc ::antenna_diodes {label} {
     set targets [::antenna_targets $block]
 
     set names [dict create]
+    set served_gates [dict create]
     foreach target $targets {
         lassign $target kind net inst iterm
         if {$iterm ne ""} {
@@ -329,7 +332,9 @@ proc ::antenna_diodes {label} {
                 set near 1
             }
         }
-        if {!$near} {
+        if {$near} {
+            dict set served_gates [$inst getName] $inst
+        } else {
             dict set names [$inst getName] 1
         }
     }
@@ -340,11 +345,21 @@ proc ::antenna_diodes {label} {
         }
     }
     set sites [expr {$width / [[[lindex [$block getRows] 0] getSite] getWidth]}]
-    if {[dict size $names]} {
+    if {$spread && [dict size $names]} {
+        set locked {}
+        dict for {name inst} $served_gates {
+            if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $names $name]} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
         set cells [get_cells [dict keys $names]]
         set_placement_padding -right $sites -instances $cells
         detailed_placement
         set_placement_padding -right 0 -instances $cells
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
     }
     set moved {}
     set gates 0
@@ -361,10 +376,12 @@ proc ::antenna_diodes {label} {
         }
     }
     set moved [lsort -real $moved]
-    utl::info FLW 936 [format "%s: %d gates padded by %d sites; legalisation moved %d cells (%d of the gates, %d on a clock net), a median of %.2f um and at most %.2f um" \
-        $label [dict size $names] $sites [llength $moved] $gates $clocked \
-        [expr {[llength $moved] ? [lindex $moved [expr {[llength $moved] / 2}]] : 0}] \
-        [expr {[llength $moved] ? [lindex $moved end] : 0}]]
+    if {$spread} {
+        utl::info FLW 936 [format "%s: %d gates padded by %d sites; legalisation moved %d cells (%d of the gates, %d on a clock net), a median of %.2f um and at most %.2f um" \
+            $label [dict size $names] $sites [llength $moved] $gates $clocked \
+            [expr {[llength $moved] ? [lindex $moved [expr {[llength $moved] / 2}]] : 0}] \
+            [expr {[llength $moved] ? [lindex $moved end] : 0}]]
+    }
     ::antenna_index $block
 
     set counts [dict create ports 0 partition_pins 0 partition_loads 0 sram_pins 0]

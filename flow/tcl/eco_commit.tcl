@@ -1,7 +1,8 @@
 ::eco_legalise
-# diodes beside the gates that the round's buffers added to nets that want them
+# diodes beside the gates that the round's buffers added to nets that want them, without
+# spreading the level first (flow/tcl/antenna_diodes.tcl)
 source [file join [file dirname [info script]] antenna_diodes.tcl]
-::antenna_diodes "ECO"
+::antenna_diodes "ECO" 0
 check_placement -verbose
 
 # wires of every net on a new, resized or moved cell are routed again
