@@ -303,9 +303,10 @@ proc ::antenna_beside {inst width} {
 }
 
 # with spread set, every gate still without a diode is first padded by the diode's width on its
-# right and the level legalised, the gates that have their diodes locked, so that a crowded
-# group of gates spreads out before the diodes go in (on run 27's partition, 57 gates of input
-# ports stood side by side in its lowest row); an ECO round does not spread, since every cell
+# right and the level legalised, so that a crowded group of gates spreads out before the diodes
+# go in (on run 27's partition, 57 gates of input ports stood side by side in its lowest row);
+# the legalisation can also move gates that have their diodes, which then get second ones (17
+# after the partition's global route in run 28). An ECO round does not spread, since every cell
 # that legalisation moves is routed again
 proc ::antenna_diodes {label {spread 1}} {
     set block [ord::get_db_block]
@@ -320,7 +321,6 @@ proc ::antenna_diodes {label {spread 1}} {
     set targets [::antenna_targets $block]
 
     set names [dict create]
-    set served_gates [dict create]
     foreach target $targets {
         lassign $target kind net inst iterm
         if {$iterm ne ""} {
@@ -332,9 +332,7 @@ proc ::antenna_diodes {label {spread 1}} {
                 set near 1
             }
         }
-        if {$near} {
-            dict set served_gates [$inst getName] $inst
-        } else {
+        if {!$near} {
             dict set names [$inst getName] 1
         }
     }
@@ -346,20 +344,10 @@ proc ::antenna_diodes {label {spread 1}} {
     }
     set sites [expr {$width / [[[lindex [$block getRows] 0] getSite] getWidth]}]
     if {$spread && [dict size $names]} {
-        set locked {}
-        dict for {name inst} $served_gates {
-            if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $names $name]} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
-            }
-        }
         set cells [get_cells [dict keys $names]]
         set_placement_padding -right $sites -instances $cells
         detailed_placement
         set_placement_padding -right 0 -instances $cells
-        foreach inst $locked {
-            $inst setPlacementStatus PLACED
-        }
     }
     set moved {}
     set gates 0
