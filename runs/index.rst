@@ -579,6 +579,19 @@ DRC from detailed routing on, so placement-only runs have neither.
      - 0 (sign-off)
      - 1,040,649 / 729,400 (sign-off)
      - 40,244 / 20,609 (sign-off's synth_cells)
+   * - ``19_run28`` (run 28)
+     - 2026-12-27
+     - flow e2ab442 to c8baedc (bench dcc6e93), ``make signoff`` from an empty folder
+     - both levels
+     - routed, ECO, trim, GDS, whole sign-off: SIGNOFF OPEN (``size``) at both levels;
+       placed +0.156 / +0.220
+     - +0.276 / +0.198 (sign-off)
+     - 0
+     - 0.050 / 0.079
+     - 0
+     - 0 (sign-off)
+     - 1.0411e6 / 724,377 (sign-off)
+     - 40,244 / 20,609 (sign-off's synth_cells)
 
 Synthesis areas include the four macros (287,339 um2). Placed areas are standard cells
 after scan replacement and repair, without macros. Cell counts include buffers. The top's
