@@ -264,6 +264,9 @@ Testbench runs are named by their plusargs, model tests by their name in ``tests
        from the taps, every tap is padded to its clock's latest middle arrival, and each
        partition's clock pin is set after the tree by the partition's register insertion,
        which its views carry, so that the middles of both levels' register arrivals agree.
+       Before global routing the pins are set again on the global route's parasitics
+       (``flow/tcl/partition_clock_pins_routed.tcl``), since the placement estimate reads
+       the trunk's feed slower than the route and left the east pins 0.24 ns early in run 27.
        ``clk_pp`` has a root, a register tap and gate taps.
      - run 18: cross-level difference 0.044 ns against 0.261 ns (``make targets``), flat
        timing met in both modes at both corners; run 23 (``runs/15_run22.rst``): top
@@ -272,7 +275,10 @@ Testbench runs are named by their plusargs, model tests by their name in ``tests
        targets`` read the middles 0.285 ns apart, by a sum that counted the partition SDC's
        driving cell on top of the top's pin driver; run 24 (``runs/16_run24.rst``), flat
        and held to the specification's clock budgets: latest register 4.652 ns (at most
-       5.0), spread 0.704 ns (at most 0.870), middles 0.072 ns apart (at most 0.261)
+       5.0), spread 0.704 ns (at most 0.870), middles 0.072 ns apart (at most 0.261); run 27
+       (``runs/18_run27.rst``): spread 0.919 ns, a miss, with the pins 2.007 to 2.450 ns at
+       sign-off against 2.224 to 2.427 ns estimated; run 28 (``runs/19_run28.rst``): pins set again on the global route, 2.161 to 2.231 ns at sign-off,
+       spread 0.572 ns, middles 0.169 ns apart
    * - C3
      - The ingress FIFO spreads over 2.2 mm of the spine, and its read path carried the
        top's worst endpoints.

@@ -56,10 +56,11 @@ The flow reports the same spans when it places the pins (message FLW-0925).
 The west edge holds 144 pins and the east edge 176, every one on Metal3 in the block's
 abstract. The abstract carries no antenna figures, so the chip's antenna check does not see
 the gates that the input pins drive inside the block. Each gate that a signal input pin
-drives has a diode (``sg13g2_antennanp``) on its net, inserted at the gate so that it joins
-at the lowest metal (flow/tcl/antenna_diodes.tcl). Where the rows were full, legalisation
-moved it away: in run 27, 47 of the 105 such gates have no diode within 10 um. The clock
-pins ``clk_core`` and ``clk_pp`` drive clock buffers without one: the chip must count those
+drives has a diode (``sg13g2_antennanp``) on its net that abuts the gate, in its row or one
+or two rows away, so that the two join at the lowest metal (flow/tcl/antenna_diodes.tcl);
+the flow places them before global routing and again for the gates that its repairs and
+each ECO round add. Where a round finds no room beside a gate, the diode lies up to 12 um
+away (in run 28, 3 of the top's gates and 5 of the partition's). The clock pins ``clk_core`` and ``clk_pp`` drive clock buffers without one: the chip must count those
 buffers' gates from the netlist or put a diode at those two pins. The west pins stop 40 um
 below the flow-table macros, because with pins up to 10 um below the table global routing
 overflowed at the table's corner (run 14). Budgets count from the mean
@@ -90,10 +91,10 @@ Both clocks enter on the west edge. Because the budgets of the interface documen
 from the mean clock arrival at the block's port registers, the chip's clock tree must
 balance the clock at the block's clock pins with the clock of the packet processor and of
 the traffic manager within the skew that the chip allows for those interfaces. The
-block's own ``clk_core`` tree reaches its registers 3.01 to 4.65 ns after the clock pin at
-the slow corner and 1.37 to 2.02 ns at the fast corner (flat timing of runs 23 and 24, SRAM
-clock pins included). Its standard-cell registers of both levels see 3.95 to 4.65 ns at the
-slow corner (run 24), and the timing views carry that insertion delay.
+block's own ``clk_core`` tree reaches its registers 3.19 to 4.70 ns after the clock pin at
+the slow corner and 1.39 to 2.09 ns at the fast corner (flat timing of run 28, SRAM clock
+pins included). Its standard-cell registers of both levels see 4.13 to 4.70 ns at the slow
+corner (run 28), and the timing views carry that insertion delay.
 In scan shift both clocks are driven at 25 MHz.
 
 Resets
@@ -275,19 +276,19 @@ must also keep these rules:
 * No cell rows within 40 um of a partition's long edges or 10 um of its ends, so that its
   pins escape on Metal2 to Metal5.
 * TopMetal2 straps across every partition, joined to its TopMetal1 straps.
-* A diode (``sg13g2_antennanp``) at every gate that a partition output drives, because the
-  abstract has no antenna figures (in run 27, legalisation left 346 of the top's 560 such
-  gates without a diode within 10 um). Inside the partition, each gate that a signal input
-  drives, and each SRAM input pin, has a diode of its own on its net (138 of the 159 gates'
-  diodes lie more than 10 um away in run 27); the top adds one at each partition input pin as
-  well. The partition's clock pin ``clk_core`` has none.
+* A diode (``sg13g2_antennanp``) beside every gate that a partition output drives, because
+  the abstract has no antenna figures. Inside the partition, each gate that a signal input
+  drives has a diode beside it (in run 28 all but 5, whose diodes lie up to 12 um away), and
+  each SRAM input pin a diode on its net; the top adds one
+  at each partition input pin as well. The partition's clock pin ``clk_core`` has none.
 * The ``clk_core`` tree balanced against the partition's own register insertion, 2.26 to
   2.69 ns from its clock pin on sign-off's extraction (run 22). The views carry its middle in
   ``sch_port_insertion.txt``. Each partition's clock pin hangs on a buffer of its own on the
   top's trunk, the top delays its own registers to meet the latest pin, and each earlier
   pin is delayed, so that the middles of both levels' register arrivals agree within
-  0.261 ns. Flat timing reads 0.072 ns in run 24 (``make flat-timing``, the specification's
-  clock budgets).
+  0.261 ns. The pins are set on the global route's parasitics, not on a placement estimate,
+  which reads a 4 mm feed 0.2 ns slow. Flat timing reads 0.169 ns in run 28 (``make
+  flat-timing``, the specification's clock budgets).
 
 A partition gives 60% of the ``clk_core`` period (5.217 ns) outside on every spine port,
 40% (3.478 ns) on ``rst_core_n``, and 40% of the period on its scan ports in every mode
@@ -389,7 +390,7 @@ These checks were not run on the block:
   as at a release of over 10,000 cells. The partition's GDS is checked with them.
 * Sign-off does not see antennas across a partition's or an SRAM's edge. ``make
   antenna-strict`` runs the kit's antenna deck with a diode counted only from the layer at
-  which it joins the gate. In run 27 it passes the partition's GDS. On the top's it reads two
-  gates at 236.3, against 200 where up to 220 may stand: a hold delay cell on the partition
-  input ``enq_deadline[17]`` in ``u_port2``, whose diode legalisation put 37.7 um away.
+  which it joins the gate, against 200 where up to 220 may stand. In run 28 it passes the
+  partition's GDS, with 2 gates at 201.1 that stand, and the top's, where it reads the same
+  two gates inside the partition and none of the top's own.
 * Capture (``scan_mode`` 1, ``scan_en`` 0) is not timed at sign-off.

@@ -873,8 +873,13 @@ insertion from its clock pin at the slow corner (``sch_port_insertion.txt``, wri
 the slow model). The top's registers are then delayed at the root of their tree until
 their middle arrival is that of the registers behind the latest partition pin, and each
 earlier partition pin is delayed to the top registers' middle arrival less that insertion
-(``flow/tcl/partition_clock_pins.tcl``). The east partitions' pins lie about 4 mm from the
-clock port, which sets the top's insertion.
+(``flow/tcl/partition_clock_pins.tcl``). The placement estimate reads each 450 um section of
+the trunk's feed 0.02 to 0.03 ns slower than the global route, which put the east pins, nine
+sections out, 0.24 ns early at sign-off in run 27, so before global routing the top routes
+once and sets each pin again on the global route's parasitics, adding a delay buffer to a
+pin more than 0.06 ns early and taking the one nearest the trunk from a pin more than
+0.08 ns late (``flow/tcl/partition_clock_pins_routed.tcl``). The east partitions' pins lie
+about 4 mm from the clock port, which sets the top's insertion.
 
 *Clock budgets.* At the slow corner, over the standard-cell registers of both levels timed
 flat (``make flat-timing``, ``scripts/flat_timing/budgets.py``; the SRAMs' clock pins are

@@ -8,26 +8,27 @@ nodes and hands it to the egress traffic manager on request. There are 18 SRAM m
 
 ![routed top level, run 27](doc/layout_small.png)
 
-Run 27 is one `make signoff` at 8 threads from an empty build folder (runs/18_run27.rst). It
-was started on commit 3c0c354, whose flow inserts an antenna diode at each gate that a
-level's input ports drive and at each SRAM input pin, and every flow stage ran on that
-content; since then only a comment of flow/tcl/antenna_diodes.tcl has changed. Its RTL,
-bench, constraints and sign-off configurations are those of dcc6e93. The RTL
-is frozen at 91551bd, with the changes that the specification lists. The die is
-4,504.64 x 2,308.00 um.
+Run 28 is one `make signoff` at 8 threads (runs/19_run28.rst) on the flow of commit
+c8baedc, whose diodes abut their gates and whose top sets the partition clock pins again
+on the global route. The partition's global route ran on e2ab442 and its ECO on cadbfb1;
+c8baedc's flow does the same as each of those at its stage, and the partition's stage
+stamps were written by hand after a second global route had started by mistake (the run
+record says how). The RTL, bench, constraints and sign-off configurations are those of
+dcc6e93. The RTL is frozen at 91551bd, with the changes that the specification lists. The
+die is 4,504.64 x 2,308.00 um. The layout picture is of run 27.
 
 Both sign-offs end in SIGNOFF OPEN, each with 28 checks passed, `size` open at both levels
 and `levels` at the top. Neither level is signed off, because both miss the specification's
 planned size of 17,000 and 12,000 cells, which `size` allows 1.5 times, with 37,052 and
-19,290 logic cells. Of the project scripts, scan shift, four-state, targets, the sustained
-run, the hand-off views and the withdrawn-shape check passed, and flat timing met in both
-modes. The clock budgets failed: the spread of
-`clk_core` over both levels' registers is 0.919 ns, against at most 0.870 ns (0.710 ns in run
-26). The stricter antenna deck (`make antenna-strict`) passes the partition and reads two
-gates at 236.3 at the top, over the 220 that may stand. Still open are the size, the clock
-spread, the top's gap from global route to sign-off before the ECO, the placement by region
-and the stricter antenna deck at the top (signoff/pending).
-Every figure below is from run 27 unless a row names another run.
+19,290 logic cells. Flat timing meets setup and hold in both modes and the clock budgets:
+the spread of `clk_core` over both levels' registers is 0.572 ns, against at most 0.870 ns
+(0.919 ns in run 27). The stricter antenna deck passes both levels' GDS, with two gates
+inside the partition at 201.1 that stand (run 27: two gates at 236.3 at the top). Of the
+project scripts, scan shift, four-state, flat timing, targets, the sustained run on the RTL
+and on both final netlists, the hand-off views and the withdrawn-shape check passed in `make
+signoff`, which was stopped in its last step, the antenna check, that had run by hand. Still
+open are the size and the placement by region (signoff/pending).
+Every figure below is from run 28 unless a row names another run.
 
 ## Targets and results
 
@@ -41,21 +42,21 @@ Every figure below is from run 27 unless a row names another run.
 | mutants | 26 of 30 and 14 of 20 | partition 27 of 30 (90%) and 16 of 20; top 26 of 30 (86.7%) and 18 of 20 | whole sign-off of each level |
 | size | about 17,000 cells per partition and 12,000 of the top's own, about 80,000 in all; `size` allows 1.5 times in logic cells, buffers and ties aside (25,500 and 18,000) | 37,052 logic cells per partition and 19,290 in the top, about 167,500 in all (40,244 and 20,609 synthesized), a miss at both levels (signoff/pending) | whole sign-off of each level |
 | outline (`die_area_um2`) | 2,048,830 um2 (partition), 10,396,710 um2 (top) | 2,048,829 / 10,396,709 um2 | whole sign-off of each level |
-| routed setup / hold, `sch_port` | met | +0.215 ns / 0.050 ns | whole sign-off |
-| routed setup / hold, `mirabelle_sch` | met | +0.160 ns / 0.076 ns | whole sign-off |
+| routed setup / hold, `sch_port` | met | +0.276 ns / 0.050 ns | whole sign-off |
+| routed setup / hold, `mirabelle_sch` | met | +0.198 ns / 0.079 ns | whole sign-off |
 | DRC, LVS, IR, antennas, electrical | clean | clean at both levels (the top without the kit's extra DRC rules) | whole sign-off |
-| antennas with a diode counted from the layer where it joins | at most 200, up to 220 may stand | partition: 2 gates at 200.6, pass; top: 2 gates at 236.3, the inputs of a hold delay cell on `u_port2`'s input `enq_deadline[17]`, a miss (signoff/pending) | `make antenna-strict` |
-| placed setup slack, slow corner | no worse than -0.43 ns | partition +0.156 ns, top +0.306 ns | the flow's placement report |
-| global-route estimate against sign-off's extraction before the ECO | within 0.3 ns | partition +0.302 / +0.230 ns; top +0.279 / -0.062 ns, 0.341 ns apart, a miss (signoff/pending) | the flow's global-route report; sign-off timing in each ECO stage |
-| ECO estimate against sign-off's extraction of its result | within 0.15 ns | partition +0.211 / +0.215 ns, top +0.160 / +0.158 ns | the ECO's log; sign-off timing in each trim stage |
-| trim estimate against sign-off | within 0.05 ns | partition +0.215 / +0.215 ns, top +0.158 / +0.160 ns | the trim's log; whole sign-off |
+| antennas with a diode counted from the layer where it joins | at most 200, up to 220 may stand | partition: 2 gates at 201.1, pass; top: the same 2 gates inside the partition (reported in cell `sch_port`), none of the top's own, pass | `make antenna-strict`'s script, by hand on each trimmed GDS |
+| placed setup slack, slow corner | no worse than -0.43 ns | partition +0.156 ns, top +0.220 ns | the flow's placement report |
+| global-route estimate against sign-off's extraction before the ECO | within 0.3 ns | partition +0.307 / +0.292 ns; top +0.336 / +0.210 ns, 0.126 ns apart | the flow's global-route report; sign-off timing in each ECO stage |
+| ECO estimate against sign-off's extraction of its result | within 0.15 ns | partition +0.266 / +0.276 ns, top +0.210 / +0.198 ns | the ECO's log; sign-off timing in each trim stage |
+| trim estimate against sign-off | within 0.05 ns | partition +0.276 / +0.276 ns, top +0.198 / +0.198 ns | the trim's log; whole sign-off |
 | scan shift | every chain | sch_port 2 x 4,342 and top 11 chains pass | `make scan-shift` |
 | four-state reset | no unknown control output | pass | `make four-state` |
-| flat timing, `func` and `shift` | met | `func` slow: setup +0.160 ns, hold 0.129 ns; fast: setup 1.799 ns, hold 0.050 ns; `shift` met at both corners | `make flat-timing` |
-| `clk_core` latest register, slow corner, both levels flat | at most 5.0 ns | 4.916 ns (top registers 4.229 to 4.588 ns, partition registers 3.997 to 4.916 ns) | `make flat-timing` (`scripts/flat_timing/budgets.py`) |
-| `clk_core` spread over both levels' registers | at most 0.870 ns | 0.919 ns, a miss (0.710 ns in run 26; signoff/pending) | same |
-| middles of the two levels' register arrivals | at most 0.261 ns | 0.048 ns | same |
-| utilization, partition / top's own area | at most 0.70 | 0.598 / 0.452 | `make targets` |
+| flat timing, `func` and `shift` | met | `func` slow: setup +0.198 ns, hold 0.161 ns; fast: setup 1.783 ns, hold 0.050 ns; `shift` met at both corners | `make flat-timing` |
+| `clk_core` latest register, slow corner, both levels flat | at most 5.0 ns | 4.699 ns (top registers 4.127 to 4.449 ns, partition registers 4.215 to 4.699 ns) | `make flat-timing` (`scripts/flat_timing/budgets.py`) |
+| `clk_core` spread over both levels' registers | at most 0.870 ns | 0.572 ns (0.919 ns in run 27) | same |
+| middles of the two levels' register arrivals | at most 0.261 ns | 0.169 ns | same |
+| utilization, partition / top's own area | at most 0.70 | 0.598 / 0.449 | `make targets` |
 | sign-off, both levels | SIGNOFF PASS | SIGNOFF OPEN at both levels (28 passed each; `size` open, and `levels` at the top); both `--release` PASS in run 18 on release 1.0 | whole `signoff run` |
 
 Open items stand in signoff/pending: the size of both levels, which `signoff` judges, and
@@ -88,18 +89,18 @@ integration (doc/integration.rst). The release holds these exceptions:
 ## Known weaknesses
 
 - The ECO and the trim time the nets that they change on placement estimates, not on
-  extraction. Since run 22 the ECO judges its result after legalisation. In run 27 the
-  partition's ECO estimate read +0.211 ns against sign-off's +0.215 ns on its routed result,
-  and the top's +0.160 ns against +0.158 ns. The top's trim still works to
+  extraction. Since run 22 the ECO judges its result after legalisation. The
+  partition's ECO estimate read +0.266 ns against sign-off's +0.276 ns on its routed result in
+  run 28, and the top's +0.210 ns against +0.198 ns. The top's trim still works to
   a slew limit 3% inside the library's, and moves a clock sink rather than buffering a clock
-  net. In run 27 it estimated +0.158 ns against +0.160 ns at sign-off.
+  net. In run 28 it estimated +0.198 ns, and sign-off read +0.198 ns.
 - `report_check_types -violators` in the trim's session left out an SRAM output 0.19 fF over
   its limit (run 19) and a register output 0.7 fF over (run 23). So the trim now buffers every
   signal net whose driver carries more than 98% of its capacitance limit, as the full listing
   of capacitance checks gives it. Its second pass buffers those nets a second time, because
   the driver keeps the split net's routed extraction. In run 24 one partition net and four top
-  nets got two `buf_8` each, where one would do, in run 26 two top nets, and in run 27 five
-  top nets.
+  nets got two `buf_8` each, where one would do, in run 26 two top nets, in run 27 five and
+  in run 28 one.
 - The top's scan stitch snakes through bands of 50 um sorted by x, so a chain crosses a gap in
   its band in one hop. In run 24, `u_ingress_fifo/head_data[59]`'s Q drove a scan input
   1,030 um away, 0.302 pF on sign-off's extraction against 0.232 pF on the global route. That
@@ -115,16 +116,15 @@ integration (doc/integration.rst). The release holds these exceptions:
   registers over 1.3 mm, whose leaf clock slews then failed sign-off, so it is off
   (`TOP_SECOND_PLACEMENT = 0`). The ingress FIFO spans about 2.4 mm of the spine.
 - The top's clock trunk is balanced on the placement estimate, with the partition's insertion
-  taken at an ideal clock slew at its pin. On sign-off's extraction the partition pins came
-  out 0.1 to 0.3 ns earlier than that estimate (1.93 to 2.15 ns against 2.23 to 2.25 ns).
-  Flat timing reads the middles of the two levels' register arrivals 0.048 ns apart in run
-  27, inside the 0.261 ns budget, but the spread over both levels' registers at 0.919 ns,
-  over its 0.870 ns (`project:clock:spread`). The latest register is
-  `u_port2/ring/lists[14].count[8]` at 4.916 ns, and the partition's own registers lie 1.912
-  to 2.333 ns from its pin in its slow view. Why the spread grew from run 26's 0.710 ns,
-  with the partition's tree unchanged before its global route, was not traced. The tree
-  builder still balances the gated branches behind a tap coarsely, and the top's ECO puts
-  delay buffers ahead of clock gates (46 in run 24).
+  taken at an ideal clock slew at its pin. That estimate reads the trunk's feed 0.02 to
+  0.03 ns a section slower than the global route, and left the east partition pins 0.24 ns
+  early at sign-off in run 27 (spread over both levels 0.919 ns). Since commit e2ab442 the
+  pins are set again on the global route's parasitics before global routing. In run 28 they
+  read 2.161 to 2.231 ns at sign-off, the spread is 0.572 ns, and the middles of the two
+  levels lie 0.169 ns apart, inside the 0.261 ns budget: the partition's registers lie 0.13 ns
+  further beyond their pin in flat timing than in the partition's own slow view, which sets
+  the target, and that difference was not traced. The tree builder still balances the gated
+  branches behind a tap coarsely, and the top's ECO puts delay buffers ahead of clock gates.
 - The top's global placement settings (largest step 1.01, stop at 5% overflow) came from
   trials on one netlist. Placement repeats exactly at a fixed thread count, so every run is
   at 8 threads.
@@ -148,7 +148,7 @@ integration (doc/integration.rst). The release holds these exceptions:
 - The fitted RC was fitted on run 18's trimmed layouts at the slow corner only, and every
   corner of the flow reads it. The partition's global-route estimate was 0.160 ns optimistic
   in run 21, against 0.041 ns with the platform's values in run 19.
-- Top-level mutants that still survive, within the bar (runs 26 and 27): the reset
+- Top-level mutants that still survive, within the bar (runs 26 to 28): the reset
   controller's `flush_start` reset (clocks run during every reset of the bench, so the
   register is cleared by its logic), the free map's bank choice, bit 2 of port 2's time input
   (a rollover 4 cycles early or late) and port 2's free count of heap node 63 never counting
@@ -156,17 +156,20 @@ integration (doc/integration.rst). The release holds these exceptions:
   The key compare's carry terms (`sch_heap.v` line 61) survive among the control mutants.
 - The top's clock tree cannot be built on the partition's placed timing view, whose clock pin
   carries the partition's unbuffered clock net (11.3 pF), so the top waits for the routed view.
-- `signoff` does not see antennas across a partition's or an SRAM's edge. Since run 27 each
-  level inserts a diode at each gate that its signal inputs drive and at each SRAM input
-  pin, and the top also at the partition pins and at the gates of partition outputs
-  (flow/tcl/antenna_diodes.tcl). Legalisation moves them where the rows beside the gates are
-  full: in run 27's final layouts 138 of the partition's 159 gates of input ports (a median
-  of 33.6 um away), and 393 of the top's 665 gates of input ports and partition outputs, have
-  no diode within 10 um. `make antenna-strict` reads the kit's deck with a diode counted only
-  from the layer where it joins: the partition passes (2 gates at 200.6, which stand); at the
-  top the two inputs of a hold delay cell in `u_port2` on its input `enq_deadline[17]` read
-  236.3, and its diode lies 37.7 um away (`project:antenna:strict`). In run 26 the deck read
-  sums up to 441 at the top. The clock pins have no diode.
+- `signoff` does not see antennas across a partition's or an SRAM's edge. Each level puts a
+  diode beside each gate that its signal inputs drive and a diode at each SRAM input pin, and
+  the top also at the partition pins and beside the gates of partition outputs
+  (flow/tcl/antenna_diodes.tcl). Before global routing the gates without one are padded and
+  the level legalised, and each diode then abuts its gate in its row or one or two rows away.
+  The step runs again after the global route's repairs and in each ECO round. In run 28
+  every gate had a diode within 4 um after the global route at the top, and 5 of the
+  partition's gates had none nearer than 12 um; the padding after the repairs moved 17
+  partition gates from their diodes, which then got second ones, and each later round adds
+  another legalised diode for a gate that it cannot serve beside it (5 gates at the
+  partition, 3 at the top). `make antenna-strict` reads the kit's deck with a diode counted
+  only from the layer where it joins: in run 28 both levels' GDS pass, with 2 gates at 201.1
+  inside the partition, which stand (run 27: 2 gates at 236.3 at the top). The clock pins
+  have no diode.
 - A push beyond the horizon waits while the last frame's 2^s - 1 arrival numbers are used up,
   and holds the stream meanwhile. With F following real time during walks, the unit test
   `beyond_numbers` reaches the wait only by holding the rollover with a force.
